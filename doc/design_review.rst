@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+a second set of cases was worked through the plan afterwards. Each row gives
+the failing case, its severity, the fix that the specification now carries (or
+the reason for none), and the test or run that covers it. A test named here
+is a run of the top-level testbench (``+test=NAME``) or a case folder in
+tests/cases/. The state of each test is in the README's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A vertical line printed exactly on its design edge reads +8 sixteenths
+       when only the inside pixel is seeded at 0.
+     - high
+     - 6-8 chamfer units, edge seeds on both sides of a boundary at 3 (half a
+       pixel), sign from the inside bit, magnitude saturating at 511, scale
+       8/3 to sixteenths.
+     - case ``edges``: edges printed on, half a pixel and one pixel off,
+       against the model
+   * - R2
+     - A tile with no trapezoids is a zero-beat packet, so pixel tile *k*
+       pairs with trapezoid tile *k* + 1 from then on.
+     - high
+     - Every trapezoid tile starts with a header beat. An empty tile is a
+       header with ``tlast``.
+     - case ``empty``, with a contour in an empty tile flagged as a bridge
+   * - R3
+     - A reset of one domain empties the FIFO and every later pixel tile is
+       checked against the wrong design.
+     - high
+     - Both streams carry the tile number. Tiles pair by number, a pixel tile
+       without its trapezoid tile is aborted, and an older trapezoid tile is
+       dropped.
+     - runs ``reset_core``, ``reset_mask``, ``reset_axil``, case ``pairing``
+   * - R4
+     - A handshake completes at the first edge after a reset is asserted.
+     - high
+     - Superseded by S5: the reset is synchronized, the handshakes drop at a
+       clock edge of their own domain and the logic clears one edge later.
+     - reset runs, with assertions that no handshake completes while the
+       domain behind the port is in reset
+   * - R5
+     - The label guard after the interpolator needs 13 to 24 new flops,
+       against two allowed.
+     - high
+     - The guard sits between the window register and the interpolator, whose
+       first stage is kept short. One ``core_clk`` and one ``axil_clk`` leaf
+       keep room for a sink.
+     - revision B's ECO run (not built yet)
+   * - R6
+     - A read-modify-write takes two cycles of a single-port bank, so the
+       fill budget was counted twice over.
+     - medium
+     - The rasterizer fills two rows at once, one a bank, and the dense tile's
+       length is stated.
+     - case ``dense``, whose tile length is printed next to the workload's
+   * - R7
+     - A perfect contact in rows 0 to 3 can never reach its hit ratio.
+     - medium
+     - Edge pixels count only inside the point window, and the tile border is
+       never an edge.
+     - case ``border``
+   * - R8
+     - An 8-pixel line opened over two rows scores more hits than a perfect
+       line.
+     - medium
+     - A point inside a feature deeper than the capture range is flagged
+       ``DEEP``. Hit counts still flag missing features.
+     - case ``open``
+   * - R9
+     - A one-cycle core event is missed by ``axil_clk``, and a write strobe
+       acts at two core edges.
+     - medium
+     - Counters and sticky flags are core registers read by the register
+       file. Each register request acts on its rising edge in the core,
+       exactly once.
+     - run ``events``: single events at both core phases, single clears
+   * - R10
+     - With the two clocks exactly aligned in the SDC, 12 ps of pin
+       misalignment turns a passing hold path into a failure.
+     - medium
+     - 20 ps more uncertainty between ``core_clk`` and ``axil_clk``, and the
+       integration notes ask for alignment within 20 ps.
+     - sign-off timing in ``func`` (not run yet)
+   * - R11
+     - Scan pins on the south edge are 113 um from the ``axil_clk`` and
+       ``mask_clk`` flops.
+     - medium
+     - Chains 14 and 15 have their pins on the north edge.
+     - floorplan check (pin sides), scan shift simulation (not run yet)
+   * - R12
+     - Tiles overlap, so a tile adds fewer new image pixels than it carries.
+     - medium
+     - None in the design. The throughput target counts tile pixels as sent,
+       and the integration notes state the overlap.
+     - run ``workload``: ``FIGURE tile_cycles``
+   * - R13
+     - A 64-bit trapezoid beat and ``tlast`` do not fit the 46-bit FIFO word.
+     - medium
+     - The FIFO word is ``tlast``, a header flag and 44 bits of fields.
+     - case ``extremes``
+   * - R14
+     - The macros alone take about half of the static IR-drop budget at the
+       stated feed.
+     - note
+     - None. The grid is designed for the logic's share.
+     - first power and IR run of the routed design (not run yet)
+   * - S1
+     - With a 4-pixel overlap a point near the tile border finds no design
+       edge beyond the border, and reads -25 pixels where -3 is right.
+     - high
+     - Points come only from rows 4 to 27 and columns 4 to 123, the capture
+       range is limited to 2 pixels, and edge pixels count only in that
+       window. The host overlaps tiles by 8 pixels.
+     - case ``overlap``, case ``border``
+   * - S2
+     - After a reset mid-tile, a trapezoid is taken as a header and the wrong
+       design is used without an abort.
+     - high
+     - A header is marked by bit 63 and a pixel tile's first beat by
+       ``tuser[8]``. After a reset, beats are discarded until one is marked.
+     - reset runs, case ``framing``
+   * - S3
+     - A lost trapezoid tile can't be told from a late one, and the engine
+       hangs waiting for it.
+     - high
+     - Tile *n* is missing when no slot or rasterizer holds it and either the
+       FIFO is empty with the rasterizer idle, or a newer tile is held. A
+       mask reset drops the rasterizer's unfinished tile.
+     - case ``pairing``, run ``reset_mask``
+   * - S4
+     - A closed clock gate keeps a unit from seeing the synchronous reset.
+     - high
+     - Every functional clock gate is enabled while its domain's reset is
+       high, and the reset lasts at least one full cycle.
+     - run ``reset_core`` with the pixel source paused mid-tile
+   * - S5
+     - An asynchronously asserted reset drops a handshake inside the source's
+       setup window, and settings flops reset at different edges.
+     - high
+     - Reset assertion is synchronized too. The handshakes drop at edge 2 of
+       the port's clock and the logic clears at edge 3. A reset from another
+       domain passes two more flops of the port's clock first.
+     - reset runs
+   * - S6
+     - "Tile start" is ambiguous when the extractor and classifier work on
+       different tiles, so one tile can mix two sets of settings.
+     - medium
+     - A tile's first beat waits until the previous summary is queued, and
+       every setting is sampled at that edge.
+     - run ``axil``: settings written while a tile runs

@@ -119,8 +119,9 @@ Tiles
 A tile is 128 columns by 32 rows of 8-bit pixels. Rows are numbered 0 to 31
 from the top and columns 0 to 127 from the left. Positions below are given as
 (row, column). A tile is identified by an 8-bit tile number, which both input
-streams carry. Tile numbers wrap, and tile *m* is older than tile *n* when
-(*n* - *m*) mod 256 lies in 1 to 127.
+streams carry. Tile numbers wrap. Tile *m* is older than tile *n* when
+(*n* - *m*) mod 256 lies in 1 to 127, and every other tile but *n* itself is
+newer.
 
 The engine reports contour points only in the window of rows 4 to 27 and
 columns 4 to 123. Outside it, either the gradient window leaves the tile or
@@ -151,14 +152,17 @@ marks the tile's summary.
    * - Case
      - Outcome
    * - ``tlast`` on beat *k* < 1023
-     - The tile ends there. Points already found are kept. No point is
-       produced from rows that were not received.
+     - The tile ends there. A point at (*r*, *c*) is kept only if the beat
+       holding pixel (*r* + 2, *c* + 2) was received, since that completes
+       its gradient and suppression windows.
    * - Beat 1023 without ``tlast``
      - The tile ends with beat 1023. Following beats are discarded until a
        beat with ``tuser[8]`` set.
    * - ``tuser[8]`` set on beat *k* > 0
      - The current tile ends before this beat, as for an early ``tlast``, and
        this beat starts the next tile.
+   * - A beat with both ``tuser[8]`` and ``tlast``
+     - A one-beat tile, ended early as above.
    * - A beat without ``tuser[8]`` while no tile is open (after reset, or
        after a tile without ``tlast``)
      - The beat is discarded. Only ``ERRORS.PIXEL_FRAMING`` is set, since no
@@ -213,8 +217,9 @@ Framing is checked on the core side of the trapezoid FIFO. Each error sets
        ``tlast``)
      - The beat is discarded.
    * - A header while a tile is open
-     - The open tile is closed as cut. It is still processed, and its summary
-       has the ``CUT`` bit set. The header opens the next tile.
+     - The open tile is closed as cut. It is still processed, with what it
+       had drawn, and its summary has the ``CUT`` bit set. The header opens
+       the next tile, or is an empty tile itself if it carries ``tlast``.
 
 Tile pairing
 ------------
@@ -222,14 +227,18 @@ Tile pairing
 Pixel tiles and trapezoid tiles are paired by tile number. When the engine
 starts to judge pixel tile *n*, it looks for the trapezoid tile *n*:
 
+* Held trapezoid tiles are considered in arrival order.
 * A finished distance map of an older tile is dropped (``ERRORS.TRAP_DROPPED``
   is set and ``DROPS`` counts it). The search goes on.
 * If the map of tile *n* is finished, it is used.
-* If tile *n* is still being rasterized or transformed, the engine waits.
+* If tile *n*, or an older tile, is still being rasterized or transformed,
+  the engine waits.
 * Otherwise, if the trapezoid FIFO is empty and no tile is being rasterized,
   or if a newer tile is already held, tile *n* is missing. The pixel tile is
   then processed with the ``ABORT`` bit in its summary: points are counted,
-  but no point or feature record is produced and the histogram is empty.
+  but no point or feature record is produced, the flagged, broken and hit
+  counts are 0 and the histogram is empty. ``FRAMING`` is still reported,
+  and ``CUT`` is 0.
   ``ERRORS.TILE_ABORTED`` is set and ``ABORTS`` counts it.
 
 Result records
@@ -298,11 +307,11 @@ set.
    * - 47:36
      - points found in the tile
    * - 35:24
-     - points with at least one flag
+     - points with at least one flag, whether or not records are enabled
    * - 23:12
-     - broken or missing features
+     - broken or missing features, whether or not records are enabled
    * - 11:0
-     - hits, summed over all features
+     - hits, summed over all labels
 
 .. list-table:: Histogram beats (type 4), four of them after the header
    :header-rows: 1
@@ -355,8 +364,8 @@ writable fields. Bits not listed read 0 and ignore writes.
      - ``CAPTURE``
      - RW
      - 24
-     - Bits 5:0, the capture range in sixteenths of a pixel. A value above 32
-       is stored as 32.
+     - Bits 5:0, the capture range in sixteenths of a pixel. The written bits
+       5:0 are taken, and a value above 32 is stored as 32.
    * - 0x010
      - ``OUTLIER``
      - RW
@@ -367,7 +376,8 @@ writable fields. Bits not listed read 0 and ignore writes.
      - RW
      - 8
      - Bits 4:0, the least share of hits of a feature, in sixteenths of its
-       edge pixels. A value above 16 is stored as 16.
+       edge pixels. The written bits 4:0 are taken, and a value above 16 is
+       stored as 16.
    * - 0x018
      - ``STATUS``
      - RO
@@ -413,7 +423,7 @@ A write to a read-only register completes with ``OKAY`` and has no effect.
 
 The counters, ``ERRORS``, ``STATUS`` and ``LAST_TILE`` are held in the core
 clock domain. A read returns their value at the rising ``axil_clk`` edge that
-ends the read. A write to ``ERRORS`` or ``CONTROL.CLEAR_COUNTS`` acts exactly
+accepts its address. A write to ``ERRORS`` or ``CONTROL.CLEAR_COUNTS`` acts exactly
 once in the core domain, one or two core cycles after the write response's
 edge.
 

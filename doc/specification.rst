@@ -124,7 +124,9 @@ wins a comparison, because m(p) is at most 511, so magnitudes saturate at 511
 by themselves.
 
 The stored distance is -m for an inside pixel and m for a space pixel, as a
-10-bit two's-complement number. A map word of one pixel is distance (bits
+10-bit two's-complement number. A pixel that no seed reaches keeps m = 511
+and label 0, so a point in a tile without design reads label 0 and the
+largest EPE. A map word of one pixel is distance (bits
 15:6) and label (bits 5:0).
 
 EPE of a point
@@ -228,8 +230,8 @@ of its pins and its read data registered after them. A read issued in cycle
        previous rows.
    * - Gradient line buffer
      - ``fakeregfile_128x64``
-     - Word *b* holds M of beat column *b* of two rows. The directions of the
-       middle row travel in flip-flops.
+     - Word *b* holds M of columns 4\ *b* - 1 to 4\ *b* + 2 of two rows, 8
+       bits each. The directions of the middle row travel in flip-flops.
    * - Contour queue
      - ``fakeregfile_128x64``
      - Two 32-bit entries a word, entry 0 in bits 31:0.
@@ -281,9 +283,16 @@ Contour queue entries
      - 0
      - tile number on a start marker
 
-A marker takes a whole word, with an invalid entry 1. A point word holds one
-or two points. A beat that gives more than two points takes a second cycle
-and holds the pixel input for it.
+A marker takes a whole word, with an invalid entry 1, and an end marker
+carries 0 in bits 7:0. The beat at row *r*, beat column *b* completes the
+points of row *r* - 2, columns 4\ *b* - 2 to 4\ *b* + 1. Those points share one
+word, in column order. Three or four of them take two words, the first two in
+the first word, and hold the pixel input for a cycle.
+
+The EPE unit drops any word other than a start marker while no tile is open.
+A start marker inside an open tile ends that tile as with a framing error and
+then starts the next one. The extractor never writes either, so this only
+guards against a corrupted queue.
 
 Tile schedule
 -------------

@@ -62,6 +62,11 @@ module tile_control (
     return (distance != 8'd0) && !distance[7];
   endfunction
 
+  // Every other tile but n itself is newer, 128 apart included
+  function automatic logic is_newer(input logic [7:0] tile, input logic [7:0] reference);
+    return (tile != reference) && !is_older(tile, reference);
+  endfunction
+
   // Offer an empty seed slot
   logic seed_offer;
 
@@ -95,7 +100,7 @@ module tile_control (
 
   always_comb begin
     held = raster_active && (raster_tile == lookup_tile);
-    newer_held = raster_active && is_older(lookup_tile, raster_tile);
+    newer_held = raster_active && is_newer(raster_tile, lookup_tile);
     for (int i = 0; i < 2; i++) begin
       drop_match[i] = (dist_state[i] == FULL) && is_older(dist_tile[i], lookup_tile);
       found_match[i] = (dist_state[i] == FULL) && (dist_tile[i] == lookup_tile);
@@ -103,9 +108,9 @@ module tile_control (
         held = 1'b1;
       if ((dist_state[i] == FILLING) && (dist_tile[i] == lookup_tile))
         held = 1'b1;
-      if (((seed_state[i] == FILLING) || (seed_state[i] == FULL)) && is_older(lookup_tile, seed_tile[i]))
+      if (((seed_state[i] == FILLING) || (seed_state[i] == FULL)) && is_newer(seed_tile[i], lookup_tile))
         newer_held = 1'b1;
-      if (((dist_state[i] == FILLING) || (dist_state[i] == FULL)) && is_older(lookup_tile, dist_tile[i]))
+      if (((dist_state[i] == FILLING) || (dist_state[i] == FULL)) && is_newer(dist_tile[i], lookup_tile))
         newer_held = 1'b1;
     end
   end

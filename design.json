@@ -86,7 +86,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases_a",
+      "+test=cases_b",
+      "+test=backpressure +seed=1",
+      "+test=stress +seed=2",
+      "+test=registers",
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=mask_reset +seed=1",
+      "+test=mask_reset +seed=2",
+      "+test=axil_reset",
+      "+test=phases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -138,9 +138,12 @@ columns 4 (*k* mod 32) to 4 (*k* mod 32) + 3. The first beat has
 ``tlast`` set. Every other beat has both clear.
 
 The engine takes the first beat of a tile from its two-entry input buffer only
-after the summary of the previous tile has been queued for the result stream.
-Until then the beat waits in the buffer, and ``s_pix_tready`` falls once the
-buffer is full. The settings registers are sampled at the edge that takes the
+after the summary of the previous tile has been queued for the result stream
+and the distance map of the tile's number is finished, or is known to be
+missing (see "Tile pairing"). Until then the beat waits in the buffer, and
+``s_pix_tready`` falls once the buffer is full. A tile's pixels therefore
+never stall halfway for its map, and every tile ends a fixed time after its
+map. The settings registers are sampled at the edge that takes the
 first beat, and that set is used for the whole tile.
 
 Framing errors are handled as follows. Each sets ``ERRORS.PIXEL_FRAMING`` and
@@ -381,7 +384,7 @@ writable fields. Bits not listed read 0 and ignore writes.
    * - 0x018
      - ``STATUS``
      - RO
-     - 0
+     - 0x10
      - Bit 0 a pixel tile is open, bit 1 the EPE unit or classifier holds a
        tile, bit 2 the distance transform is running, bit 3 the rasterizer
        holds a tile, bit 4 the trapezoid FIFO is empty.

@@ -1,0 +1,760 @@
+// Test sequences
+
+  localparam int TILE_CYCLES_LIMIT = 2200;
+
+  // all three resets, then release
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    mask_rst_n = 1'b0;
+    reset_drivers();
+    repeat (12) @(posedge core_clk);
+    monitors_on = 1'b1;
+    #0.3;
+    mask_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    repeat (12) @(posedge core_clk);
+  endtask
+
+  // core reset alone, between cases
+  task automatic pulse_core_reset();
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    repeat (12) @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    repeat (12) @(posedge core_clk);
+  endtask
+
+  function automatic logic [31:0] stored_setting(input int index, input logic [31:0] value);
+    case (index)
+      0: return {30'd0, value[1:0]};
+      1: return {24'd0, value[7:0]};
+      2: return {26'd0, value[5:0] > 6'd32 ? 6'd32 : value[5:0]};
+      3: return {20'd0, value[11:0]};
+      default: return {27'd0, value[4:0] > 5'd16 ? 5'd16 : value[4:0]};
+    endcase
+  endfunction
+
+  // settings registers against what was written
+  task automatic expect_settings(input string what);
+    expect_reg(REG_CONTROL,        stored_setting(0, settings_memory[0]), what);
+    expect_reg(REG_EDGE_THRESHOLD, stored_setting(1, settings_memory[1]), what);
+    expect_reg(REG_CAPTURE,        stored_setting(2, settings_memory[2]), what);
+    expect_reg(REG_OUTLIER,        stored_setting(3, settings_memory[3]), what);
+    expect_reg(REG_HIT_RATIO,      stored_setting(4, settings_memory[4]), what);
+  endtask
+
+  task automatic expect_reset_settings(input string what);
+    expect_reg(REG_ID,             32'h4550_4541, what);
+    expect_reg(REG_CONTROL,        32'd3,  what);
+    expect_reg(REG_EDGE_THRESHOLD, 32'd16, what);
+    expect_reg(REG_CAPTURE,        32'd24, what);
+    expect_reg(REG_OUTLIER,        32'd8,  what);
+    expect_reg(REG_HIT_RATIO,      32'd8,  what);
+  endtask
+
+  // Counters and ERRORS against the summaries seen. ERRORS and DROPS are exact
+  // only when entries first to stop - 1 were all sent since the last core reset.
+  task automatic check_counters(input int first, input int stop, input bit exact);
+    logic [31:0] errors;
+    int drops = drops_in(first, stop);
+    expect_reg(REG_TILES,   summary_count,     {case_name, " TILES"});
+    expect_reg(REG_ABORTS,  abort_summaries,   {case_name, " ABORTS"});
+    expect_reg(REG_FRAMING, framing_summaries, {case_name, " FRAMING"});
+    if (summary_count > 0) begin
+      expect_reg(REG_LAST_TILE, {12'd0, last_summary_points, last_summary_tile}, {case_name, " LAST_TILE"});
+    end
+    if (exact) begin
+      errors = {28'd0, drops > 0, abort_summaries > 0, trap_framing_in(first, stop), pixel_framing_in(first, stop)};
+      expect_reg(REG_DROPS,  drops,  {case_name, " DROPS"});
+      expect_reg(REG_ERRORS, errors, {case_name, " ERRORS"});
+    end else begin
+      read_reg(REG_ERRORS, errors);
+      if (abort_summaries > 0 && !errors[2]) begin
+        fail($sformatf("%s: ERRORS 0x%0h lacks TILE_ABORTED", case_name, errors));
+      end
+    end
+    $display("case %s: %0d summaries, %0d aborted, %0d with framing or cut, %0d drops", case_name,
+             summary_count, abort_summaries, framing_summaries, drops);
+  endtask
+
+  // longest interval between summary ends, from summary first_end on
+  function automatic longint longest_interval(input int first_end);
+    longint longest = 0;
+    for (int i = (first_end < 1 ? 1 : first_end); i < summary_ends && i < 64; i++) begin
+      if (summary_end_cycle[i] - summary_end_cycle[i - 1] > longest) begin
+        longest = summary_end_cycle[i] - summary_end_cycle[i - 1];
+      end
+    end
+    return longest;
+  endfunction
+
+  // one case from a clean engine
+  task automatic run_case(input string name);
+    load_case(name);
+    if (tile_count == 0) return;
+    write_settings();
+    reset_drivers();
+    clear_summaries();
+    start_entries(0, tile_count);
+    wait_results(name);
+    check_counters(0, tile_count, 1'b1);
+  endtask
+
+  task automatic test_workload();
+    longint cycles;
+    run_case("workload");
+    if (summary_ends < 4) begin
+      fail("workload: too few tiles to measure");
+      return;
+    end
+    // intervals from the end of tile 1 on, once the pipeline is full
+    for (int i = 1; i < summary_ends && i < 64; i++) begin
+      $display("  summary %0d ends %0d cycles after the one before", i, summary_end_cycle[i] - summary_end_cycle[i - 1]);
+    end
+    cycles = longest_interval(2);
+    $display("FIGURE tile_cycles %0d", cycles);
+    if (cycles > TILE_CYCLES_LIMIT) begin
+      fail($sformatf("workload: %0d cycles between summaries, limit %0d", cycles, TILE_CYCLES_LIMIT));
+    end
+  endtask
+
+  // the tile with the most trapezoids sets the dense figure
+  function automatic longint dense_interval();
+    int dense = 0;
+    int summary = 0;
+    for (int e = 1; e < tile_count; e++) begin
+      if (trap_beats[e] > trap_beats[dense]) dense = e;
+    end
+    for (int e = 0; e < dense; e++) begin
+      if (result_beats[e] > 0) summary++;
+    end
+    if (summary < 1 || summary >= summary_ends) return 0;
+    return summary_end_cycle[summary] - summary_end_cycle[summary - 1];
+  endfunction
+
+  task automatic test_cases(input int group);
+    string names [6];
+    int count;
+    if (group == 0) begin
+      names[0] = "edges";
+      names[1] = "empty";
+      names[2] = "border";
+      names[3] = "open";
+      names[4] = "dense";
+      count = 5;
+    end else begin
+      names[0] = "extremes";
+      names[1] = "overlap";
+      names[2] = "framing";
+      names[3] = "pairing";
+      names[4] = "settings";
+      names[5] = "settings_clamp";
+      count = 6;
+    end
+    for (int i = 0; i < count; i++) begin
+      if (i > 0) pulse_core_reset();
+      run_case(names[i]);
+      if (names[i] == "dense") begin
+        $display("FIGURE dense_tile_cycles %0d", dense_interval());
+      end
+    end
+  endtask
+
+  task automatic test_backpressure();
+    pixel_gaps    = 1'b1;
+    trap_gaps     = 1'b1;
+    result_stalls = 1'b1;
+    run_case("workload");
+    pulse_core_reset();
+    run_case("framing");
+    pulse_core_reset();
+    run_case("pairing");
+  endtask
+
+  // every directed case with gaps and stalls on all streams
+  task automatic test_stress();
+    pixel_gaps    = 1'b1;
+    trap_gaps     = 1'b1;
+    result_stalls = 1'b1;
+    test_cases(0);
+    pulse_core_reset();
+    test_cases(1);
+  endtask
+
+  // Custom entries: zero pixels give no points, and an empty trapezoid tile gives
+  // no features, so a tile's records are its summary alone.
+  task automatic begin_custom(input string name);
+    case_name    = name;
+    tile_count   = 0;
+    pixel_count  = 0;
+    trap_count   = 0;
+    result_count = 0;
+    pixel_first[0]  = 1;
+    trap_first[0]   = 1;
+    result_first[0] = 1;
+  endtask
+
+  // pixel tile of beats beats (0 for none), with or without an empty trapezoid
+  // tile; stray adds one trapezoid beat outside any tile
+  task automatic add_custom(input logic [7:0] tile, input int beats, input bit pixel_start,
+                            input bit empty_trap, input bit stray_trap);
+    int e = tile_count;
+    pixel_beats[e]  = beats;
+    trap_beats[e]   = (empty_trap ? 1 : 0) + (stray_trap ? 1 : 0);
+    result_beats[e] = (beats > 0 && pixel_start) ? 5 : 0;
+    entry_tile[e]   = tile;
+    for (int b = 0; b < beats; b++) begin
+      pixel_memory[pixel_first[e] + b] = {b == beats - 1 && pixel_start, pixel_start && b == 0, tile, 32'd0};
+    end
+    if (empty_trap) begin
+      trap_memory[trap_first[e]] = {1'b1, 1'b1, 55'd0, tile};
+    end
+    if (stray_trap) begin
+      trap_memory[trap_first[e] + trap_beats[e] - 1] = {1'b0, 1'b0, 19'd0, 5'd3, 5'd4, 7'd10, 7'd20, 7'd10, 7'd20, 6'd5};
+    end
+    if (result_beats[e] > 0) begin
+      result_memory[result_first[e]] = {1'b0, 4'd3, tile, !empty_trap, beats != 1024, 50'd0};
+      for (int k = 0; k < 4; k++) begin
+        result_memory[result_first[e] + 1 + k] = {k == 3, 4'd4, tile, 2'b00, 2'(k), 48'd0};
+      end
+    end
+    pixel_first[e + 1]  = pixel_first[e] + pixel_beats[e];
+    trap_first[e + 1]   = trap_first[e] + trap_beats[e];
+    result_first[e + 1] = result_first[e] + result_beats[e];
+    pixel_count  += pixel_beats[e];
+    trap_count   += trap_beats[e];
+    result_count += result_beats[e];
+    tile_count++;
+  endtask
+
+  // wait until the pixel driver took entry's beats
+  task automatic wait_entry_sent(input int entry, input int beats);
+    longint start = core_cycle;
+    while (pixel_accepted[entry] < beats) begin
+      @(posedge core_clk);
+      if (core_cycle - start > RESULT_TIMEOUT) begin
+        fail($sformatf("%s: entry %0d stuck at %0d of %0d pixel beats", case_name, entry,
+                       pixel_accepted[entry], beats));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_strobed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               input logic [31:0] expected);
+    logic [1:0] response;
+    axil_write_full(address, data, strobe, 0, 0, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("write 0x%08h strobe %b to 0x%03h: response %b", data, strobe, address, response));
+    end
+    expect_reg(address, expected, $sformatf("after writing 0x%08h with strobe %b", data, strobe));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [1:0]  response;
+    logic [11:0] bad_addresses [4];
+
+    // reset values
+    $display("registers: reset values");
+    expect_reset_settings("reset value");
+    read_reg(REG_STATUS, data);
+    if (data[31:5] !== 27'd0 || data[3:0] !== 4'd0) begin
+      fail($sformatf("STATUS after reset reads 0x%08h", data));
+    end
+    $display("  STATUS after reset 0x%08h", data);
+    expect_reg(REG_ERRORS,    0, "reset value");
+    expect_reg(REG_TILES,     0, "reset value");
+    expect_reg(REG_ABORTS,    0, "reset value");
+    expect_reg(REG_DROPS,     0, "reset value");
+    expect_reg(REG_FRAMING,   0, "reset value");
+    expect_reg(REG_LAST_TILE, 0, "reset value");
+
+    // writable fields and byte strobes
+    $display("registers: fields, strobes and clamping");
+    write_strobed(REG_CONTROL, 32'h0000_0000, 4'hF, 32'h0);
+    write_strobed(REG_CONTROL, 32'hFFFF_FEFF, 4'hF, 32'h3);
+    write_strobed(REG_CONTROL, 32'h0000_0000, 4'hE, 32'h3);
+    write_strobed(REG_CONTROL, 32'h0000_0002, 4'h1, 32'h2);
+    write_strobed(REG_CONTROL, 32'h0000_0001, 4'hF, 32'h1);
+    write_strobed(REG_CONTROL, 32'h0000_0003, 4'h1, 32'h3);
+    write_strobed(REG_EDGE_THRESHOLD, 32'h0000_00A5, 4'h1, 32'hA5);
+    write_strobed(REG_EDGE_THRESHOLD, 32'h0000_005A, 4'hE, 32'hA5);
+    write_strobed(REG_EDGE_THRESHOLD, 32'hFFFF_FF3C, 4'hF, 32'h3C);
+    write_strobed(REG_EDGE_THRESHOLD, 32'h0000_0000, 4'h1, 32'h00);
+    write_strobed(REG_EDGE_THRESHOLD, 32'h0000_0010, 4'hF, 32'h10);
+    write_strobed(REG_CAPTURE, 32'h0000_0015, 4'hF, 32'h15);
+    write_strobed(REG_CAPTURE, 32'h0000_0021, 4'hF, 32'h20);
+    write_strobed(REG_CAPTURE, 32'h0000_003F, 4'h1, 32'h20);
+    write_strobed(REG_CAPTURE, 32'h0000_0007, 4'h1, 32'h07);
+    write_strobed(REG_CAPTURE, 32'h0000_0011, 4'h0, 32'h07);
+    write_strobed(REG_CAPTURE, 32'h0000_0020, 4'hF, 32'h20);
+    write_strobed(REG_CAPTURE, 32'h0000_0018, 4'hF, 32'h18);
+    write_strobed(REG_OUTLIER, 32'h0000_0ABC, 4'h3, 32'hABC);
+    write_strobed(REG_OUTLIER, 32'h0000_0123, 4'h1, 32'hA23);
+    write_strobed(REG_OUTLIER, 32'h0000_05FF, 4'h2, 32'h523);
+    write_strobed(REG_OUTLIER, 32'hFFFF_FFFF, 4'hF, 32'hFFF);
+    write_strobed(REG_OUTLIER, 32'h0000_0000, 4'hC, 32'hFFF);
+    write_strobed(REG_OUTLIER, 32'h0000_0008, 4'hF, 32'h008);
+    write_strobed(REG_HIT_RATIO, 32'h0000_0005, 4'hF, 32'h05);
+    write_strobed(REG_HIT_RATIO, 32'h0000_0011, 4'hF, 32'h10);
+    write_strobed(REG_HIT_RATIO, 32'h0000_001F, 4'h1, 32'h10);
+    write_strobed(REG_HIT_RATIO, 32'h0000_0000, 4'hF, 32'h00);
+    write_strobed(REG_HIT_RATIO, 32'h0000_0009, 4'h0, 32'h00);
+    write_strobed(REG_HIT_RATIO, 32'h0000_0010, 4'hF, 32'h10);
+    write_strobed(REG_HIT_RATIO, 32'h0000_0008, 4'hF, 32'h08);
+
+    // addresses above the map, and aliases of real registers
+    $display("registers: SLVERR and read-only writes");
+    bad_addresses[0] = 12'h034;
+    bad_addresses[1] = 12'h03C;
+    bad_addresses[2] = 12'h804;
+    bad_addresses[3] = 12'hFFC;
+    foreach (bad_addresses[i]) begin
+      axil_read_full(bad_addresses[i], data, response);
+      if (response !== RESP_SLVERR || data !== 32'd0) begin
+        fail($sformatf("read of 0x%03h: response %b data 0x%08h, expected SLVERR and 0", bad_addresses[i], response, data));
+      end
+      axil_write_full(bad_addresses[i], 32'h0, 4'hF, 0, 0, response);
+      if (response !== RESP_SLVERR) begin
+        fail($sformatf("write to 0x%03h: response %b, expected SLVERR", bad_addresses[i], response));
+      end
+    end
+    expect_reset_settings("after writes above the map");
+
+    // read-only registers ignore writes
+    write_reg(REG_ID, 32'h0);
+    write_reg(REG_STATUS, 32'hFFFF_FFFF);
+    write_reg(REG_TILES, 32'hFFFF_FFFF);
+    write_reg(REG_ABORTS, 32'hFFFF_FFFF);
+    write_reg(REG_DROPS, 32'hFFFF_FFFF);
+    write_reg(REG_FRAMING, 32'hFFFF_FFFF);
+    write_reg(REG_LAST_TILE, 32'hFFFF_FFFF);
+    expect_reg(REG_ID, 32'h4550_4541, "after a write to ID");
+    expect_reg(REG_TILES, 0, "after a write to TILES");
+    expect_reg(REG_ABORTS, 0, "after a write to ABORTS");
+    expect_reg(REG_DROPS, 0, "after a write to DROPS");
+    expect_reg(REG_FRAMING, 0, "after a write to FRAMING");
+    expect_reg(REG_LAST_TILE, 0, "after a write to LAST_TILE");
+
+    // address and data in different cycles
+    $display("registers: AW and W apart, read beside write");
+    axil_write_full(REG_EDGE_THRESHOLD, 32'h33, 4'hF, 0, 4, response);
+    expect_reg(REG_EDGE_THRESHOLD, 32'h33, "data 4 cycles after address");
+    axil_write_full(REG_EDGE_THRESHOLD, 32'h44, 4'hF, 5, 0, response);
+    expect_reg(REG_EDGE_THRESHOLD, 32'h44, "address 5 cycles after data");
+
+    // read and write in the same cycle: the read returns the old value
+    write_reg(REG_EDGE_THRESHOLD, 32'h21);
+    fork
+      axil_read_full(REG_EDGE_THRESHOLD, data, response);
+      write_reg(REG_EDGE_THRESHOLD, 32'h42);
+    join
+    if (data !== 32'h21) begin
+      fail($sformatf("read beside a write returned 0x%08h, expected the old 0x21", data));
+    end
+    expect_reg(REG_EDGE_THRESHOLD, 32'h42, "after the write beside a read");
+    fork
+      axil_read_full(REG_OUTLIER, data, response);
+      write_reg(REG_OUTLIER, 32'h777);
+    join
+    if (data !== 32'h8) begin
+      fail($sformatf("read of OUTLIER beside a write returned 0x%08h, expected the old 0x8", data));
+    end
+
+    // responses held while ready is low
+    axil_random_ready = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      write_reg(REG_OUTLIER, 32'h100 + i);
+      expect_reg(REG_OUTLIER, 32'h100 + i, "with random BREADY and RREADY");
+    end
+    axil_random_ready = 1'b0;
+    write_reg(REG_EDGE_THRESHOLD, 32'd16);
+    write_reg(REG_OUTLIER, 32'd8);
+
+    // settings written while a tile runs
+    $display("registers: settings written while a tile runs");
+    load_case("workload");
+    if (tile_count < 3) return;
+    write_settings();
+    reset_drivers();
+    clear_summaries();
+    pixel_gate[1] = 1'b0;
+    pixel_gate[2] = 1'b0;
+    start_entries(0, 3);
+    wait_entry_sent(0, 64);
+    write_reg(REG_CONTROL, 32'h0);
+    write_reg(REG_EDGE_THRESHOLD, 32'hFF);
+    write_reg(REG_CAPTURE, 32'h0);
+    write_reg(REG_OUTLIER, 32'hFFF);
+    write_reg(REG_HIT_RATIO, 32'h0);
+    wait_entry_sent(0, pixel_beats[0]);
+    write_settings();
+    pixel_gate[1] = 1'b1;
+    wait_entry_sent(1, 64);
+    axil_random_ready = 1'b1;
+    write_reg(REG_EDGE_THRESHOLD, settings_memory[1] + 32'd40);
+    write_reg(REG_CAPTURE, 32'd1);
+    write_reg(REG_OUTLIER, 32'd0);
+    axil_random_ready = 1'b0;
+    wait_entry_sent(1, pixel_beats[1]);
+    write_settings();
+    pixel_gate[2] = 1'b1;
+    wait_results("settings written while tiles run");
+    check_counters(0, 3, 1'b1);
+
+    // one event of each ERRORS bit
+    $display("registers: ERRORS and counters");
+    begin_custom("errors");
+    add_custom(8'h90, 1, 1'b0, 1'b0, 1'b0);
+    add_custom(8'h00, 0, 1'b0, 1'b0, 1'b1);
+    add_custom(8'h40, 0, 1'b0, 1'b1, 1'b0);
+    add_custom(8'h41, 1024, 1'b1, 1'b1, 1'b0);
+    add_custom(8'h42, 1024, 1'b1, 1'b0, 1'b0);
+    reset_drivers();
+    start_entries(0, tile_count);
+    wait_results("custom tiles");
+    wait_inputs_sent();
+    repeat (20) @(posedge core_clk);
+    expect_reg(REG_TILES, summary_count, "TILES after the custom tiles");
+    expect_reg(REG_ABORTS, 1, "ABORTS after the custom tiles");
+    expect_reg(REG_DROPS, 1, "DROPS after the custom tiles");
+    expect_reg(REG_FRAMING, framing_summaries, "FRAMING after the custom tiles");
+    expect_reg(REG_LAST_TILE, 32'h42, "LAST_TILE after the custom tiles");
+    expect_reg(REG_ERRORS, 32'hF, "ERRORS after one event of each");
+
+    // write 1 to clear
+    write_strobed(REG_ERRORS, 32'h1, 4'hF, 32'hE);
+    write_strobed(REG_ERRORS, 32'h4, 4'h0, 32'hE);
+    write_strobed(REG_ERRORS, 32'h4, 4'hF, 32'hA);
+    write_strobed(REG_ERRORS, 32'h0, 4'hF, 32'hA);
+    write_strobed(REG_ERRORS, 32'hFFFF_FFF5, 4'hE, 32'hA);
+    write_strobed(REG_ERRORS, 32'h8, 4'hF, 32'h2);
+    write_strobed(REG_ERRORS, 32'hF, 4'hF, 32'h0);
+
+    // CLEAR_COUNTS sits in byte 1
+    old_value = summary_count;
+    write_strobed(REG_CONTROL, 32'h103, 4'h1, 32'h3);
+    expect_reg(REG_TILES, old_value, "TILES after CLEAR_COUNTS without its strobe");
+    write_strobed(REG_CONTROL, 32'h103, 4'hF, 32'h3);
+    expect_reg(REG_TILES, 0, "TILES after CLEAR_COUNTS");
+    expect_reg(REG_ABORTS, 0, "ABORTS after CLEAR_COUNTS");
+    expect_reg(REG_DROPS, 0, "DROPS after CLEAR_COUNTS");
+    expect_reg(REG_FRAMING, 0, "FRAMING after CLEAR_COUNTS");
+    expect_reg(REG_LAST_TILE, 32'h42, "LAST_TILE after CLEAR_COUNTS");
+  endtask
+
+  // Summaries and stray beats at both core phases of the axil clock. Each
+  // framing tile has its empty map ready, so its timing follows the pixels.
+  task automatic test_phases();
+    bit start_phase [2];
+    bit end_phase [2];
+    bit stray_phase [2];
+    int framing_count = 0;
+    int next;
+
+    clear_summaries();
+    begin_custom("phases");
+    for (int k = 0; k < 4; k++) begin
+      add_custom(8'h60 + 8'(k), 4, 1'b1, 1'b1, 1'b0);
+    end
+    for (int k = 0; k < 8; k++) begin
+      add_custom(8'h70 + 8'(k), 1, 1'b0, 1'b0, 1'b0);
+    end
+    reset_drivers();
+    for (int e = 0; e < tile_count; e++) begin
+      pixel_gate[e] = 1'b0;
+    end
+    start_entries(0, tile_count);
+    start_phase = '{1'b0, 1'b0};
+    end_phase   = '{1'b0, 1'b0};
+    stray_phase = '{1'b0, 1'b0};
+
+    for (int k = 0; k < 4; k++) begin
+      // two empty maps at a time fill both distance slots
+      if (k % 2 == 0) begin
+        trap_entry_stop = k + 2;
+        repeat (7000) @(posedge core_clk);
+      end
+      while (core_cycle % 2 != k % 2) @(posedge core_clk);
+      pixel_gate[k] = 1'b1;
+      wait (summary_ends == k + 1 || core_cycle > watchdog_cycles);
+      start_phase[pixel_start_cycle[k] % 2] = 1'b1;
+      end_phase[summary_end_cycle[k] % 2] = 1'b1;
+      $display("  framing tile %0d: first beat at core cycle %0d, summary end at %0d",
+               k, pixel_start_cycle[k], summary_end_cycle[k]);
+      repeat (4) @(posedge core_clk);
+      framing_count++;
+      expect_reg(REG_FRAMING, framing_count, "FRAMING after one framing tile");
+      expect_reg(REG_ERRORS, 32'h1, "ERRORS after one framing tile");
+      write_reg(REG_ERRORS, 32'h1);
+      expect_reg(REG_ERRORS, 32'h0, "ERRORS after one clear");
+    end
+    if (!(start_phase[0] && start_phase[1] && end_phase[0] && end_phase[1])) begin
+      fail("framing tiles did not reach both core phases");
+    end
+
+    // Stray beats at both phases, counted once each. The beat is offered at
+    // alternating phases until both phases have been taken.
+    next = 4;
+    for (int attempt = 0; attempt < 6 && !(stray_phase[0] && stray_phase[1]); attempt++) begin
+      while (core_cycle % 2 != attempt % 2) @(posedge core_clk);
+      repeat (2 * (attempt / 2)) @(posedge core_clk);
+      pixel_gate[next] = 1'b1;
+      wait_entry_sent(next, 1);
+      stray_phase[pixel_start_cycle[next] % 2] = 1'b1;
+      $display("  stray beat taken at core cycle %0d", pixel_start_cycle[next]);
+      repeat (8) @(posedge core_clk);
+      expect_reg(REG_ERRORS, 32'h1, $sformatf("ERRORS after a stray beat at core cycle %0d", pixel_start_cycle[next]));
+      write_reg(REG_ERRORS, 32'h1);
+      expect_reg(REG_ERRORS, 32'h0, "ERRORS after one clear");
+      next++;
+    end
+    if (!(stray_phase[0] && stray_phase[1])) begin
+      fail("stray beats did not reach both core phases");
+    end
+
+    // a stray beat just after a clear stays counted
+    for (int delay = 0; delay < 2; delay++) begin
+      write_reg(REG_ERRORS, 32'h1);
+      repeat (delay) @(posedge core_clk);
+      pixel_gate[next] = 1'b1;
+      wait_entry_sent(next, 1);
+      repeat (8) @(posedge core_clk);
+      expect_reg(REG_ERRORS, 32'h1, $sformatf("ERRORS after a stray beat %0d core cycles behind a clear", delay));
+      next++;
+    end
+    for (int e = next; e < tile_count; e++) begin
+      pixel_gate[e] = 1'b1;
+    end
+
+    // CLEAR_COUNTS acts once
+    write_reg(REG_CONTROL, 32'h103);
+    expect_reg(REG_FRAMING, 0, "FRAMING after CLEAR_COUNTS");
+    expect_reg(REG_TILES, 0, "TILES after CLEAR_COUNTS");
+    wait_results("phases");
+  endtask
+
+  // a case whose settings are not the reset values, for the reset runs
+  task automatic load_reset_case();
+    load_case("settings");
+    if (tile_count >= 3 && settings_memory[1] != 32'd16) return;
+    load_case("workload");
+  endtask
+
+  task automatic test_core_reset();
+    int reset_entry = 2 + $urandom % 3;
+    int reset_beat  = 1 + $urandom % 1000;
+    int after;
+    load_case("workload");
+    if (tile_count < reset_entry + 4) begin
+      fail("core_reset: workload too short");
+      return;
+    end
+    write_settings();
+    reset_drivers();
+    clear_summaries();
+    start_entries(0, tile_count);
+    wait_entry_sent(reset_entry, reset_beat);
+
+    // reset with traffic valid on every port
+    $display("core_rst_n falls at core cycle %0d, pixel entry %0d, trapezoid entry %0d",
+             core_cycle, pixel_entry, trap_entry);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    repeat (30) @(posedge core_clk);
+
+    // Resume at the next entry. Its trapezoid tile is skipped so that its first
+    // pixel beat can wait in the first cycle after the reset, which makes it abort.
+    after = reset_entry + 1;
+    for (int e = after; e < tile_count; e++) begin
+      trap_header_done[e] = 1'b0;
+      trap_accepted[e]    = 0;
+      pixel_accepted[e]   = 0;
+    end
+    pixel_no_wait[after]  = 1'b1;
+    abort_required[after] = 1'b1;
+    pixel_jump_entry = after;
+    trap_jump_entry  = after + 1;
+    pixel_jump = 1'b1;
+    trap_jump  = 1'b1;
+    arm_checker(after, tile_count);
+    clear_summaries();
+    repeat (8) @(posedge core_clk);
+    if (!s_pix_tvalid || !s_trap_tvalid) begin
+      fail("core_reset: streams not offered before the release");
+    end
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    $display("core_rst_n rises at core cycle %0d", core_cycle);
+
+    // counters and ERRORS cleared, settings kept
+    expect_reg(REG_TILES, 0, "TILES after core reset");
+    expect_reg(REG_ERRORS, 0, "ERRORS after core reset");
+    expect_settings("settings after core reset");
+    wait_results("after core reset");
+    check_counters(after, tile_count, 1'b0);
+  endtask
+
+  task automatic test_mask_reset();
+    int cut_entry = -1;
+    int pixel_at;
+    int first_try = 2 + $urandom % 4;
+    int cut_beat  = 2 + $urandom % 3;
+    load_case("workload");
+    for (int e = first_try; e < tile_count - 1 && cut_entry < 0; e++) begin
+      if (trap_beats[e] >= 6) cut_entry = e;
+    end
+    if (cut_entry < 0) begin
+      fail("mask_reset: no workload tile with enough trapezoids to cut");
+      return;
+    end
+    write_settings();
+    reset_drivers();
+    clear_summaries();
+    start_entries(0, tile_count);
+    while (trap_accepted[cut_entry] < cut_beat) @(posedge mask_clk);
+
+    // reset in the middle of a trapezoid tile
+    pixel_at = pixel_entry;
+    @(posedge mask_clk);
+    #0.2;
+    mask_rst_n = 1'b0;
+    $display("mask_rst_n falls at core cycle %0d, pixel entry %0d, trapezoid entry %0d beat %0d",
+             core_cycle, pixel_at, cut_entry, trap_accepted[cut_entry]);
+    abort_required[cut_entry] = 1'b1;
+    for (int e = (pixel_at > 0 ? pixel_at - 1 : 0); e < cut_entry; e++) begin
+      abort_allowed[e] = 1'b1;
+    end
+    repeat (24) @(posedge mask_clk);
+
+    // next header offered across the release
+    trap_jump_entry = cut_entry + 1;
+    trap_jump = 1'b1;
+    repeat (4) @(posedge mask_clk);
+    if (!s_trap_tvalid) begin
+      fail("mask_reset: trapezoid stream not offered before the release");
+    end
+    @(posedge mask_clk);
+    #0.2;
+    mask_rst_n = 1'b1;
+    $display("mask_rst_n rises at core cycle %0d", core_cycle);
+    wait_results("after mask reset");
+    check_counters(0, tile_count, 1'b0);
+    if (abort_summaries < 1) begin
+      fail("mask_reset: no tile aborted");
+    end
+  endtask
+
+  // raw register requests across an axil reset
+  task automatic test_axil_reset();
+    logic [31:0] read_data;
+    logic [1:0]  read_response;
+    logic [1:0]  write_response;
+    bit read_done;
+    bit write_done;
+    bit ar_take;
+    bit aw_take;
+    bit w_take;
+    int cycle;
+    load_reset_case();
+    if (tile_count < 2) return;
+    $display("axil_reset: case %s, EDGE_THRESHOLD %0d, CAPTURE %0d", case_name, settings_memory[1], settings_memory[2]);
+    write_settings();
+    reset_drivers();
+    clear_summaries();
+    pixel_gate[1] = 1'b0;
+    start_entries(0, tile_count);
+    wait_entry_sent(0, 64);
+
+    // requests on the port when the reset falls
+    @(posedge axil_clk);
+    #(DRIVE_SKEW);
+    s_axil_araddr  = REG_CAPTURE;
+    s_axil_arvalid = 1'b1;
+    s_axil_awaddr  = REG_EDGE_THRESHOLD;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata   = 32'h77;
+    s_axil_wstrb   = 4'hF;
+    s_axil_wvalid  = 1'b1;
+    @(posedge axil_clk);
+    #0.3;
+    axil_rst_n = 1'b0;
+    $display("axil_rst_n falls at core cycle %0d", core_cycle);
+    for (int i = 0; i < 20; i++) begin
+      @(posedge axil_clk);
+      ar_take = s_axil_arvalid && s_axil_arready;
+      aw_take = s_axil_awvalid && s_axil_awready;
+      w_take  = s_axil_wvalid && s_axil_wready;
+      #(DRIVE_SKEW);
+      if (ar_take) s_axil_arvalid = 1'b0;
+      if (aw_take) s_axil_awvalid = 1'b0;
+      if (w_take)  s_axil_wvalid  = 1'b0;
+      // fresh requests wait across the release
+      if (i == 8) begin
+        s_axil_araddr  = REG_CAPTURE;
+        s_axil_arvalid = 1'b1;
+        s_axil_awaddr  = REG_OUTLIER;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata   = 32'h123;
+        s_axil_wstrb   = 4'hF;
+        s_axil_wvalid  = 1'b1;
+      end
+    end
+    @(posedge axil_clk);
+    #0.3;
+    axil_rst_n = 1'b1;
+    $display("axil_rst_n rises at core cycle %0d", core_cycle);
+
+    // both requests complete
+    read_done  = 1'b0;
+    write_done = 1'b0;
+    cycle = 0;
+    while (!(read_done && write_done) && cycle < AXIL_TIMEOUT) begin
+      @(posedge axil_clk);
+      ar_take = s_axil_arvalid && s_axil_arready;
+      aw_take = s_axil_awvalid && s_axil_awready;
+      w_take  = s_axil_wvalid && s_axil_wready;
+      cycle++;
+      if (s_axil_rvalid && s_axil_rready) begin
+        read_done = 1'b1;
+        read_data = s_axil_rdata;
+        read_response = s_axil_rresp;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        write_done = 1'b1;
+        write_response = s_axil_bresp;
+      end
+      #(DRIVE_SKEW);
+      if (ar_take) s_axil_arvalid = 1'b0;
+      if (aw_take) s_axil_awvalid = 1'b0;
+      if (w_take)  s_axil_wvalid  = 1'b0;
+    end
+    if (!read_done || !write_done) begin
+      fail("axil_reset: requests presented at the release did not complete");
+    end else begin
+      if (read_data !== 32'd24 || read_response !== RESP_OKAY) begin
+        fail($sformatf("axil_reset: CAPTURE read after reset gave 0x%08h response %b, expected 24 OKAY",
+                       read_data, read_response));
+      end
+      if (write_response !== RESP_OKAY) begin
+        fail("axil_reset: write after reset not OKAY");
+      end
+    end
+    expect_reg(REG_OUTLIER, 32'h123, "write presented at the axil release");
+    write_reg(REG_OUTLIER, 32'd8);
+    expect_reset_settings("after axil reset");
+
+    // the running tile keeps its settings, the next one samples the rewritten set
+    write_settings();
+    pixel_gate[1] = 1'b1;
+    wait_results("after axil reset");
+    check_counters(0, tile_count, 1'b1);
+  endtask

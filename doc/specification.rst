@@ -95,9 +95,10 @@ A seed byte holds inside (bit 7), edge (bit 6) and label (bits 5:0).
 Edge marking
 ~~~~~~~~~~~~
 
-After the last trapezoid, each pixel *p* is compared with its four neighbours
-north, west, east and south that lie inside the tile. The tile border is never
-an edge. *p* is an edge pixel when some neighbour *q* differs from it in
+After the last trapezoid, each pixel *p* is compared with those of its four
+neighbours north, west, east and south that lie inside the tile. A pixel on
+the tile border is therefore compared too, but never with the outside of the
+tile, so the border itself never makes an edge. *p* is an edge pixel when some neighbour *q* differs from it in
 inside, or both are inside with different labels. A space pixel that is an
 edge takes the label of its first inside neighbour in the order north, west,
 east, south. Inside pixels keep their own label.
@@ -415,10 +416,15 @@ Settings reach the units as ``tile_*`` signals from ``core_status``, sampled at
      - ``item_valid``, ``item_ready``, ``item_kind[1:0]``, and the fields below
      - One item a tile start (kind 1), a point (kind 0) or a tile end
        (kind 2).
-   * - ``classifier`` to ``edge_extractor``
+   * - ``core_status`` to ``edge_extractor``
      - ``drained``
      - No tile is left in the queue, the EPE unit or the classifier. A tile's
-       first beat is accepted only while it is high.
+       first beat is taken only while it is high.
+   * - ``edge_extractor`` to ``tile_control``
+     - ``probe_tile[7:0]``, ``map_ready`` (back, registered)
+     - The tile number of the waiting first beat, and whether its map is
+       finished, an older map is due to be dropped, or the tile is missing.
+       The first beat is taken only while ``map_ready`` is high.
    * - ``edge_extractor`` to ``core_status``
      - ``tile_start``
      - The first beat of a tile is accepted. Settings are sampled.

@@ -6,7 +6,8 @@ module edge_mark_word (
   input  logic [7:0][6:0] below,
   input  logic [6:0]      left,
   input  logic [6:0]      right,
-  input  logic            border_row,
+  input  logic            top_row,
+  input  logic            bottom_row,
   input  logic            first_word,
   input  logic            last_word,
   output logic [63:0]     marked
@@ -19,7 +20,10 @@ module edge_mark_word (
 
   logic [7:0][6:0] west;
   logic [7:0][6:0] east;
-  logic [7:0]      border;
+  logic [7:0]      has_north;
+  logic [7:0]      has_west;
+  logic [7:0]      has_east;
+  logic [7:0]      has_south;
   logic [7:0]      edge_pixel;
   logic [7:0][5:0] label;
 
@@ -31,26 +35,31 @@ module edge_mark_word (
     end
   end
 
-  // the tile border is never an edge
+  // Leave out only the neighbours beyond the tile border. A border pixel is
+  // still an edge against its neighbours inside the tile.
   always_comb begin
-    border    = {8{border_row}};
-    border[0] = border[0] | first_word;
-    border[7] = border[7] | last_word;
+    has_north    = {8{~top_row}};
+    has_south    = {8{~bottom_row}};
+    has_west     = 8'hff;
+    has_east     = 8'hff;
+    has_west[0]  = ~first_word;
+    has_east[7]  = ~last_word;
   end
 
   // a space edge pixel takes its first inside neighbour in N, W, E, S order
   always_comb begin
     for (int pixel = 0; pixel < 8; pixel++) begin
-      edge_pixel[pixel] = ~border[pixel]
-                        & (differs(center[pixel], above[pixel]) | differs(center[pixel], west[pixel])
-                         | differs(center[pixel], east[pixel]) | differs(center[pixel], below[pixel]));
+      edge_pixel[pixel] = (has_north[pixel] & differs(center[pixel], above[pixel]))
+                        | (has_west[pixel] & differs(center[pixel], west[pixel]))
+                        | (has_east[pixel] & differs(center[pixel], east[pixel]))
+                        | (has_south[pixel] & differs(center[pixel], below[pixel]));
       if (center[pixel][6] || !edge_pixel[pixel])
         label[pixel] = center[pixel][5:0];
-      else if (above[pixel][6])
+      else if (has_north[pixel] && above[pixel][6])
         label[pixel] = above[pixel][5:0];
-      else if (west[pixel][6])
+      else if (has_west[pixel] && west[pixel][6])
         label[pixel] = west[pixel][5:0];
-      else if (east[pixel][6])
+      else if (has_east[pixel] && east[pixel][6])
         label[pixel] = east[pixel][5:0];
       else
         label[pixel] = below[pixel][5:0];

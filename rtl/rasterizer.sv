@@ -457,7 +457,8 @@ module rasterizer (
     .below      (chain1[1]),
     .left       (chain0_tail),
     .right      (chain0[16][6:0]),
-    .border_row (finish_index[8:4] == 5'd1),
+    .top_row    (finish_index[8:4] == 5'd1),
+    .bottom_row (1'b0),
     .first_word (finish_index[3:0] == 4'd0),
     .last_word  (finish_index[3:0] == 4'd15),
     .marked     (marked[0])
@@ -469,7 +470,8 @@ module rasterizer (
     .below      (chain0[1]),
     .left       (chain1[2][55:49]),
     .right      (fresh[1][6:0]),
-    .border_row (finish_index[8:4] == 5'd16),
+    .top_row    (1'b0),
+    .bottom_row (finish_index[8:4] == 5'd16),
     .first_word (finish_index[3:0] == 4'd0),
     .last_word  (finish_index[3:0] == 4'd15),
     .marked     (marked[1])

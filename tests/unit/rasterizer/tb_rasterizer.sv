@@ -153,21 +153,21 @@ module tb_rasterizer;
       int c = index % 128;
       logic [7:0] p = filled[r][c];
       logic [7:0] n [4];
+      logic present [4];
       logic is_edge = 1'b0;
       logic [5:0] label = p[5:0];
-      image[r][c] = p;
-      if (r == 0 || r == 31 || c == 0 || c == 127)
-        continue;
-      n[0] = filled[r - 1][c];
-      n[1] = filled[r][c - 1];
-      n[2] = filled[r][c + 1];
-      n[3] = filled[r + 1][c];
+      // neighbours beyond the tile border are left out, border pixels are still compared
+      present = '{r > 0, c > 0, c < 127, r < 31};
+      n[0] = filled[(r > 0) ? r - 1 : r][c];
+      n[1] = filled[r][(c > 0) ? c - 1 : c];
+      n[2] = filled[r][(c < 127) ? c + 1 : c];
+      n[3] = filled[(r < 31) ? r + 1 : r][c];
       for (int k = 0; k < 4; k++)
-        if ((p[7] != n[k][7]) || (p[7] && n[k][7] && p[5:0] != n[k][5:0]))
+        if (present[k] && ((p[7] != n[k][7]) || (p[7] && n[k][7] && p[5:0] != n[k][5:0])))
           is_edge = 1'b1;
       if (is_edge && !p[7]) begin
         for (int k = 3; k >= 0; k--)
-          if (n[k][7])
+          if (present[k] && n[k][7])
             label = n[k][5:0];
       end
       image[r][c] = {p[7], is_edge, label};
@@ -419,6 +419,31 @@ module tb_rasterizer;
     push_word(trapezoid(4, 27, 4, 123, 4, 123, 11, 1'b1));
     run_tiles(1);
     $display("rasterizer: tile 1 took %0d cycles (fill %0d, edge %0d)", last_total, last_fill, last_edge);
+
+    $display("rasterizer: border edges only, a full-tile feature with a corner pixel");
+    push_word(header(8'd178, 1'b0));
+    push_word(trapezoid(0, 31, 0, 127, 0, 127, 63, 1'b0));
+    push_word(trapezoid(31, 31, 127, 127, 127, 127, 0, 1'b1));
+    run_tiles(1);
+
+    $display("rasterizer: border edges on every side");
+    push_word(header(8'd179, 1'b0));
+    push_word(trapezoid(0, 31, 0, 127, 0, 127, 40, 1'b0));
+    push_word(trapezoid(0, 0, 0, 0, 0, 0, 41, 1'b0));
+    push_word(trapezoid(0, 3, 60, 62, 60, 62, 42, 1'b0));
+    push_word(trapezoid(10, 12, 0, 0, 0, 0, 43, 1'b0));
+    push_word(trapezoid(20, 22, 127, 127, 127, 127, 44, 1'b0));
+    push_word(trapezoid(31, 31, 0, 127, 0, 127, 45, 1'b0));
+    push_word(trapezoid(30, 30, 64, 64, 64, 64, 45, 1'b0));
+    push_word(trapezoid(0, 31, 100, 100, 100, 100, 46, 1'b1));
+    run_tiles(1);
+    push_word(header(8'd180, 1'b0));
+    push_word(trapezoid(0, 0, 5, 9, 5, 9, 1, 1'b0));
+    push_word(trapezoid(31, 31, 70, 80, 70, 80, 2, 1'b0));
+    push_word(trapezoid(4, 6, 0, 0, 0, 0, 3, 1'b0));
+    push_word(trapezoid(25, 27, 127, 127, 127, 127, 4, 1'b0));
+    push_word(trapezoid(0, 31, 126, 126, 126, 126, 5, 1'b1));
+    run_tiles(1);
 
     $display("rasterizer: overlapping labels");
     push_word(header(8'd2, 1'b0));

@@ -44,8 +44,12 @@ if {[file exists design.json]} {
 if {[info exists ::env(SYNTH_FILES)]} {
     set files $::env(SYNTH_FILES)
 }
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
-read_rtl -top $top -parameter LANES=$lanes {*}$files
+# take the RTL's lane count unless a study run sets another
+if {[info exists ::env(LANES)]} {
+    read_rtl -top $top -parameter LANES=$::env(LANES) {*}$files
+} else {
+    read_rtl -top $top {*}$files
+}
 
 # read the flow constraints, which source the signoff helper
 read_sdc -read_dir [file normalize constraints] -read_dir /opt/signoff constraints/flow.sdc

@@ -11,6 +11,8 @@ module edge_extractor (
   input  logic        s_pix_tvalid,
   output logic        s_pix_tready,
   input  logic        drained,
+  input  logic        map_ready,
+  output logic [7:0]  probe_tile,
   output logic        tile_start,
   input  logic [7:0]  tile_edge_threshold,
   output logic        tile_open,
@@ -143,11 +145,14 @@ module edge_extractor (
   // frame the beats into tiles
   // A new tile waits until every token of the previous one has left and
   // drained has fallen once since that tile's start marker was written,
-  // because drained may lag the queue by a few cycles.
+  // because drained may lag the queue by a few cycles. It also waits until
+  // its distance map is ready or known missing, so that the pixels of a tile
+  // never stall on the map halfway through and every tile takes the same
+  // time after its map.
   always_comb begin
     credit        = reserved < 4'(BUFFER_DEPTH);
     discard       = beat_valid & ~tile_open & ~beat_first;
-    open_tile     = beat_valid & ~tile_open & beat_first & drained & ~awaiting_drain & (reserved == 4'd0);
+    open_tile     = beat_valid & ~tile_open & beat_first & drained & map_ready & ~awaiting_drain & (reserved == 4'd0);
     cut           = beat_valid & tile_open & beat_first & credit;
     accept        = beat_valid & tile_open & ~beat_first & credit;
     take          = open_tile | accept;
@@ -162,6 +167,7 @@ module edge_extractor (
   end
 
   assign tile_start = open_tile;
+  assign probe_tile = beat_tile;
 
   always_ff @(posedge clk) begin
     if (reset) begin

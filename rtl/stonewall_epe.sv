@@ -1,7 +1,7 @@
 // Stonewall-EPE edge placement error engine
 
 module stonewall_epe #(
-  parameter int LANES = 4
+  parameter int LANES = 8
 ) (
   input  logic        core_clk,
   input  logic        axil_clk,
@@ -80,6 +80,8 @@ module stonewall_epe #(
   // tile settings
   logic        tile_start;
   logic        drained;
+  logic        map_ready;
+  logic [7:0]  probe_tile;
   logic        tile_point_records;
   logic        tile_feature_records;
   logic [7:0]  tile_edge_threshold;
@@ -363,6 +365,8 @@ module stonewall_epe #(
     .raster_discard (raster_discard),
     .raster_active  (raster_active),
     .fifo_empty     (fifo_empty),
+    .probe_tile     (probe_tile),
+    .map_ready      (map_ready),
     .dt_start       (dt_start),
     .dt_seed_slot   (dt_seed_slot),
     .dt_dist_slot   (dt_dist_slot),
@@ -426,6 +430,8 @@ module stonewall_epe #(
     .s_pix_tvalid        (s_pix_tvalid),
     .s_pix_tready        (s_pix_tready),
     .drained             (drained),
+    .map_ready           (map_ready),
+    .probe_tile          (probe_tile),
     .tile_start          (tile_start),
     .tile_edge_threshold (tile_edge_threshold),
     .tile_open           (tile_open),

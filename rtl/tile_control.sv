@@ -21,6 +21,8 @@ module tile_control (
   input  logic       dt_done,
   output logic       dt_busy,
 
+  input  logic [7:0] probe_tile,
+  output logic       map_ready,
   input  logic       lookup,
   input  logic [7:0] lookup_tile,
   output logic       lookup_found,
@@ -113,6 +115,42 @@ module tile_control (
       if (((dist_state[i] == FILLING) || (dist_state[i] == FULL)) && is_newer(dist_tile[i], lookup_tile))
         newer_held = 1'b1;
     end
+  end
+
+  // Tell the extractor when the map of its next tile is ready, or when the
+  // lookup will not wait for it: the tile is missing or an older map is due
+  // to be dropped first.
+  logic probe_found;
+  logic probe_older;
+  logic probe_held;
+  logic probe_newer;
+
+  always_comb begin
+    probe_found = 1'b0;
+    probe_older = 1'b0;
+    probe_held  = raster_active && (raster_tile == probe_tile);
+    probe_newer = raster_active && is_newer(raster_tile, probe_tile);
+    for (int i = 0; i < 2; i++) begin
+      if ((dist_state[i] == FULL) && (dist_tile[i] == probe_tile))
+        probe_found = 1'b1;
+      if ((dist_state[i] == FULL) && is_older(dist_tile[i], probe_tile))
+        probe_older = 1'b1;
+      if (((seed_state[i] == FILLING) || (seed_state[i] == FULL)) && (seed_tile[i] == probe_tile))
+        probe_held = 1'b1;
+      if ((dist_state[i] == FILLING) && (dist_tile[i] == probe_tile))
+        probe_held = 1'b1;
+      if (((seed_state[i] == FILLING) || (seed_state[i] == FULL)) && is_newer(seed_tile[i], probe_tile))
+        probe_newer = 1'b1;
+      if (((dist_state[i] == FILLING) || (dist_state[i] == FULL)) && is_newer(dist_tile[i], probe_tile))
+        probe_newer = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      map_ready <= 1'b0;
+    else
+      map_ready <= probe_found | probe_older | (!probe_held && ((fifo_empty && !raster_active) || probe_newer));
   end
 
   // Answer at most once, one step a cycle: drop, find, wait or abort

@@ -52,6 +52,8 @@ module tb_edge_extractor;
     .s_pix_tvalid        (s_pix_tvalid),
     .s_pix_tready        (s_pix_tready),
     .drained             (drained),
+    .map_ready           (1'b1),
+    .probe_tile          (),
     .tile_start          (tile_start),
     .tile_edge_threshold (tile_edge_threshold),
     .tile_open           (tile_open),

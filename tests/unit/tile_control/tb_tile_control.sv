@@ -32,6 +32,8 @@ module tb_tile_control;
   logic       copy_seed_slot;
   logic       copy_dist_slot;
   logic       drop_event;
+  logic [7:0] probe_tile = 8'd0;
+  logic       map_ready;
 
   tile_control u_tile_control (.*);
 

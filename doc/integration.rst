@@ -86,5 +86,8 @@ Scan
 Sixteen chains, each within one clock domain: chains 0 to 13 on
 ``core_clk``, chain 14 on ``axil_clk`` and chain 15 on ``mask_clk``. The pins
 of chains 14 and 15 are on the north edge and the others on the south edge.
-The chains invert (the kit's scan flip-flop has only an inverted output), and
-the chip's scan controller must allow for it.
+The kit's scan flip-flop has only an inverted output, so the flops of a chain
+alternate in polarity. Each chain ends in an inverter or a buffer chosen so
+that ``scan_out`` follows ``scan_in`` without inversion. Chains 0 to 13 hold
+1,074 or 1,075 flops, chain 14 holds 84 and chain 15 holds 173, by the scan
+shift simulation of the trial placement.

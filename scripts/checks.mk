@@ -1,0 +1,26 @@
+# Project checks: reset X check and scan shift
+
+NETLIST    ?= build/synth/stonewall_epe.v
+PLACED_DEF ?= build/flow/stonewall_epe_placed.def
+
+-include tools/xcheck.mk
+-include tools/scan.mk
+
+.PHONY: xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks
+
+xcheck: $(NETLIST)
+	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(NETLIST) --build build/checks/xcheck
+
+xcheck-bad-input:
+	XCHECK_SIM="$(XCHECK_SIM)" TEST_DIR=build/checks/xcheck_bad tests/xcheck/bad_input.sh
+
+scan-shift: $(PLACED_DEF)
+	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
+	    scripts/scan_shift --def $(PLACED_DEF) --build build/checks/scan
+
+# The bad inputs are edited copies of the netlist that scan-shift wrote.
+scan-shift-bad-input: scan-shift
+	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
+	    SCAN_BUILD=build/checks/scan TEST_DIR=build/checks/scan_bad tests/scan/bad_input.sh
+
+checks: xcheck xcheck-bad-input scan-shift scan-shift-bad-input

@@ -374,13 +374,10 @@ module edge_extractor (
   end
 
   always_ff @(posedge gated_clk) begin
-    point_delay[8]    <= candidate;
-    negative_delay[8] <= candidate_negative;
     for (int i = 0; i < 4; i++) begin
-      magnitude_first[i]           <= candidate_magnitude[i];
-      rise_behind_first[i]         <= candidate_rise_behind[i];
-      rise_ahead_first[i]          <= candidate_rise_ahead[i];
-      direction_delay[8][2*i +: 2] <= pixel_direction[i];
+      magnitude_first[i]   <= candidate_magnitude[i];
+      rise_behind_first[i] <= candidate_rise_behind[i];
+      rise_ahead_first[i]  <= candidate_rise_ahead[i];
     end
   end
 
@@ -395,7 +392,12 @@ module edge_extractor (
     );
   end
 
+  // carry each group's points alongside the divider
   always_ff @(posedge gated_clk) begin
+    point_delay[8]    <= candidate;
+    negative_delay[8] <= candidate_negative;
+    for (int i = 0; i < 4; i++)
+      direction_delay[8][2*i +: 2] <= pixel_direction[i];
     for (int s = 9; s <= STAGES; s++) begin
       point_delay[s]     <= point_delay[s - 1];
       negative_delay[s]  <= negative_delay[s - 1];

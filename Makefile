@@ -51,4 +51,4 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
 
-ci: model-test cases-check unit signoff-ci place floorplan-check equivalence early
+ci: model-test cases-check unit signoff-ci place floorplan-check equivalence equivalence-test early checks

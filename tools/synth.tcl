@@ -51,6 +51,10 @@ if {[info exists ::env(LANES)]} {
     read_rtl -top $top {*}$files
 }
 
+# Keep the reset bypass gates as instantiated, so that with scan_mode at 0
+# no raw reset port reaches the logic through a folded mux.
+set_dont_touch [get_cells -hierarchical {*select.u_select *select.u_mode_inverter}]
+
 # read the flow constraints, which source the signoff helper
 read_sdc -read_dir [file normalize constraints] -read_dir /opt/signoff constraints/flow.sdc
 

@@ -27,6 +27,7 @@
     "rtl/raster_edge_step.sv",
     "rtl/raster_setup.sv",
     "rtl/rasterizer.sv",
+    "rtl/reset_select.sv",
     "rtl/reset_control.sv",
     "rtl/result_output.sv",
     "rtl/seed_buffer.sv",

@@ -77,12 +77,53 @@ module reset_control (
   end
 
   // bypass the synchronizers in scan mode
-  assign core_hold       = scan_mode ? ~core_rst_n : core_request;
-  assign core_reset      = scan_mode ? ~core_rst_n : core_reset_q;
-  assign core_trap_reset = scan_mode ? ~mask_rst_n : core_trap_reset_q;
-  assign mask_hold       = scan_mode ? ~mask_rst_n : (mask_request | core_request_in_mask);
-  assign mask_reset      = scan_mode ? ~mask_rst_n : mask_reset_q;
-  assign axil_hold       = scan_mode ? ~axil_rst_n : axil_request;
-  assign axil_reset      = scan_mode ? ~axil_rst_n : axil_reset_q;
+  reset_select u_core_hold_select (
+    .scan_mode    (scan_mode),
+    .port_reset   (~core_rst_n),
+    .synchronized (core_request),
+    .selected     (core_hold)
+  );
+
+  reset_select u_core_reset_select (
+    .scan_mode    (scan_mode),
+    .port_reset   (~core_rst_n),
+    .synchronized (core_reset_q),
+    .selected     (core_reset)
+  );
+
+  reset_select u_core_trap_reset_select (
+    .scan_mode    (scan_mode),
+    .port_reset   (~mask_rst_n),
+    .synchronized (core_trap_reset_q),
+    .selected     (core_trap_reset)
+  );
+
+  reset_select u_mask_hold_select (
+    .scan_mode    (scan_mode),
+    .port_reset   (~mask_rst_n),
+    .synchronized (mask_request | core_request_in_mask),
+    .selected     (mask_hold)
+  );
+
+  reset_select u_mask_reset_select (
+    .scan_mode    (scan_mode),
+    .port_reset   (~mask_rst_n),
+    .synchronized (mask_reset_q),
+    .selected     (mask_reset)
+  );
+
+  reset_select u_axil_hold_select (
+    .scan_mode    (scan_mode),
+    .port_reset   (~axil_rst_n),
+    .synchronized (axil_request),
+    .selected     (axil_hold)
+  );
+
+  reset_select u_axil_reset_select (
+    .scan_mode    (scan_mode),
+    .port_reset   (~axil_rst_n),
+    .synchronized (axil_reset_q),
+    .selected     (axil_reset)
+  );
 
 endmodule

@@ -30,7 +30,7 @@ build=${BENCH_BUILD:-build/bench}
 design_files=${BENCH_DESIGN_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 
 # behavioural models of the macros and of the clock-gate cell
-models="models/fakeram_256x64.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v models/fakeregfile_32x46.v models/cells/ICGx1_ASAP7_75t_R.v"
+models="models/fakeram_256x64.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v models/fakeregfile_32x46.v models/cells/ICGx1_ASAP7_75t_R.v models/cells/INVx1_ASAP7_75t_R.v models/cells/AO22x1_ASAP7_75t_R.v"
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null || echo 0.909)
 
 echo "run list:"

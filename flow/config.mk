@@ -49,3 +49,8 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/layer_rc.tcl
 export NUM_CORES           = 8
 export SKIP_REPORT_METRICS = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Later stages keep their settings in files of their own, so that a change
+# there restarts the flow from that stage only.
+include $(PROJECT)/flow/cts.mk
+include $(PROJECT)/flow/route.mk

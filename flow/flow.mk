@@ -7,6 +7,8 @@ RESULTS      := $(FLOW_BUILD)/results/asap7/stonewall_epe/base
 NETLIST      := $(SYNTH_BUILD)/stonewall_epe.v
 PLACED_DEF   := $(FLOW_BUILD)/stonewall_epe_placed.def
 PLACE_PICTURE := doc/images/placed.png
+ROUTED_PICTURE := doc/images/routed.png
+IMAGE_SCALE   ?= convert
 
 # The platform sets its own list of barred cells, so ours goes on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* SDF* ICG*
@@ -20,8 +22,14 @@ DESIGN_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 SYNTH_INPUTS  := $(SYNTH_SCRIPT) $(DESIGN_FILES) design.json $(wildcard constraints/*.sdc)
 FLOOR_INPUTS  := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS  := flow/post_place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+CTS_INPUTS    := flow/cts.mk flow/cts.tcl flow/post_cts.tcl
+GRT_INPUTS    := flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
+ROUTE_INPUTS  := flow/route.mk
+FINAL_INPUTS  := flow/layer_rc.tcl
+VIEW_INPUTS   := flow/views.tcl constraints/func.sdc constraints/clocks_func.sdc constraints/interfaces.sdc
+VIEWS         := build/views
 
-.PHONY: synth floorplan place place-picture floorplan-check FORCE
+.PHONY: synth floorplan place place-picture floorplan-check cts global-route route final views routed-picture targets-check FORCE
 FORCE:
 
 # Each stage restarts only when the content of its inputs changes: a stamp
@@ -34,8 +42,18 @@ $(STAMPS)/%.sum: FORCE
 INPUTS_synth     = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOOR_INPUTS) $(NETLIST)
 INPUTS_place     = $(PLACE_INPUTS) $(RESULTS)/2_floorplan.odb
+INPUTS_cts       = $(CTS_INPUTS) $(RESULTS)/3_3_place_gp.odb
+INPUTS_grt       = $(GRT_INPUTS) $(RESULTS)/4_cts.odb
+INPUTS_route     = $(ROUTE_INPUTS) $(RESULTS)/5_1_grt.odb
+INPUTS_final     = $(FINAL_INPUTS) $(RESULTS)/5_route.odb
+INPUTS_views     = $(VIEW_INPUTS) $(RESULTS)/6_final.gds
 $(STAMPS)/floorplan.sum: $(NETLIST)
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb
+$(STAMPS)/cts.sum: $(RESULTS)/3_3_place_gp.odb
+$(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb
+$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb
+$(STAMPS)/final.sum: $(RESULTS)/5_route.odb
+$(STAMPS)/views.sum: $(RESULTS)/6_final.gds
 
 synth: $(NETLIST)
 
@@ -58,6 +76,57 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sum
 $(PLACED_DEF): $(RESULTS)/3_3_place_gp.odb flow/write_def.tcl
 	PLACED_DB=$< PLACED_DEF=$@ $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
 
+# Timing repair and legalization after placement, then the clock trees
+# and their repair at both corners.
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.* $(RESULTS)/4_*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+# Judge a change here: detailed routing starts only from a global route
+# without overflow.
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# filler report, final database, DEF, netlist and the merged GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sum
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Hand-off views: GDS, abstract, netlist, constraints, and Liberty and
+# SPEF at each corner, each corner in a session of its own.
+views: $(VIEWS)/stonewall_epe.lef
+
+$(VIEWS)/stonewall_epe.lef: $(STAMPS)/views.sum
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/stonewall_epe.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/stonewall_epe.v
+	for corner in slow typical fast abstract; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) FINAL_DB=$(RESULTS)/6_final.odb \
+	        $(LAYOUT_EXE) -exit -no_init flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(RESULTS)/6_final.gds flow/routed_picture.tcl
+	@mkdir -p $(@D) $(FLOW_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(RESULTS)/6_final.def PICTURE=$(FLOW_BUILD)/pictures/routed_full.png \
+	    $(OPENROAD) -exit -no_init flow/routed_picture.tcl
+	$(IMAGE_SCALE) $(FLOW_BUILD)/pictures/routed_full.png -resize 800x $@
+
 place-picture: $(PLACE_PICTURE)
 
 $(PLACE_PICTURE): $(PLACED_DEF) flow/picture.tcl
@@ -69,3 +138,11 @@ $(PLACE_PICTURE): $(PLACED_DEF) flow/picture.tcl
 floorplan-check: $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) SYNTH_NETLIST=$(NETLIST) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	PLACED_DEF=$(PLACED_DEF) SYNTH_NETLIST=$(NETLIST) sh tests/floorplan/run.sh
+
+# Measure the targets that sign-off leaves to the project on the routed
+# design, and see the measurement fail on a copy with a cell in the keep-out.
+targets-check: $(VIEWS)/stonewall_epe.lef
+	FINAL_DEF=$(RESULTS)/6_final.def SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v SPEF_DIR=$(VIEWS) \
+	    $(OPENROAD) -exit -no_init scripts/measure_targets.tcl
+	FINAL_DEF=$(RESULTS)/6_final.def SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v SPEF_DIR=$(VIEWS) \
+	    sh tests/targets/run.sh

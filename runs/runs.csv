@@ -2,3 +2,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 trial_placement_1,06b5f01+worktree,global placement,-586.3,-26111.2,-9.3,0.0996,,17943.8,56945,scan outputs stitched onto a shared constant net; record in trial_placement.rst
 trial_placement_2,aa1514e+worktree,global placement,-41.2,-159.9,-8.3,0.0995,,17892.4,56586,scan outputs moved alone; even chains left the port on a functional net
 trial_placement_3,aa1514e+worktree,global placement,27.3,0.0,-8.3,0.0995,,17892.4,56586,after the stitching fix; slow-corner setup and fast-corner hold with ideal clocks before any repair
+layout_1_tree,be71e71+worktree,clock tree,0.8,0.0,10.0,,,,,first tree; axil_clk 101.5 ps against core_clk 322.1 ps at the slow corner; record in layout_closure.rst
+layout_1_balanced,be71e71+worktree,clock tree,16.4,0.0,10.0,,,,,seven buffers at the root of axil_clk balance it to core_clk
+layout_1_grt,be71e71+worktree,global route,2.0,0.0,3.8,0,,,,estimates on global routes
+layout_1_routed,be71e71+worktree,routed (sign-off timing),13.8,0.0,5.7,0,0,20001.6,66224,sign-off --only timing: clock slew 89 ps at TT on the leaves that carried macro clock pins; crossings fail on core_rst_n
+layout_2_tree,c6b630a+worktree,clock tree,20.1,0.0,10.0,,,,,new RTL (16777 registers); each macro clock pin on its own copy of the leaf buffer
+layout_2_grt,c6b630a+worktree,global route,15.9,0.0,0.3,0,,,,estimates on global routes
+layout_2_routed,c6b630a+worktree,routed (full sign-off),28.4,0.0,0.7,0,0,20954.4,71858,SIGNOFF FAIL: bench coverage gatesim crossings ir (8.96%); timing clocks drc lvs equiv rtl pass; 74 min

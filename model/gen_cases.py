@@ -556,9 +556,37 @@ def case_settings_clamp(rng):
     return case
 
 
+def case_ahead(rng):
+    case = CaseSpec("ahead", notes=True)
+    case.add(realistic_tile(rng, 0x30), rng,
+             "tile 30: normal. The testbench sends trapezoid tiles 30 to 33 before the first pixel "
+             "beat, so both distance slots and both seed slots fill.")
+    case.add(realistic_tile(rng, 0x31), rng, "tile 31: normal.")
+
+    # every label designed and none printed
+    grid = []
+    for label in range(64):
+        y, x = 2 + 8 * (label // 16), 2 + 8 * (label % 16)
+        grid.append(Feature([rect(y, y + 3, x, x + 3, label)], printed=[]))
+    case.add(TileSpec(0x32, grid), rng,
+             "tile 32: a grid of 64 contacts with labels 0 to 63, none printed, so every feature "
+             "with edge pixels in the window is missing. Its seed slot waits for a free distance "
+             "slot while tile 33 is rasterized into the other one, and each feature record must "
+             "still carry tile 32's own edge pixels.")
+    case.add(realistic_tile(rng, 0x33), rng, "tile 33: normal.")
+
+    # printed edge ten pixels left of the design edge
+    bar = Feature([rect(0, 31, 100, 110, 1)], printed=[rectangle(-0.5, 31.5, 89.5, 110.5)])
+    case.add(TileSpec(0x34, [bar]), rng,
+             "tile 34: one bar designed at columns 100 to 110 and printed from column 90. The "
+             "distances read by the points of its left edge come from the right, through columns "
+             "90 to 99 of the backward pass, in every row.")
+    return case
+
+
 CASES = (case_workload, case_edges, case_empty, case_border, case_open, case_dense,
          case_extremes, case_overlap, case_framing, case_pairing, case_settings,
-         case_settings_clamp)
+         case_settings_clamp, case_ahead)
 
 
 # Output

@@ -11,7 +11,7 @@ from epe_model import COLUMNS, ROWS, Point, Seeds, Trapezoid
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = ("workload", "edges", "empty", "border", "open", "dense", "extremes", "overlap",
-              "framing", "pairing", "settings", "settings_clamp")
+              "framing", "pairing", "settings", "settings_clamp", "ahead")
 
 passed = 0
 failed = 0

@@ -104,6 +104,47 @@
     check_counters(0, tile_count, 1'b1);
   endtask
 
+  // One case with the trapezoid stream tiles_ahead tiles ahead. The first pixel
+  // beat is held until the engine has taken those trapezoid tiles and gone idle,
+  // which leaves a tile in every seed and distance slot.
+  task automatic run_case_ahead(input string name, input int tiles_ahead);
+    logic [31:0] status;
+    int idle_polls = 0;
+    longint start;
+    load_case(name);
+    if (tile_count == 0) return;
+    if (tile_count <= tiles_ahead) begin
+      fail($sformatf("case %s: %0d tile entries, at least %0d needed", name, tile_count, tiles_ahead + 1));
+      return;
+    end
+    write_settings();
+    reset_drivers();
+    clear_summaries();
+    pixel_gate[0] = 1'b0;
+    start_entries(0, tile_count);
+    trap_entry_stop = tiles_ahead;
+
+    // wait for an empty FIFO with the rasterizer and the distance transform idle
+    start = core_cycle;
+    while (idle_polls < 2) begin
+      repeat (200) @(posedge core_clk);
+      read_reg(REG_STATUS, status);
+      idle_polls = (trap_entry >= tiles_ahead && status[4:0] == 5'b10000) ? idle_polls + 1 : 0;
+      if (core_cycle - start > RESULT_TIMEOUT) begin
+        fail($sformatf("case %s: engine not idle with %0d trapezoid tiles taken (STATUS 0x%02h)",
+                       name, tiles_ahead, status));
+        return;
+      end
+    end
+    $display("case %s: %0d trapezoid tiles taken before the first pixel beat, released at core cycle %0d",
+             name, tiles_ahead, core_cycle);
+
+    trap_entry_stop = tile_count;
+    pixel_gate[0] = 1'b1;
+    wait_results(name);
+    check_counters(0, tile_count, 1'b1);
+  endtask
+
   task automatic test_workload();
     longint cycles;
     run_case("workload");
@@ -145,7 +186,8 @@
       names[2] = "border";
       names[3] = "open";
       names[4] = "dense";
-      count = 5;
+      names[5] = "ahead";
+      count = 6;
     end else begin
       names[0] = "extremes";
       names[1] = "overlap";
@@ -157,7 +199,11 @@
     end
     for (int i = 0; i < count; i++) begin
       if (i > 0) pulse_core_reset();
-      run_case(names[i]);
+      if (names[i] == "ahead") begin
+        run_case_ahead(names[i], 4);
+      end else begin
+        run_case(names[i]);
+      end
       if (names[i] == "dense") begin
         $display("FIGURE dense_tile_cycles %0d", dense_interval());
       end
@@ -173,6 +219,8 @@
     run_case("framing");
     pulse_core_reset();
     run_case("pairing");
+    pulse_core_reset();
+    test_map_waits();
   endtask
 
   // every directed case with gaps and stalls on all streams
@@ -229,6 +277,149 @@
     trap_count   += trap_beats[e];
     result_count += result_beats[e];
     tile_count++;
+  endtask
+
+  localparam int TRAP_NONE  = 0;
+  localparam int TRAP_EMPTY = 1;
+  localparam int TRAP_OPEN  = 2;
+  localparam int TRAP_CLOSE = 3;
+
+  // Blank pixel tile of beats beats (0 for none) with one trapezoid beat: none,
+  // an empty tile, a header without tlast, or a trapezoid that covers nothing
+  // with tlast. A tile found with an empty map gives a summary of zeros.
+  task automatic add_paired(input logic [7:0] tile, input int beats, input int trap, input bit abort);
+    int e = tile_count;
+    pixel_beats[e]  = beats;
+    trap_beats[e]   = trap == TRAP_NONE ? 0 : 1;
+    result_beats[e] = beats > 0 ? 5 : 0;
+    entry_tile[e]   = tile;
+    for (int b = 0; b < beats; b++) begin
+      pixel_memory[pixel_first[e] + b] = {b == beats - 1, b == 0, tile, 32'd0};
+    end
+    case (trap)
+      TRAP_EMPTY: trap_memory[trap_first[e]] = {1'b1, 1'b1, 55'd0, tile};
+      TRAP_OPEN:  trap_memory[trap_first[e]] = {1'b0, 1'b1, 55'd0, tile};
+      TRAP_CLOSE: trap_memory[trap_first[e]] = {1'b1, 1'b0, 19'd0, 5'd20, 5'd10, 7'd30, 7'd40, 7'd30, 7'd40, 6'd5};
+      default: ;
+    endcase
+    if (beats > 0) begin
+      result_memory[result_first[e]] = {1'b0, 4'd3, tile, abort, 51'd0};
+      for (int k = 0; k < 4; k++) begin
+        result_memory[result_first[e] + 1 + k] = {k == 3, 4'd4, tile, 2'b00, 2'(k), 48'd0};
+      end
+    end
+    pixel_first[e + 1]  = pixel_first[e] + pixel_beats[e];
+    trap_first[e + 1]   = trap_first[e] + trap_beats[e];
+    result_first[e + 1] = result_first[e] + result_beats[e];
+    pixel_count  += pixel_beats[e];
+    trap_count   += trap_beats[e];
+    result_count += result_beats[e];
+    tile_count++;
+  endtask
+
+  task automatic wait_summaries(input int count, input string what);
+    longint start = core_cycle;
+    while (summary_ends < count) begin
+      @(posedge core_clk);
+      if (core_cycle - start > RESULT_TIMEOUT) begin
+        fail($sformatf("%s: %0d of %0d summaries after %0d cycles", what, summary_ends, count, RESULT_TIMEOUT));
+        return;
+      end
+    end
+  endtask
+
+  // The first beat of a tile waits in the two-entry input buffer until its map is
+  // finished or known missing. A third beat taken while the bench holds back the
+  // trapezoid beat that the map needs means that the tile started too early.
+  localparam int MAP_WAIT_CYCLES = 3000;
+
+  task automatic expect_first_beat_held(input int entry, input string what);
+    repeat (MAP_WAIT_CYCLES) @(posedge core_clk);
+    if (pixel_accepted[entry] > 2) begin
+      fail($sformatf("%s: %0d pixel beats taken before the map could be finished, at most 2 may wait",
+                     what, pixel_accepted[entry]));
+    end else if (pixel_accepted[entry] == 0) begin
+      fail($sformatf("%s: first beat never taken into the input buffer", what));
+    end else begin
+      $display("  %s: %0d beats wait after %0d cycles", what, pixel_accepted[entry], MAP_WAIT_CYCLES);
+    end
+  endtask
+
+  // Each waiting first beat lands behind a tile that is still in flight, so the
+  // map is judged for the waiting beat itself before the engine may take it.
+  // Tile 0e holds one distance slot while tile 0f is transformed, so that newer
+  // tile 15 takes the other slot once 0e is done.
+  task automatic test_map_waits();
+    $display("map waits: first beats held while the map cannot be finished");
+    begin_custom("map waits");
+    add_paired(8'h0E, 1024, TRAP_EMPTY, 1'b0);
+    add_paired(8'h0F, 1024, TRAP_EMPTY, 1'b0);
+    add_paired(8'h15, 0,    TRAP_EMPTY, 1'b0);
+    add_paired(8'h10, 1024, TRAP_OPEN,  1'b0);
+    add_paired(8'h10, 0,    TRAP_CLOSE, 1'b0);
+    add_paired(8'h20, 0,    TRAP_OPEN,  1'b0);
+    add_paired(8'h15, 1024, TRAP_NONE,  1'b0);
+    add_paired(8'h21, 1024, TRAP_NONE,  1'b1);
+    add_paired(8'h20, 0,    TRAP_CLOSE, 1'b0);
+    add_paired(8'h22, 1024, TRAP_EMPTY, 1'b0);
+    reset_drivers();
+    clear_summaries();
+    for (int e = 0; e < tile_count; e++) begin
+      pixel_gate[e] = 1'b0;
+    end
+    abort_required[7] = 1'b1;
+    start_entries(0, tile_count);
+
+    // tile 10 still open in the rasterizer, behind the map of newer tile 15
+    trap_entry_stop = 4;
+    repeat (10000) @(posedge core_clk);
+    pixel_gate[0] = 1'b1;
+    pixel_gate[1] = 1'b1;
+    pixel_gate[3] = 1'b1;
+    wait_summaries(2, "map waits");
+    expect_first_beat_held(3, "tile 10 open behind newer tile 15");
+
+    // missing tile 21 while older tile 20 is still open in the rasterizer
+    trap_entry_stop = 6;
+    pixel_gate[6] = 1'b1;
+    pixel_gate[7] = 1'b1;
+    wait_summaries(4, "map waits");
+    expect_first_beat_held(7, "missing tile 21 behind open older tile 20");
+    trap_entry_stop = tile_count;
+    pixel_gate[9] = 1'b1;
+    wait_results("map waits");
+    wait_inputs_sent();
+    repeat (20) @(posedge core_clk);
+    expect_reg(REG_TILES, 6, "TILES after the map waits");
+    expect_reg(REG_ABORTS, 1, "ABORTS after the map waits");
+    expect_reg(REG_DROPS, 1, "DROPS after the map waits");
+    expect_reg(REG_ERRORS, 32'hC, "ERRORS after the map waits");
+  endtask
+
+  // The same wait for a first beat that reaches an idle engine with an empty
+  // input buffer. The revision A RTL fails it, so it stays out of the run list
+  // until the RTL is fixed: the first beat is taken in the cycle it arrives, on
+  // a map_ready judged for the stale contents of the buffer.
+  task automatic test_idle_first_beat();
+    $display("idle first beat: tile 10 open behind newer tile 15, engine idle");
+    begin_custom("idle first beat");
+    add_paired(8'h15, 0,    TRAP_EMPTY, 1'b0);
+    add_paired(8'h10, 1024, TRAP_OPEN,  1'b0);
+    add_paired(8'h10, 0,    TRAP_CLOSE, 1'b0);
+    add_paired(8'h15, 1024, TRAP_NONE,  1'b0);
+    reset_drivers();
+    clear_summaries();
+    for (int e = 0; e < tile_count; e++) begin
+      pixel_gate[e] = 1'b0;
+    end
+    start_entries(0, tile_count);
+    trap_entry_stop = 2;
+    repeat (6000) @(posedge core_clk);
+    pixel_gate[1] = 1'b1;
+    expect_first_beat_held(1, "tile 10 open behind newer tile 15");
+    trap_entry_stop = tile_count;
+    pixel_gate[3] = 1'b1;
+    wait_results("idle first beat");
   endtask
 
   // wait until the pixel driver took entry's beats

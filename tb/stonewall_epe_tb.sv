@@ -191,6 +191,7 @@ module stonewall_epe_tb;
     else if (test_name == "axil_reset") test_axil_reset();
     else if (test_name == "phases") test_phases();
     else if (test_name == "stress") test_stress();
+    else if (test_name == "idle_first_beat") test_idle_first_beat();
     else fail($sformatf("unknown test %s", test_name));
     repeat (20) @(posedge core_clk);
     finish_run();

@@ -234,8 +234,9 @@ starts to judge pixel tile *n*, it looks for the trapezoid tile *n*:
 * A finished distance map of an older tile is dropped (``ERRORS.TRAP_DROPPED``
   is set and ``DROPS`` counts it). The search goes on.
 * If the map of tile *n* is finished, it is used.
-* If tile *n*, or an older tile, is still being rasterized or transformed,
-  the engine waits.
+* If tile *n* is still being rasterized, waits in a seed buffer or is being
+  transformed, the engine waits. An older tile in progress does not hold
+  tile *n* back, because its map would only be dropped.
 * Otherwise, if the trapezoid FIFO is empty and no tile is being rasterized,
   or if a newer tile is already held, tile *n* is missing. The pixel tile is
   then processed with the ``ABORT`` bit in its summary: points are counted,

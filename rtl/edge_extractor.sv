@@ -43,6 +43,7 @@ module edge_extractor (
   logic [7:0]  tile_number;
   logic        end_framing;
   logic        awaiting_drain;
+  logic        first_seen;
   logic [3:0]  reserved;
 
   logic        credit;
@@ -148,11 +149,13 @@ module edge_extractor (
   // because drained may lag the queue by a few cycles. It also waits until
   // its distance map is ready or known missing, so that the pixels of a tile
   // never stall on the map halfway through and every tile takes the same
-  // time after its map.
+  // time after its map. map_ready is registered from probe_tile, so the
+  // first beat must have waited at the buffer head for one cycle before
+  // map_ready describes its own tile.
   always_comb begin
     credit        = reserved < 4'(BUFFER_DEPTH);
     discard       = beat_valid & ~tile_open & ~beat_first;
-    open_tile     = beat_valid & ~tile_open & beat_first & drained & map_ready & ~awaiting_drain & (reserved == 4'd0);
+    open_tile     = beat_valid & ~tile_open & beat_first & first_seen & drained & map_ready & ~awaiting_drain & (reserved == 4'd0);
     cut           = beat_valid & tile_open & beat_first & credit;
     accept        = beat_valid & tile_open & ~beat_first & credit;
     take          = open_tile | accept;
@@ -176,6 +179,7 @@ module edge_extractor (
       tile_number    <= '0;
       end_framing    <= 1'b0;
       awaiting_drain <= 1'b0;
+      first_seen     <= 1'b0;
       framing_event  <= 1'b0;
     end else begin
       if (open_tile)
@@ -191,6 +195,7 @@ module edge_extractor (
       if (token_end)
         end_framing <= cut | early_or_late;
       awaiting_drain <= start_written | (awaiting_drain & drained);
+      first_seen     <= beat_valid & ~tile_open & beat_first & ~open_tile;
       framing_event  <= framing_error;
     end
   end

@@ -40,7 +40,7 @@ tests/cases/. The state of each test is in the README's table.
      - Both streams carry the tile number. Tiles pair by number, a pixel tile
        without its trapezoid tile is aborted, and an older trapezoid tile is
        dropped.
-     - runs ``reset_core``, ``reset_mask``, ``reset_axil``, case ``pairing``
+     - runs ``core_reset``, ``mask_reset``, ``axil_reset``, case ``pairing``
    * - R4
      - A handshake completes at the first edge after a reset is asserted.
      - high
@@ -83,7 +83,7 @@ tests/cases/. The state of each test is in the README's table.
      - Counters and sticky flags are core registers read by the register
        file. Each register request acts on its rising edge in the core,
        exactly once.
-     - run ``events``: single events at both core phases, single clears
+     - run ``phases``: single events at both core phases, single clears
    * - R10
      - With the two clocks exactly aligned in the SDC, 12 ps of pin
        misalignment turns a passing hold path into a failure.
@@ -136,13 +136,14 @@ tests/cases/. The state of each test is in the README's table.
      - Tile *n* is missing when no slot or rasterizer holds it and either the
        FIFO is empty with the rasterizer idle, or a newer tile is held. A
        mask reset drops the rasterizer's unfinished tile.
-     - case ``pairing``, run ``reset_mask``
+     - case ``pairing``, both ``mask_reset`` runs
    * - S4
      - A closed clock gate keeps a unit from seeing the synchronous reset.
      - high
      - Every functional clock gate is enabled while its domain's reset is
        high, and the reset lasts at least one full cycle.
-     - run ``reset_core`` with the pixel source paused mid-tile
+     - run ``core_reset`` with seed 2, whose pixel source pauses mid-tile
+       for 200 cycles before the reset
    * - S5
      - An asynchronously asserted reset drops a handshake inside the source's
        setup window, and settings flops reset at different edges.
@@ -157,4 +158,4 @@ tests/cases/. The state of each test is in the README's table.
      - medium
      - A tile's first beat waits until the previous summary is queued, and
        every setting is sampled at that edge.
-     - run ``axil``: settings written while a tile runs
+     - run ``registers``: settings written while a tile runs

@@ -221,6 +221,8 @@
     run_case("pairing");
     pulse_core_reset();
     test_map_waits();
+    pulse_core_reset();
+    test_idle_first_beat();
   endtask
 
   // every directed case with gaps and stalls on all streams
@@ -397,9 +399,8 @@
   endtask
 
   // The same wait for a first beat that reaches an idle engine with an empty
-  // input buffer. The revision A RTL fails it, so it stays out of the run list
-  // until the RTL is fixed: the first beat is taken in the cycle it arrives, on
-  // a map_ready judged for the stale contents of the buffer.
+  // input buffer, where map_ready was last judged for the buffer's stale
+  // contents.
   task automatic test_idle_first_beat();
     $display("idle first beat: tile 10 open behind newer tile 15, engine idle");
     begin_custom("idle first beat");
@@ -742,6 +743,8 @@
     int reset_entry = 2 + $urandom % 3;
     int reset_beat  = 1 + $urandom % 1000;
     int after;
+    int run_seed;
+    bit paused;
     load_case("workload");
     if (tile_count < reset_entry + 4) begin
       fail("core_reset: workload too short");
@@ -753,9 +756,19 @@
     start_entries(0, tile_count);
     wait_entry_sent(reset_entry, reset_beat);
 
-    // reset with traffic valid on every port
-    $display("core_rst_n falls at core cycle %0d, pixel entry %0d, trapezoid entry %0d",
-             core_cycle, pixel_entry, trap_entry);
+    // With seed 2 the pixel source pauses mid-tile first, so that the
+    // extractor, the lanes and the EPE unit go idle and their clock gates
+    // close before the reset. Otherwise traffic is valid on every port.
+    paused = $value$plusargs("seed=%d", run_seed) && run_seed == 2;
+    if (paused) begin
+      pixel_gap = 1000000;
+      repeat (200) @(posedge core_clk);
+      if (s_pix_tvalid) begin
+        fail("core_reset: pixel source still offering after the pause");
+      end
+    end
+    $display("core_rst_n falls at core cycle %0d, pixel entry %0d, trapezoid entry %0d%s",
+             core_cycle, pixel_entry, trap_entry, paused ? ", pixels paused" : "");
     @(posedge core_clk);
     #0.3;
     core_rst_n = 1'b0;
@@ -775,6 +788,7 @@
     trap_jump_entry  = after + 1;
     pixel_jump = 1'b1;
     trap_jump  = 1'b1;
+    pixel_gap  = 0;
     arm_checker(after, tile_count);
     clear_summaries();
     repeat (8) @(posedge core_clk);

@@ -6,7 +6,7 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/stonewall_epe.toml
 BUILD    := build
 
-.PHONY: all ci model-test cases cases-check unit bench signoff-ci early help
+.PHONY: all ci model-test cases cases-check unit bench signoff-ci signoff early help
 
 all: ci
 
@@ -20,6 +20,8 @@ help:
 	@echo "make place         floorplan and global placement"
 	@echo "make equivalence   equivalence of the placed netlist with the RTL"
 	@echo "make early         sign-off's early checks on the placed design"
+	@echo "make views         hand-off views of the routed design"
+	@echo "make signoff       everything to GDS, the whole sign-off run and the own checks"
 
 # reference model and generated cases
 model-test:
@@ -41,7 +43,16 @@ bench:
 
 # sign-off's function checks, as CI runs them
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+# Every stage to GDS and the hand-off views, one whole sign-off run, then
+# the project's own checks. The own checks run even when sign-off fails, and
+# the target fails if either does. SIGNOFF_FLAGS=--record updates runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: final views routed-picture
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS); status=$$?; \
+	    $(MAKE) --no-print-directory checks targets-check || exit 1; \
+	    exit $$status
 
 # sign-off's early checks on the placed design
 early: $(PLACED_DEF)

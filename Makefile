@@ -39,7 +39,7 @@ unit:
 	@set -e; for script in tests/unit/*/run.sh; do echo "== $$script"; sh $$script; done
 
 bench:
-	sh tb/run_bench.sh
+	bash tb/run_bench.sh
 
 # sign-off's function checks, as CI runs them
 signoff-ci:

@@ -464,6 +464,12 @@ rises, the handshakes can rise from the fourth edge on. A reset of another
 domain that reaches a port passes through two more flip-flops in the port's
 clock domain first.
 
+At power-up every flip-flop, those of the synchronizers included, starts in an
+unknown state. If you hold a reset port low from power-up, edge 0 is the first
+rising edge of the domain's clock, and the handshake outputs are low from
+edge 3, when the logic is cleared, until the reset ends. Before edge 3 they can
+be high, and the master must ignore them.
+
 .. list-table::
    :header-rows: 1
 

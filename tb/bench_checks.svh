@@ -4,11 +4,29 @@
   // From edge 3 until the port rises no handshake of the ports behind it completes.
   localparam int RESET_QUIET_EDGE = 3;
 
+  // A port held low from power-up has no falling edge, and its flops start in
+  // any state. Edge 0 is then the first rising edge, and the handshakes are
+  // judged one edge later, once the logic has cleared.
+  localparam int POWER_UP_QUIET_EDGE = 4;
+
   int core_reset_edge = -1;
   int axil_reset_edge = -1;
   int mask_reset_edge = -1;
   int mask_core_edge  = -1;
   int handshakes_in_reset = 0;
+
+  // power-up resets, until each port first rises
+  bit core_power_up = 1'b1;
+  bit axil_power_up = 1'b1;
+  bit mask_power_up = 1'b1;
+
+  always @(posedge core_rst_n) core_power_up = 1'b0;
+  always @(posedge axil_rst_n) axil_power_up = 1'b0;
+  always @(posedge mask_rst_n) mask_power_up = 1'b0;
+
+  function automatic int quiet_edge(input bit power_up);
+    return power_up ? POWER_UP_QUIET_EDGE : RESET_QUIET_EDGE;
+  endfunction
 
   // core side: pixel and result streams
   logic [64:0] result_held;
@@ -23,7 +41,7 @@
     end else begin
       core_reset_edge = -1;
     end
-    if (core_reset_edge >= RESET_QUIET_EDGE) begin
+    if (core_reset_edge >= quiet_edge(core_power_up)) begin
       assert (!(s_pix_tvalid && s_pix_tready)) else begin
         handshakes_in_reset++;
         fail($sformatf("s_pix handshake at core edge %0d of core_rst_n", core_reset_edge));
@@ -68,7 +86,7 @@
     end else begin
       mask_core_edge = -1;
     end
-    if (mask_reset_edge >= RESET_QUIET_EDGE || mask_core_edge >= RESET_QUIET_EDGE) begin
+    if (mask_reset_edge >= quiet_edge(mask_power_up) || mask_core_edge >= RESET_QUIET_EDGE) begin
       assert (!(s_trap_tvalid && s_trap_tready)) else begin
         handshakes_in_reset++;
         fail($sformatf("s_trap handshake during reset (mask edge %0d of mask_rst_n, %0d of core_rst_n)",
@@ -109,7 +127,7 @@
     end else begin
       axil_reset_edge = -1;
     end
-    if (axil_reset_edge >= RESET_QUIET_EDGE) begin
+    if (axil_reset_edge >= quiet_edge(axil_power_up)) begin
       assert (!(aw_take || w_take || ar_take || b_take || r_take)) else begin
         handshakes_in_reset++;
         fail($sformatf("AXI4-Lite handshake at axil edge %0d of axil_rst_n", axil_reset_edge));

@@ -8,5 +8,7 @@ export LAYOUT_SDC   = $(PROJECT)/constraints/flow.sdc
 export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
                       -root_buf BUFx24_ASAP7_75t_R -max_slew 60 -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair keeps margins for the change from estimates to extracted wires:
+# with no setup margin one layout met setup by 1.6 ps at sign-off.
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15

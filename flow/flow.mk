@@ -47,6 +47,12 @@ INPUTS_grt       = $(GRT_INPUTS) $(RESULTS)/4_cts.odb
 INPUTS_route     = $(ROUTE_INPUTS) $(RESULTS)/5_1_grt.odb
 INPUTS_final     = $(FINAL_INPUTS) $(RESULTS)/5_route.odb
 INPUTS_views     = $(VIEW_INPUTS) $(RESULTS)/6_final.gds
+
+# A stage deletes the results of every later stage, so it also deletes their
+# stamps: make has already seen those results and would otherwise take them
+# as current when the stage's own output comes out unchanged.
+later_stamps = $(foreach stage,$(1),$(STAMPS)/$(stage).sum)
+
 $(STAMPS)/floorplan.sum: $(NETLIST)
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb
 $(STAMPS)/cts.sum: $(RESULTS)/3_3_place_gp.odb
@@ -65,12 +71,14 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	rm -f $(call later_stamps,place cts grt route final views)
 	$(ORFS) floorplan
 
 place: $(PLACED_DEF)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sum
 	rm -f $(RESULTS)/3_*
+	rm -f $(call later_stamps,cts grt route final views)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(PLACED_DEF): $(RESULTS)/3_3_place_gp.odb flow/write_def.tcl
@@ -82,6 +90,7 @@ cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.* $(RESULTS)/4_*
+	rm -f $(call later_stamps,grt route final views)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
 # Judge a change here: detailed routing starts only from a global route
@@ -90,12 +99,14 @@ global-route: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(call later_stamps,route final views)
 	$(ORFS) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	rm -f $(call later_stamps,final views)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # filler report, final database, DEF, netlist and the merged GDS
@@ -103,6 +114,7 @@ final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 	rm -f $(RESULTS)/6_*
+	rm -f $(call later_stamps,views)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views: GDS, abstract, netlist, constraints, and Liberty and

@@ -44,22 +44,30 @@ estimate_parasitics -placement
 # Paths between axil_clk and core_clk are timed as synchronous, so the
 # register clock's small tree is delayed at its root until its registers
 # see the core clock's insertion delay. repair_timing must keep the chain.
+# On extracted wires the core tree reads 25 ps faster than on placement
+# estimates while the chain of buffers does not move (layouts 2 and 3), so
+# the chain aims 20 ps short of the estimate. It stops once the rest of
+# the gap is under half of the last buffer's delay.
 set axil_net [[$tree_block findBTerm axil_clk] getNet]
 set pin_box [[lindex [[$tree_block findBTerm axil_clk] getBPins] 0] getBBox]
 set dbu [$tree_block getDbUnitsPerMicron]
 set delay_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set delay_y [expr {[[$tree_block getCoreArea] yMax] / double($dbu) - 3.0}]
+set extraction_offset 20.0
 set delay_count 0
-set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axil_clk slow]}]
-while {$gap > 10.0 && $delay_count < 30} {
+set step 0.0
+set gap [expr {[mean_clock_arrival core_clk slow] - $extraction_offset - [mean_clock_arrival axil_clk slow]}]
+while {$gap > $step / 2.0 && $delay_count < 30} {
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$axil_net getName] \
         -location [list $delay_x $delay_y] -buffer_name axil_clk_delay -net_name axil_clk_delay]
     set_dont_touch $buffer
     incr delay_count
     estimate_parasitics -placement
-    set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axil_clk slow]}]
+    set last_gap $gap
+    set gap [expr {[mean_clock_arrival core_clk slow] - $extraction_offset - [mean_clock_arrival axil_clk slow]}]
+    set step [expr {$last_gap - $gap}]
 }
-puts "cts: $delay_count buffers at the root of axil_clk, [format %.1f $gap] ps behind core_clk at the slow corner"
+puts "cts: $delay_count buffers at the root of axil_clk, [format %.1f [expr {$gap + $extraction_offset}]] ps behind core_clk at the slow corner"
 
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]

@@ -50,3 +50,59 @@ start (211.4 - 142.3) / 2 = 34.6 um from the west core edge, in both bands.
 The south pairs therefore begin well east of the 15 um monitor keep-out. The
 centre band is 162.3 - 2 x 42.0 = 78.3 um tall, enough for the two line
 buffers stacked on the west edge with a 4 um gap (28.0 + 4.0 + 33.6 = 65.6 um).
+
+Power grid
+----------
+
+The grid runs from follow-pin rails on M1 and M2 to straps on M5, M6 and M7
+over the cells and on M8 and M9 over the whole core. Its M9 straps are the
+block's supply pins. Each layer carries VDD and VSS straps side by side in
+every pitch.
+
+.. list-table:: Straps of each rail
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (follow-pin)
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16, and 1.08 over the macros
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.6
+   * - M9
+     - vertical
+     - 1.6
+     - 5.6
+
+Two parts make up the drop: the spread of each bump's current on M8 and M9,
+and the crowding of each macro's current into the grid. Sign-off gives M8
+and M9 the sheet resistance of M7, 0.40 ohm/sq, so a rail whose straps cover
+1.6 / 5.6 = 29% of a layer has about 1.4 ohm/sq in each direction. In run
+ir_2 the block draws 123 mW, or 3.4 W/mm2 over the core, so each bump of a
+50 um array feeds about 12 mA. The macros draw 88.6 mW of that by their
+typical-only views, and the FIFO and the line buffers reach 20 to 50 W/mm2.
+Their current enters the grid through their M4 pins, so the macro grid has
+twice the M5 straps of the cells, and the M7 straps stand every 5.4 um to
+keep the M6 path from a macro to the nearest M7 strap short.
+
+The M7 straps at 5.4 um leave 14% less of M7 for signals than at 10.8 um.
+The global route of run ir_2 had no overflow and used 12% of what remained
+on M7. The chip's feed, and the drop that it gives, are in the integration
+notes.

@@ -73,12 +73,44 @@ another.
 Power
 -----
 
-The block's supply pins are its M9 straps. M8 and M9 carry the chip's power,
-and signals stay on M1 to M7. The grid is designed to keep the static IR drop
-within 3% per rail with each rail fed at points 50 um apart in both directions
-on the M9 straps, which stand for the chip's bump array. The README says
-whether a run has measured it yet. A chip whose own grid drops
-more must share the 3% between the levels, because their drops add.
+The block's supply pins are its M9 straps, 1.6 um wide at a pitch of 5.6 um
+for each rail, with VDD and VSS alternating. M8 and M9 carry the chip's
+power, and signals stay on M1 to M7. The block keeps its static IR drop
+within 3% of the supply on each rail when your chip feeds it as follows:
+
+* Each rail has its own bump array with a pitch of 50 um in both directions
+  over the whole block.
+* The VSS array sits 25 um off the VDD array in both directions.
+* Each bump pad is at least 16 um square and joins every M9 strap of its
+  own rail beneath it.
+
+The drop was measured by sign-off's power and ir checks for two alignments
+of the arrays on the block, counted from the die's lower-left corner (die
+220.15 x 170.27 um). With a smaller pad, or with a
+bump pitch above 50 um, the drop will be higher than these figures.
+
+.. list-table:: Static drop at 123.1 mW, typical corner, run ir_2 (estimates)
+   :header-rows: 1
+
+   * - VDD bumps (um)
+     - VSS bumps (um)
+     - VDD drop
+     - VSS drop
+   * - x = 10.07 + 50 i (i = 0 to 4), y = 35.13 + 50 j (j = 0 to 2)
+     - x = 35.07 + 50 i (i = 0 to 3), y = 10.13 + 50 j (j = 0 to 3)
+     - 1.67% (11.7 mV)
+     - 1.51% (10.6 mV)
+   * - x = 35.07 + 50 i (i = 0 to 3), y = 10.13 + 50 j (j = 0 to 3)
+     - x = 10.07 + 50 i (i = 0 to 4), y = 35.13 + 50 j (j = 0 to 2)
+     - 1.47% (10.3 mV)
+     - 1.66% (11.6 mV)
+
+The worst point is at the trapezoid FIFO or at the pixel line buffer on the
+west edge, whose power comes from typical-only SRAM views, so the figures
+are estimates. Your chip's own grid adds its drop to the block's, so the two
+levels together must stay within the 3%. For another alignment or pad size,
+``scripts/bump_sources.py`` writes the feed points from the final DEF
+(``--shift``, ``--pad``) for the sign-off configuration.
 
 Scan
 ----

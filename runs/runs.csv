@@ -9,3 +9,5 @@ layout_1_routed,be71e71+worktree,routed (sign-off timing),13.8,0.0,5.7,0,0,20001
 layout_2_tree,c6b630a+worktree,clock tree,20.1,0.0,10.0,,,,,new RTL (16777 registers); each macro clock pin on its own copy of the leaf buffer
 layout_2_grt,c6b630a+worktree,global route,15.9,0.0,0.3,0,,,,estimates on global routes
 layout_2_routed,c6b630a+worktree,routed (full sign-off),28.4,0.0,0.7,0,0,20954.4,71858,SIGNOFF FAIL: bench coverage gatesim crossings ir (8.96%); timing clocks drc lvs equiv rtl pass; 74 min
+ir_1,ee31e77+worktree,routed (sign-off power and ir),17.0,0.0,3.7,0,0,20921,,flow estimates at global route; M8 and M9 at 5.6 um with 50 um bump arrays; drop 2.57% VDD and 1.98% VSS; record in ir_drop.rst
+ir_2,ee31e77+worktree,routed (sign-off power ir and drc),16.7,0.0,-0.8,0,0,20934,74963,flow estimates at global route; M7 at 5.4 um and macro M5 at 1.08 um; drop 1.67% VDD and 1.51% VSS; drc clean on 83 of 414 windows; cells without fill

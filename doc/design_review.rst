@@ -112,8 +112,11 @@ tests/cases/. The state of each test is in the README's table.
      - The macros alone take about half of the static IR-drop budget at the
        stated feed.
      - note
-     - None. The grid is designed for the logic's share.
-     - first power and IR run of the routed design (not run yet)
+     - The grid was first designed for the logic's share and missed (8.96%).
+       M7 to M9 straps are now denser, the macro grid's M5 straps twice as
+       dense, and each bump feeds through a 16 um pad.
+     - sign-off ``power`` and ``ir`` on the routed design, runs ir_2 and
+       layout_3 (runs/ir_drop.rst)
    * - S1
      - With a 4-pixel overlap a point near the tile border finds no design
        edge beyond the border, and reads -25 pixels where -3 is right.

@@ -106,3 +106,65 @@ The M7 straps at 5.4 um leave 14% less of M7 for signals than at 10.8 um.
 The global route of run ir_2 had no overflow and used 12% of what remained
 on M7. The chip's feed, and the drop that it gives, are in the integration
 notes.
+
+Scan chains
+-----------
+
+Flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement (``flow/scan_swap.tcl`` and
+``flow/scan_stitch.tcl``). Each chain stays in one clock domain: fourteen
+``core_clk`` chains of 1,176 or 1,177 flops, one ``axil_clk`` chain of 84 and
+one ``mask_clk`` chain of 173, whose pins are on the north edge next to their
+flops. No chain ends on the first stage of a synchronizer. Where one net
+still drives many scan enables after stitching, a buffer is added at the
+centre of each group of enables, so ``scan_en`` reaches the flops as a tree.
+``make scan-shift`` shifts a pattern through every chain of the placed
+netlist.
+
+Clock trees
+-----------
+
+``core_clk`` and ``axil_clk`` enter on the south and north edges, and each
+clock gets a tree of its own from the tree builder, with BUFx4 to BUFx12
+buffers, a BUFx24 root, a slew aim of 60 ps and a skew bound of 30 ps
+(``flow/cts.mk``). Clock wires are priced on M5, where the trunks run
+(``flow/cts.tcl``).
+
+The macros' clock pins are taken off their nets before the tree is built.
+Afterwards each one is driven by its own copy of the leaf buffer of its
+request register, placed beside it (``flow/post_cts.tcl``). The bank and its
+registers therefore see one arrival, and the 25 fF pin does not slow the
+edges of the register leaf.
+
+Paths between ``axil_clk`` and ``core_clk`` are timed as synchronous, so the
+small ``axil_clk`` tree is delayed at its root by a chain of BUFx4 buffers
+until it reaches the insertion delay of ``core_clk``. The chain aims 20 ps
+short of the placement estimate, because extracted wires make the core tree
+about 25 ps faster while the chain does not change. After the tree the
+constraints are read again, so that port budgets follow the propagated
+clocks, and timing is repaired at the slow and fast corners with margins of
+15 ps for setup and 10 ps for hold.
+
+.. list-table:: Clock trees of the routed layout, extracted, run layout_3
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion, slow and fast (ps)
+     - Skew, slow and fast (ps)
+   * - ``core_clk``
+     - 16,499
+     - 350.8 and 187.5
+     - 23.4 and 17.5
+   * - ``axil_clk``
+     - 86
+     - 352.0 and 184.4
+     - 0.9 and 1.2
+   * - ``mask_clk``
+     - 193
+     - 108.2 and 59.6
+     - 4.0 and 5.7
+
+``make targets-check`` measures these figures on the routed DEF and the
+extracted parasitics of the views. It requires ``axil_clk`` to lie within
+30 ps of ``core_clk``, the port skew that the block allows.

@@ -121,5 +121,5 @@ of chains 14 and 15 are on the north edge and the others on the south edge.
 The kit's scan flip-flop has only an inverted output, so the flops of a chain
 alternate in polarity. Each chain ends in an inverter or a buffer chosen so
 that ``scan_out`` follows ``scan_in`` without inversion. Chains 0 to 13 hold
-1,074 or 1,075 flops, chain 14 holds 84 and chain 15 holds 173, by the scan
-shift simulation of the trial placement.
+1,176 or 1,177 flops, chain 14 holds 84 and chain 15 holds 173, by the scan
+shift simulation of the placed netlist of layout_3.

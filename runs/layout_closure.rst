@@ -197,8 +197,8 @@ where a single 1.6 um square on a 1.6 um M9 strap carries about 15 mA, and
 reaches 40 to 63 mV in the north band, whose nearest feed row lies 40 um
 away. Each miss stands in signoff/pending. The run wrote runs/signoff.csv.
 
-Not run or not passed
----------------------
+Open after the second layout
+----------------------------
 
 * Sign-off's ``crossings`` check fails on ``core_rst_n``, which it finds
   reaching about 3,200 core registers and clock gate enables in functional
@@ -218,3 +218,113 @@ Not run or not passed
   were still being finished.
 * The balance of axil_clk against core_clk is made on placement estimates
   and drifts by about 25 ps on extracted wires at the slow corner.
+
+The crossing was closed by building the bypass from kit gates
+(``rtl/reset_select.sv``), the bench and gate-level misses by the
+testbench and extractor fixes, and the drop by the grid of
+runs/ir_drop.rst. The third layout below closed the clock balance.
+
+Third layout: register clock, setup margin and the whole run that passed
+-----------------------------------------------------------------------
+
+The third layout was built from 4fd0084 (the extractor waits one cycle with
+a first beat) with the flow of ad2bea4 and the grid of a3009f7
+(runs/ir_drop.rst). ``make signoff SIGNOFF_FLAGS=--record`` rebuilt it to
+GDS and the views, ran the whole sign-off with four cores, and then the
+project's own checks.
+
+On the layout of 4fd0084 with the old clock settings, ``make targets-check``
+failed the balance of the two synchronous clocks::
+
+    FAIL  axil_balance_slow      axil_clk +35.3 ps from core_clk (within 30)
+
+The core tree had read 369.5 ps after the tree and 344.3 ps on extracted
+wires, while the register clock's chain of root buffers stayed at 380 ps.
+The post-tree hook now aims the chain 20 ps short of the core clock's
+estimate, and stops once the rest of the gap is under half a buffer. The
+routed layout then read +1.2 ps at the slow corner and -3.1 ps at the fast
+one. With the register clock earlier, sign-off --only slack met setup by
+only 1.6 ps, on ``u_registers.clear_counts_request`` to
+``u_status.framing[27]``, the 128 counter clears of one register request.
+Repair after the tree now keeps a setup margin of 15 ps as well as the hold
+margin of 10 ps.
+
+.. list-table:: Third layout by stage, slow-corner setup and fast-corner hold
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+   * - Routed, no setup margin, sign-off --only slack
+     - 1.6
+     - 0.0
+     - 5.7
+     -
+   * - Clock tree and repair, 15 ps setup margin
+     - 30.4
+     - 0.0
+     - 10.0
+     -
+   * - Global route
+     - 16.7
+     - 0.0
+     - 3.5
+     - 0
+   * - Whole sign-off on the routed design
+     - 36.3
+     - 0.0
+     - 4.9
+     -
+
+Detailed routing ended with 0 violations. The whole run ended::
+
+    PASS  slack        36 of 36 items passed, 963 s
+    PASS  ir           2 of 2 items passed, 1229 s
+    PASS  drc          3 of 3 items passed, 1967 s
+    PASS  mutants      2 of 2 items passed, 2034 s
+    figures: ... power_mw=122.99 period_ns=0.909 setup_slack_ns=0.036257 hold_slack_ns=0.004948 ...
+    SIGNOFF PASS stonewall_epe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path is still the counter clear from the register file,
+``u_registers.clear_counts_request`` to ``u_status.framing[29]`` (36.3 ps).
+The worst hold path is ``scan_in[14]`` to ``u_registers.s_axil_bresp[0]``
+at the fast corner (4.9 ps). The drop was 1.67% on VDD at the FIFO and
+1.51% on VSS at the pixel line buffer, at 123.0 mW. DRC found no violation;
+its deck ran on 83 of the die's 414 windows of 10 um, as sign-off draws
+them, and 148,406 markers in the 14 rules that stock blocks also break were
+not judged. Two mutants survived (29 of 30 and 19 of 20 caught). Timing,
+power and drop figures rest on the macros' typical-only views and are
+estimates.
+
+The own checks after the run passed: 24 of 24 reset X items, 17 of 17 scan
+shift items (fourteen ``core_clk`` chains of 1,176 or 1,177 flops, 84 on
+``axil_clk`` and 173 on ``mask_clk``), each with its bad-input test, and
+every target of ``make targets-check``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+   * - Outline ratio (1.3 within 1%)
+     - 1.3011
+   * - Utilization at the start (52 within a point)
+     - 52.09%
+   * - Utilization at the end
+     - 58.38%
+   * - SLVT share of cells (at most 28%)
+     - 3.8% of 69,315 cells
+   * - Monitor keep-out, cells and wires on M1 to M4
+     - none inside
+   * - ``axil_clk`` against ``core_clk``, slow and fast
+     - +1.2 and -3.1 ps (within 30)
+
+Not run or not checked in the third layout
+------------------------------------------
+
+* Current density in the grid: the kit gives no limit, so none was judged.
+* DRC ran on the 83 windows that sign-off drew, not on the whole die.
+* Hold is met by 4.9 ps at the fast corner. The block is flat, so no
+  further margin is kept for a level above it.

@@ -11,3 +11,6 @@ layout_2_grt,c6b630a+worktree,global route,15.9,0.0,0.3,0,,,,estimates on global
 layout_2_routed,c6b630a+worktree,routed (full sign-off),28.4,0.0,0.7,0,0,20954.4,71858,SIGNOFF FAIL: bench coverage gatesim crossings ir (8.96%); timing clocks drc lvs equiv rtl pass; 74 min
 ir_1,ee31e77+worktree,routed (sign-off power and ir),17.0,0.0,3.7,0,0,20921,,flow estimates at global route; M8 and M9 at 5.6 um with 50 um bump arrays; drop 2.57% VDD and 1.98% VSS; record in ir_drop.rst
 ir_2,ee31e77+worktree,routed (sign-off power ir and drc),16.7,0.0,-0.8,0,0,20934,74963,flow estimates at global route; M7 at 5.4 um and macro M5 at 1.08 um; drop 1.67% VDD and 1.51% VSS; drc clean on 83 of 414 windows; cells without fill
+layout_3_tree,ad2bea4,clock tree,30.4,0.0,10.0,,,,,axil_clk chain aimed 20 ps short of the estimate; repair with 15 ps setup margin; record in layout_closure.rst
+layout_3_grt,ad2bea4,global route,16.7,0.0,3.5,0,,,,estimates on global routes; grid of a3009f7
+layout_3_routed,a3009f7,routed (full sign-off),36.3,0.0,4.9,0,0,20943,69315,SIGNOFF PASS; ir 1.67% VDD 1.51% VSS; power 123.0 mW; sign-off 34 min

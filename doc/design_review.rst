@@ -6,7 +6,9 @@ a second set of cases was worked through the plan afterwards. Each row gives
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. A test named here
 is a run of the top-level testbench (``+test=NAME``) or a case folder in
-tests/cases/. The state of each test is in the README's table.
+tests/cases/. Every testbench run and case named here passed on the RTL and on the
+synthesized and routed netlists in the whole sign-off of run
+layout_3_routed.
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +92,14 @@ tests/cases/. The state of each test is in the README's table.
      - medium
      - 20 ps more uncertainty between ``core_clk`` and ``axil_clk``, and the
        integration notes ask for alignment within 20 ps.
-     - sign-off timing in ``func`` (not run yet)
+     - sign-off ``slack`` in ``func``, run layout_3_routed (met)
    * - R11
      - Scan pins on the south edge are 113 um from the ``axil_clk`` and
        ``mask_clk`` flops.
      - medium
      - Chains 14 and 15 have their pins on the north edge.
-     - floorplan check (pin sides), scan shift simulation (not run yet)
+     - floorplan check (pin sides) in CI, scan shift simulation of chains
+       14 and 15
    * - R12
      - Tiles overlap, so a tile adds fewer new image pixels than it carries.
      - medium

@@ -112,9 +112,9 @@ the grid has not been checked.
 Not checked
 -----------
 
-* Timing sign-off was not run on this layout. Hold was met by 0.7 ps in
-  layout 2, and the flow's estimate here is -0.8 ps, so sign-off's slack
-  check must run on this layout before the grid lands.
+* Timing sign-off was not run on the ir layouts. The grid then landed with
+  the flow changes of layout 3, whose whole sign-off met setup by 36.3 ps
+  and hold by 4.9 ps, and read the same drop (runs/layout_closure.rst).
 * The ir_2 layout was built again after comments in ``flow/pdn.tcl``
   changed. Its DEF came out identical, but the checksum of its GDS did not,
   and DRC ran on the GDS from before that rebuild. The two GDS files were

@@ -325,6 +325,8 @@ Not run or not checked in the third layout
 ------------------------------------------
 
 * Current density in the grid: the kit gives no limit, so none was judged.
-* DRC ran on the 83 windows that sign-off drew, not on the whole die.
+* DRC ran on the 83 windows that sign-off drew, not on the whole die. A
+  second draw of 83 windows (``--only drc --seed 2``, 13 minutes) also
+  passed, so 166 of the 414 windows have been checked.
 * Hold is met by 4.9 ps at the fast corner. The block is flat, so no
   further margin is kept for a level above it.

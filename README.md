@@ -56,8 +56,9 @@ Open, and listed here because no check fails on them:
 
 - Timing, power and drop figures rest on the macros' typical-only views and
   are estimates.
-- Sign-off's DRC deck ran on 83 of the die's 414 windows of 10 um, and no
-  current-density limit was judged, because the kit has none.
+- Sign-off's DRC deck runs on 83 of the die's 414 windows of 10 um; with a
+  second draw (`--seed 2`) 166 windows have passed. No current-density
+  limit was judged, because the kit has none.
 - Hold is met by 4.9 ps at the fast corner, with no margin kept for a level
   above the block.
 - Two mutants survive: an inverted `~clear_counts_seen` in

@@ -1,4 +1,4 @@
-# Stonewall-EPE sign-off limits, from the requirements
+# Stonewall-EPE sign-off limits, as the specification sets them
 kind = "block"
 kit = "asap7"
 
@@ -70,3 +70,9 @@ output_ns = [0.0, 1.000]
 [[goal]]
 figure = "bench_tile_cycles"
 max = 2200
+
+# outline: the die that 52% starting utilization and a 1.3:1 rectangle give
+# the design frozen at RTL freeze (37,486 um2); a smaller design keeps 52%
+[[goal]]
+figure = "die_area_um2"
+max = 37500

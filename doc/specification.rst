@@ -245,8 +245,9 @@ of its pins and its read data registered after them. A read issued in cycle
        c mod 8.
    * - Distance buffers
      - 8 x ``fakeram_256x64``
-     - Slot *s* (0, 1), bank r mod 4, address (r >> 2) * 32 + (c >> 2), pixel
-       c mod 4 in bits 16 (c mod 4) + 15 to 16 (c mod 4).
+     - Slot *s* (0, 1), bank (r + 2 (c >> 2)) mod 4, address
+       (r >> 2) * 32 + (c >> 2), pixel c mod 4 in bits 16 (c mod 4) + 15 to
+       16 (c mod 4).
 
 The ``fakeram_256x64`` has one port and no write mask. The register files have
 one write port and one read port, and the model used here honours the write
@@ -325,6 +326,39 @@ last lane of the round before wrote. In the forward pass lane *k* takes the
 rows with r mod 4 = *k*. In the backward pass lane *k* takes the rows with
 r mod 4 = 3 - *k*.
 
+Distance bank layout
+~~~~~~~~~~~~~~~~~~~~
+
+The map word at row *r* and word *w* (columns 4\ *w* to 4\ *w* + 3) lies in
+bank (r + 2\ *w*) mod 4. The EPE unit's window covers rows *r* and *r* + 1 and,
+when its near column is 3 mod 4, words *w* and *w* + 1. Those four words lie
+in banks *r* + 2\ *w*, *r* + 1 + 2\ *w*, *r* + 2 + 2\ *w* and *r* + 3 + 2\ *w*
+(mod 4), which are all different, so every window is one read in one cycle.
+A window inside one word needs the first two of them.
+
+The transform schedules its accesses by the row's bank, r mod 4, as in the
+table below, and ``distance_buffer`` moves each request to bank
+(r mod 4) xor 2 (w mod 2) and the read data back. The move keeps the
+schedule free of conflicts, because in every slot the requests of one cycle
+land in four different banks:
+
+- Forward writes, slot *k* / 4. Lane *k* writes row 4\ *j* + *k* (plus a
+  multiple of ``LANES``) at word *f* - 2 - *k* in frame *f*, so its bank is
+  (*k* + 2 (*f* - *k*)) mod 4 = (2\ *f* - *k*) mod 4. The four lanes of a
+  slot have consecutive *k* and take four different banks.
+- Backward writes, slot *k* / 4, and the backward reads of the own row, slot
+  2 + *k* / 4. Lane *k* accesses row 4\ *j* + 3 - *k* at word 31 - (*g* - *k*)
+  for a frame count *g*, so its bank is (3 - *k* + 2 (1 + *g* - *k*)) mod 4 =
+  (1 + *k* + 2\ *g*) mod 4 after reduction, four different banks again.
+- The reads of the row above (slot 2, forward pass) and of the row below
+  (backward pass, slot 1 with 4 lanes and slot 4 with 8) are alone in their
+  slot and pass. The forward writes end two frames before the backward writes
+  start, and the reads of the row above end before the reads of the own row
+  start, so the two passes never meet in one slot.
+
+The seed banks and the rasterizer are not affected. A test of the transform
+counts the requests of each cycle per bank after the move and fails on two.
+
 Bank accesses per bank in the worst four cycles, with 4 lanes:
 
 .. list-table::
@@ -356,7 +390,7 @@ so the host sizes its own rate from that figure.
 The rasterizer fills about 1,400 seed words a tile in the time of one tile. A
 denser tile, such as 64 one-pixel lines at a two-pixel pitch (2,048 words),
 holds the trapezoid input and lengthens the tile. The EPE unit takes one
-point a cycle, or two when the window straddles a map word, so about 1,700
+point a cycle, also when the window straddles a map word, so about 2,000
 points fit in a tile's time. Above that the queue fills and ``s_pix_tready``
 falls.
 

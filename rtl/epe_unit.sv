@@ -68,7 +68,6 @@ module epe_unit (
   logic                     word_valid;
   logic [63:0]              word;
   logic                     entry_index;
-  logic                     second_half;
   logic                     word_load;
   logic                     word_done;
   logic                     advance;
@@ -84,9 +83,10 @@ module epe_unit (
   logic [4:0]               top_row;
   logic [4:0]               bottom_row;
   logic [6:0]               near_col;
+  logic [4:0]               near_word;
   logic [4:0]               far_word;
-  logic [4:0]               fetch_word;
   logic                     straddle;
+  logic [1:0]               near_bank;
 
   logic                     space;
   logic                     reserve;
@@ -94,13 +94,11 @@ module epe_unit (
   logic                     reserve_point;
   logic                     reserve_framing;
   logic                     fetch;
-  logic                     capture;
 
   // request pipeline, map data arriving with stage 3
   logic [3:0]               stage_valid;
   logic [3:0]               stage_sample;
-  logic [3:0]               stage_capture;
-  logic [3:0]               stage_second;
+  logic [3:0]               stage_straddle;
   logic [3:0][1:0]          stage_bank;
   logic [3:0][1:0]          stage_pixel;
   logic [3:0][3:0]          stage_fx;
@@ -111,8 +109,7 @@ module epe_unit (
   logic [15:0]              near_bottom;
   logic [15:0]              far_top;
   logic [15:0]              far_bottom;
-  logic [15:0]              hold_top;
-  logic [15:0]              hold_bottom;
+  logic [1:0]               far_bank;
   logic [4:0]               fx_weight;
   logic [4:0]               fy_weight;
   logic [4:0]               fx_rest;
@@ -170,13 +167,16 @@ module epe_unit (
   assign dy = entry[17:13];
   assign dx = entry[12:8];
 
-  // find the window corners
+  // Find the window corners. Map word (r, w) lies in bank (r + 2 w) mod 4,
+  // so the two rows and, for a straddling window, the two words of a window
+  // take four different banks and one read.
   assign top_row = dy[4] ? row - 5'd1 : row;
   assign bottom_row = dy[4] ? row : row + 5'd1;
   assign near_col = dx[4] ? col - 7'd1 : col;
-  assign far_word = dx[4] ? col[6:2] : 5'((col + 7'd1) >> 2);
+  assign near_word = near_col[6:2];
+  assign far_word = near_word + 5'd1;
   assign straddle = (near_col[1:0] == 2'd3);
-  assign fetch_word = second_half ? far_word : near_col[6:2];
+  assign near_bank = top_row[1:0] + {near_word[0], 1'b0};
 
   assign space = (reserved != (POINTER_WIDTH + 1)'(DEPTH));
 
@@ -187,7 +187,6 @@ module epe_unit (
     reserve_kind = KIND_POINT;
     reserve_framing = 1'b0;
     fetch = 1'b0;
-    capture = 1'b0;
     advance = 1'b0;
     word_done = 1'b0;
 
@@ -216,14 +215,9 @@ module epe_unit (
       TILE: begin
         if (word_valid & space) begin
           if (entry_point) begin
-            if (straddle & ~abort & ~second_half) begin
-              fetch = 1'b1;
-              capture = 1'b1;
-            end else begin
-              reserve = 1'b1;
-              fetch = ~abort;
-              advance = 1'b1;
-            end
+            reserve = 1'b1;
+            fetch = ~abort;
+            advance = 1'b1;
           end else if (entry_end) begin
             reserve = 1'b1;
             reserve_kind = KIND_END;
@@ -266,7 +260,6 @@ module epe_unit (
       state <= IDLE;
       word_valid <= 1'b0;
       entry_index <= 1'b0;
-      second_half <= 1'b0;
       tile <= '0;
       slot <= 1'b0;
       abort <= 1'b0;
@@ -278,10 +271,6 @@ module epe_unit (
         entry_index <= 1'b0;
       else if (advance)
         entry_index <= 1'b1;
-      if (advance | word_done)
-        second_half <= 1'b0;
-      else if (capture)
-        second_half <= 1'b1;
       if ((state == IDLE) & word_valid & entry_start)
         tile <= entry[7:0];
       if ((state == LOOKUP) & (lookup_found | lookup_abort)) begin
@@ -301,18 +290,23 @@ module epe_unit (
   assign lookup_tile = tile;
   assign epe_slot = slot;
 
-  // request the two rows
+  // Request the window's words: the near word of both rows, and the far word
+  // of both rows when the window straddles, two banks further on
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       map_read <= '0;
       map_address <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        map_read[bank] <= fetch & ((top_row[1:0] == 2'(bank)) | (bottom_row[1:0] == 2'(bank)));
-        if (fetch & (top_row[1:0] == 2'(bank)))
-          map_address[bank] <= {top_row[4:2], fetch_word};
-        if (fetch & (bottom_row[1:0] == 2'(bank)))
-          map_address[bank] <= {bottom_row[4:2], fetch_word};
+        map_read[bank] <= fetch & (straddle | (near_bank == 2'(bank)) | (near_bank + 2'd1 == 2'(bank)));
+        if (fetch & (near_bank == 2'(bank)))
+          map_address[bank] <= {top_row[4:2], near_word};
+        if (fetch & (near_bank + 2'd1 == 2'(bank)))
+          map_address[bank] <= {bottom_row[4:2], near_word};
+        if (fetch & straddle & (near_bank + 2'd2 == 2'(bank)))
+          map_address[bank] <= {top_row[4:2], far_word};
+        if (fetch & straddle & (near_bank + 2'd3 == 2'(bank)))
+          map_address[bank] <= {bottom_row[4:2], far_word};
       end
     end
   end
@@ -321,36 +315,28 @@ module epe_unit (
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       stage_valid <= '0;
-      stage_capture <= '0;
     end else begin
       stage_valid <= {stage_valid[2:0], reserve};
-      stage_capture <= {stage_capture[2:0], capture};
     end
   end
 
   always_ff @(posedge unit_clk) begin
     stage_sample <= {stage_sample[2:0], reserve & fetch};
-    stage_second <= {stage_second[2:0], second_half};
-    stage_bank <= {stage_bank[2:0], top_row[1:0]};
+    stage_straddle <= {stage_straddle[2:0], straddle};
+    stage_bank <= {stage_bank[2:0], near_bank};
     stage_pixel <= {stage_pixel[2:0], near_col[1:0]};
     stage_fx <= {stage_fx[2:0], dx[3:0]};
     stage_fy <= {stage_fy[2:0], dy[3:0]};
   end
 
-  // pick the four pixels from the bank words
+  // Pick the four pixels from the bank words. The far column of a
+  // straddling window is pixel 0 of the words two banks further on.
   assign map_pixels = map_data;
+  assign far_bank = stage_bank[3] + {stage_straddle[3], 1'b0};
   assign near_top = map_pixels[stage_bank[3]][stage_pixel[3]];
   assign near_bottom = map_pixels[stage_bank[3] + 2'd1][stage_pixel[3]];
-  assign far_top = map_pixels[stage_bank[3]][stage_pixel[3] + 2'd1];
-  assign far_bottom = map_pixels[stage_bank[3] + 2'd1][stage_pixel[3] + 2'd1];
-
-  // keep the near column of a straddling window for one more read
-  always_ff @(posedge unit_clk) begin
-    if (stage_capture[3]) begin
-      hold_top <= near_top;
-      hold_bottom <= near_bottom;
-    end
-  end
+  assign far_top = map_pixels[far_bank][stage_pixel[3] + 2'd1];
+  assign far_bottom = map_pixels[far_bank + 2'd1][stage_pixel[3] + 2'd1];
 
   // weigh the four corners
   assign fx_weight = {1'b0, stage_fx[3]};
@@ -387,9 +373,9 @@ module epe_unit (
 
   always_ff @(posedge unit_clk) begin
     window_sample <= stage_sample[3];
-    window_pixel[0] <= stage_second[3] ? hold_top : near_top;
+    window_pixel[0] <= near_top;
     window_pixel[1] <= far_top;
-    window_pixel[2] <= stage_second[3] ? hold_bottom : near_bottom;
+    window_pixel[2] <= near_bottom;
     window_pixel[3] <= far_bottom;
     window_nearest <= {stage_fy[3][3], stage_fx[3][3]};
     window_one <= digit_one;

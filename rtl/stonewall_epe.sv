@@ -1,7 +1,7 @@
 // Stonewall-EPE edge placement error engine
 
 module stonewall_epe #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        axil_clk,

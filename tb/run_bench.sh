@@ -40,7 +40,7 @@ printf '  %s\n' "${runs[@]}"
 mkdir -p "$build/logs"
 echo "building into $build"
 start=$(date +%s)
-if ! verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j ${BENCH_JOBS:-2} --threads 1 -Wno-fatal -Wno-lint -Wno-style \
       --top-module stonewall_epe_tb -Itb --Mdir "$build" -o bench \
       $design_files $models tb/stonewall_epe_tb.sv > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"

@@ -256,7 +256,7 @@ module tb_distance_transform;
     for (int r = 0; r < 32; r++)
       for (int c = 0; c < 128; c++) begin
         logic [15:0] got;
-        got = words[r % 4][(r >> 2) * 32 + (c >> 2)][16 * (c % 4) +: 16];
+        got = words[(r + 2 * (c >> 2)) % 4][(r >> 2) * 32 + (c >> 2)][16 * (c % 4) +: 16];
         if (got !== expected[slot][r][c]) begin
           if (errors < 8)
             $display("  %s: pixel (%0d, %0d) got distance %0d label %0d, expected distance %0d label %0d", name, r, c,
@@ -294,6 +294,20 @@ module tb_distance_transform;
           $display("  request while idle at cycle %0d", cycle);
       end
       if (counting) begin
+        // the buffer moves request b to bank b xor 2 address[0]: no two of
+        // one cycle may land in one bank
+        begin
+          int used [4];
+          for (int p = 0; p < 4; p++) used[p] = 0;
+          for (int b = 0; b < 4; b++)
+            if (map_enable[b]) used[b ^ (2 * int'(map_address[b][0]))]++;
+          for (int p = 0; p < 4; p++)
+            if (used[p] > 1) begin
+              traffic_errors++;
+              if (traffic_errors < 5)
+                $display("  %0d requests to bank %0d in one cycle, cycle %0d", used[p], p, cycle);
+            end
+        end
         for (int b = 0; b < 4; b++) begin
           if (map_enable[b] && map_write[b]) begin
             if (writes[b][map_address[b]] == 0)

@@ -63,7 +63,6 @@ module tb_epe_unit;
   int          tile_delay [TILES];
   int          tile_points [TILES];
   int          tile_straddles [TILES];
-  int          tile_first_straddles [TILES];
 
   // queue contents and the tile of each word
   logic [63:0] words [MAX_WORDS];
@@ -249,7 +248,6 @@ module tb_epe_unit;
         points = $urandom_range(1, 160);
       tile_points[t] = points;
       tile_straddles[t] = 0;
-      tile_first_straddles[t] = 0;
 
       add_word({32'h0, 2'b11, 2'b00, 20'h0, 8'(tile_number[t])}, t);
       add_item(1, t, 0, 0, 0, 0, 0, 0, 0);
@@ -267,8 +265,6 @@ module tb_epe_unit;
         end while (((t == 0) && (x0 % 4 == 3)) || ((t == 1) && (x0 % 4 != 3)));
         if (tile_found[t] && (x0 % 4 == 3)) begin
           tile_straddles[t]++;
-          if (p == 0)
-            tile_first_straddles[t] = 1;
         end
         if (tile_found[t]) begin
           golden(t, row, col, dy, dx, label, epe);
@@ -300,13 +296,13 @@ module tb_epe_unit;
     end
   endtask
 
-  // write a tile's map into a slot in the bank layout
+  // write a tile's map into a slot in the bank layout: word (r, w) in bank (r + 2 w) mod 4
   task automatic load_map(int t);
     int s;
     s = tile_slot[t];
     for (int r = 0; r < 32; r++) begin
       for (int c = 0; c < 128; c++) begin
-        bank[s][r % 4][(r / 4) * 32 + c / 4][16 * (c % 4) +: 16] = tile_map[t][r][c];
+        bank[s][(r + 2 * (c / 4)) % 4][(r / 4) * 32 + c / 4][16 * (c % 4) +: 16] = tile_map[t][r][c];
       end
     end
   endtask
@@ -604,12 +600,12 @@ module tb_epe_unit;
       end
     end
 
-    // one point a cycle, two for a straddling window, timed from the first point's item
+    // one point a cycle, straddling or not, timed from the first point's item
     for (int t = 0; t < SPEED_TILES; t++) begin
-      expected_cycles = tile_points[t] + tile_straddles[t] - tile_first_straddles[t] - 1;
+      expected_cycles = tile_points[t] - 1;
       if (last_point_cycle[t] - first_point_cycle[t] == expected_cycles) begin
         $display("tile %0d: %0d points (%0d straddling) in %0d cycles", t, tile_points[t],
-          tile_straddles[t], expected_cycles + 1 + tile_first_straddles[t]);
+          tile_straddles[t], expected_cycles + 1);
         passed++;
       end else begin
         $display("FAIL tile %0d: %0d points (%0d straddling) took %0d cycles, expected %0d", t,

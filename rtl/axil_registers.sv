@@ -157,7 +157,9 @@ module axil_registers (
       if (hold) begin
         s_axil_awready <= 1'b0;
         s_axil_wready  <= 1'b0;
+        s_axil_bvalid  <= 1'b0;
         s_axil_arready <= 1'b0;
+        s_axil_rvalid  <= 1'b0;
       end
     end
   end

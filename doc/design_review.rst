@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and
-a second set of cases was worked through the plan afterwards. Each row gives
+a second set of cases was worked through the plan afterwards. Rows T1 to T7
+come from the review of the skewed distance bank layout that made every EPE
+window one read, again worked from the requirements and the specification
+alone. Each row gives
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. A test named here
 is a run of the top-level testbench (``+test=NAME``) or a case folder in
@@ -165,3 +168,57 @@ layout_3_routed.
      - A tile's first beat waits until the previous summary is queued, and
        every setting is sampled at that edge.
      - run ``registers``: settings written while a tile runs
+   * - T1
+     - Skewed banks: where the passes meet, the specification gave the
+       backward lane's write and its read of the forward result the same
+       word in one frame, so the order of the last forward write (row 31,
+       word 31, frame 260 with 4 lanes) and the first backward read was not
+       defined.
+     - medium
+     - The specification now states the read-ahead (word count *g* + 2 - *k*
+       read, *g* - 2 - *k* written), lane 0's first backward word taken from
+       the last lane directly, and the write in step 0 before the read in
+       step 2 of one frame.
+     - unit test of the transform (reads before writes, 4 and 8 lanes)
+   * - T2
+     - Skewed banks: a lane that stalls alone changes its frame phase, and
+       two lanes then meet on one bank (lane 0 one frame late in frame 35
+       meets lane 2 on bank 0).
+     - low
+     - All lanes advance together and any stall holds every lane for whole
+       frames, as the specification now states.
+     - unit test of the transform (requests per bank after the move)
+   * - T3
+     - The rows of lane *k* were given as r mod 4, which does not hold for
+       lanes 4 to 7.
+     - low
+     - Rows r mod ``LANES`` = *k* forward and ``LANES`` - 1 - *k* backward.
+     - unit test of the transform with 8 lanes
+   * - T4
+     - The bank table named row banks as if they were the macros (row 3,
+       word 1 lies in bank 1, not bank 3).
+     - low
+     - The table is by row bank before the move, and says so.
+     - none needed (text)
+   * - T5
+     - "Slot" named both a map buffer and a cycle of a frame, and frames
+       were not defined.
+     - low
+     - Frames and steps are defined; slot means a map buffer only.
+     - none needed (text)
+   * - T6
+     - Had the EPE unit used the transform's row-bank port, the window at
+       row 4, column 7 would put two requests on row bank 0.
+     - low
+     - The EPE unit names the banks itself on its own port, as now stated.
+     - unit test of the EPE unit (one straddling tile, one cycle a point);
+       workload and case runs
+   * - T7
+     - The throughput text predated the change: about 2,000 points a tile
+       is more than the EPE unit and classifier fit (*N* + 256 cycles), and a
+       tile of 1,400 seed words keeps the rasterizer about 2,170 cycles, more
+       than the transform.
+     - low
+     - The throughput section gives both figures.
+     - run ``workload`` (longest interval and map-to-summary times)
+

@@ -36,7 +36,7 @@ For 1 <= *r* <= 30 and 1 <= *c* <= 126::
 M fits in 8 bits (at most 255). On the tile border (row 0 or 31, column 0 or
 127) M is 0.
 
-The direction *D* is quantized to four values from ax = |Gx| and ay = |Gy|.
+The direction *D* is quantized to four values from ax = abs(Gx) and ay = abs(Gy).
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ contour point when M >= ``EDGE_THRESHOLD``, M > a and M >= b.
 
 The parabola through a, M and b has its vertex at (b - a) / (2 (2M - a - b))
 steps from the pixel. With den = 2M - a - b (always above 0) and
-n = b - a (|n| <= den)::
+n = b - a (abs(n) <= den)::
 
    q = floor((16 |n| + den) / (2 den))        0 <= q <= 8
    s = q if n > 0, -q if n < 0, 0 if n = 0
@@ -156,10 +156,10 @@ Classification
 
 With the tile's ``CAPTURE`` *C* and ``OUTLIER`` *O*, each point gets:
 
-* ``OUTLIER`` when |EPE| > O,
+* ``OUTLIER`` when abs(EPE) > O,
 * ``BRIDGE`` when EPE > C (a contour in space beyond the capture range),
 * ``DEEP`` when EPE < -C (a contour deep inside a feature, which is a break),
-* a hit of feature *L* when |EPE| <= C.
+* a hit of feature *L* when abs(EPE) <= C.
 
 The histogram bin is min(15, max(0, (EPE >> 2) + 8)).
 
@@ -323,8 +323,23 @@ pixel a cycle, lane *k* a few columns behind lane *k* - 1. With 4 lanes a
 pass is 8 rounds of 128 pixels, and the two passes take about 2,080 cycles.
 Lane 0 of each round reads the row next to it from the distance bank that the
 last lane of the round before wrote. In the forward pass lane *k* takes the
-rows with r mod 4 = *k*. In the backward pass lane *k* takes the rows with
-r mod 4 = 3 - *k*.
+rows with r mod ``LANES`` = *k*. In the backward pass lane *k* takes the rows
+with r mod ``LANES`` = ``LANES`` - 1 - *k*.
+
+The transform counts time in frames of four cycles, called steps 0 to 3, and
+each lane finishes one map word (four pixels) a frame. With 8 lanes a frame of
+the backward pass has a fifth step, in which every lane holds. All lanes
+advance together, and no lane ever stalls alone. In frame *f* of the forward
+pass, lane *k* writes the word that it finished two frames earlier, word count
+*f* - 2 - *k* of its rows. Let *g* be the frame count from the start of the
+backward pass. Lane *k* then writes word count *g* - 2 - *k* and reads the
+forward result of its row at word count *g* + 2 - *k*, two frames before it
+needs the word. A word count runs over the lane's rows of the pass, 32 words a
+row, from the left in the forward pass and from the right in the backward
+pass. Lane 0's first word of the backward pass is the word that the last lane
+finishes in the same frame, so lane 0 takes it from that lane directly
+instead of from the bank. The word next to it is written in step 0 and read
+in step 2 of one frame, so the order within a frame matters there.
 
 Distance bank layout
 ~~~~~~~~~~~~~~~~~~~~
@@ -334,32 +349,37 @@ bank (r + 2\ *w*) mod 4. The EPE unit's window covers rows *r* and *r* + 1 and,
 when its near column is 3 mod 4, words *w* and *w* + 1. Those four words lie
 in banks *r* + 2\ *w*, *r* + 1 + 2\ *w*, *r* + 2 + 2\ *w* and *r* + 3 + 2\ *w*
 (mod 4), which are all different, so every window is one read in one cycle.
-A window inside one word needs the first two of them.
+A window inside one word needs the first two of them. The EPE unit names
+these banks itself on its own port of ``distance_buffer``.
 
-The transform schedules its accesses by the row's bank, r mod 4, as in the
-table below, and ``distance_buffer`` moves each request to bank
+The transform schedules its accesses by the row bank, r mod 4, as in the
+table below, and ``distance_buffer`` moves each of its requests to bank
 (r mod 4) xor 2 (w mod 2) and the read data back. The move keeps the
-schedule free of conflicts, because in every slot the requests of one cycle
+schedule free of conflicts, because in every step the requests of one cycle
 land in four different banks:
 
-- Forward writes, slot *k* / 4. Lane *k* writes row 4\ *j* + *k* (plus a
-  multiple of ``LANES``) at word *f* - 2 - *k* in frame *f*, so its bank is
-  (*k* + 2 (*f* - *k*)) mod 4 = (2\ *f* - *k*) mod 4. The four lanes of a
-  slot have consecutive *k* and take four different banks.
-- Backward writes, slot *k* / 4, and the backward reads of the own row, slot
-  2 + *k* / 4. Lane *k* accesses row 4\ *j* + 3 - *k* at word 31 - (*g* - *k*)
-  for a frame count *g*, so its bank is (3 - *k* + 2 (1 + *g* - *k*)) mod 4 =
-  (1 + *k* + 2\ *g*) mod 4 after reduction, four different banks again.
-- The reads of the row above (slot 2, forward pass) and of the row below
-  (backward pass, slot 1 with 4 lanes and slot 4 with 8) are alone in their
-  slot and pass. The forward writes end two frames before the backward writes
-  start, and the reads of the row above end before the reads of the own row
-  start, so the two passes never meet in one slot.
+- Forward writes, step *k* / 4. Lane *k* writes a row with r mod 4 = *k* mod
+  4 at word count *f* - 2 - *k*, whose word has the parity of *f* - *k*, so its
+  bank is (*k* + 2 (*f* - *k*)) mod 4 = (2\ *f* - *k*) mod 4. The four lanes of
+  a step have consecutive *k* and take four different banks.
+- Backward writes, step *k* / 4, and the backward reads of the own row, step
+  2 + *k* / 4. Lane *k* accesses a row with r mod 4 = 3 - *k* mod 4 at word
+  31 - ((*g* ± 2 - *k*) mod 32), whose parity is that of 1 + *g* - *k*, so
+  its bank is (3 - *k* + 2 (1 + *g* - *k*)) mod 4 = (1 + *k* + 2\ *g*) mod 4,
+  four different banks again.
+- The reads of the row above (step 2, forward pass) and of the row below
+  (backward pass, step 1 with 4 lanes and step 4 with 8) are alone in their
+  step. The forward writes end two frames before the backward writes start,
+  and the reads of the row above end before the reads of the own row start,
+  so the two passes never meet in one step.
 
-The seed banks and the rasterizer are not affected. A test of the transform
-counts the requests of each cycle per bank after the move and fails on two.
+The argument needs all lanes to advance together, as above. The seed banks
+and the rasterizer are not affected. The transform's unit test counts the
+requests of each cycle per bank after the move and fails on two, and fails
+on a read of a word that the pass has not yet written.
 
-Bank accesses per bank in the worst four cycles, with 4 lanes:
+Accesses per bank in the worst four cycles, with 4 lanes, by row bank before
+the move:
 
 .. list-table::
    :header-rows: 1
@@ -374,25 +394,34 @@ Bank accesses per bank in the worst four cycles, with 4 lanes:
      - 1 read and 1 write by the lane, 1 read of the row below by lane 0
        (bank 0)
 
-With more than 4 lanes two lanes share a bank. Bank 0 then needs 5 slots in 4
-cycles in the backward pass, and the lanes stall.
+With more than 4 lanes two lanes share a row bank. Row bank 0 then needs 5
+steps in 4 cycles in the backward pass, and the lanes stall.
 
 Throughput
 ~~~~~~~~~~
 
 A tile's 1,024 pixel beats enter at one beat a cycle, and the distance
-transform sets the pace. The longest interval between the ends of two
+transform (2,084 cycles with 4 lanes) or, for a dense design, the rasterizer
+sets the pace. The longest interval between the ends of two
 summaries in the sustained workload must be at most 2,200 cycles, which is
 4,096 pixels in 2.0 ns at 1.1 GHz, or 2.05 Gpixel/s. With the 8-pixel overlap
 the host needs between tiles, a tile adds 120 x 24 = 2,880 new image pixels,
 so the host sizes its own rate from that figure.
 
-The rasterizer fills about 1,400 seed words a tile in the time of one tile. A
-denser tile, such as 64 one-pixel lines at a two-pixel pitch (2,048 words),
-holds the trapezoid input and lengthens the tile. The EPE unit takes one
-point a cycle, also when the window straddles a map word, so about 2,000
-points fit in a tile's time. Above that the queue fills and ``s_pix_tready``
-falls.
+The rasterizer takes 256 cycles to clear a slot, a cycle for each seed word
+that it fills and about 512 cycles to mark edges, so a tile of 1,400 seed
+words takes about 2,170 cycles, more than the transform. A denser tile, such
+as 64 one-pixel lines at a two-pixel pitch (2,048 words), holds the trapezoid
+input and lengthens the tile.
+
+The EPE unit takes one point a cycle, also when the window straddles a map
+word. A tile's first points reach it about 190 cycles after its first beat,
+and the classifier's scan of 64 labels follows the last point, so a tile of
+*N* points keeps the EPE unit and the classifier for about *N* + 256 cycles,
+and about 1,800 points fit in the transform's time. The contour queue holds
+256 points. When more are waiting, the queue fills and ``s_pix_tready``
+falls until the EPE unit catches up, which delays the tile's pixels but not
+its end while the total fits.
 
 Unit interfaces
 ---------------

@@ -21,6 +21,7 @@ help:
 	@echo "make equivalence   equivalence of the placed netlist with the RTL"
 	@echo "make early         sign-off's early checks on the placed design"
 	@echo "make views         hand-off views of the routed design"
+	@echo "make eco-src       revision B sources, the frozen RTL and testbench with eco/ patches applied"
 	@echo "make signoff       everything to GDS, the whole sign-off run and the own checks"
 
 # reference model and generated cases
@@ -61,5 +62,6 @@ early: $(PLACED_DEF)
 include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 ci: model-test cases-check unit signoff-ci place floorplan-check equivalence equivalence-test early checks

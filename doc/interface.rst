@@ -350,15 +350,14 @@ writable fields. Bits not listed read 0 and ignore writes.
      - ``ID``
      - RO
      - 0x45504541
-     - Block and revision ("EPEA").
+     - Block identity ("EPEA"), the same in revisions A and B.
    * - 0x004
      - ``CONTROL``
      - RW
      - 0x3
-     - Bit 0 ``POINT_RECORDS``, bit 1 ``FEATURE_RECORDS``. Bit 2 ``GUARD`` is
-       reserved in revision A and reads 0. Bit 8 ``CLEAR_COUNTS`` is write
-       only: writing 1 clears ``TILES``, ``ABORTS``, ``DROPS`` and
-       ``FRAMING``. It reads 0.
+     - Bit 0 ``POINT_RECORDS``, bit 1 ``FEATURE_RECORDS``, bit 2 ``GUARD``
+       (see below). Bit 8 ``CLEAR_COUNTS`` is write only: writing 1 clears
+       ``TILES``, ``ABORTS``, ``DROPS`` and ``FRAMING``. It reads 0.
    * - 0x008
      - ``EDGE_THRESHOLD``
      - RW
@@ -421,6 +420,14 @@ writable fields. Bits not listed read 0 and ignore writes.
      - 0
      - Bits 7:0 the tile number and bits 19:8 the point count of the last
        summary.
+
+``CONTROL.GUARD`` switches on the label guard of revision B (see "EPE of a
+point" in the specification). In revision B it is read and written with byte
+strobe 0 like bits 0 and 1, and resets to 0, so the reset value of
+``CONTROL`` is 0x3 in both revisions. In revision A it reads 0 and ignores
+writes. Writing 1 and reading it back therefore tells you which revision you
+have. Like every other setting, a tile uses the value sampled at its first
+pixel beat.
 
 An access to an address above 0x030 completes with ``SLVERR`` and reads 0.
 A write to a read-only register completes with ``OKAY`` and has no effect.
@@ -490,4 +497,6 @@ be high, and the master must ignore them.
    * - ``axil_rst_n``
      - The registers return to their reset values and every AXI4-Lite ready
        and valid is low. A running tile keeps the settings it sampled. The
-       next tile samples the reset values.
+       next tile samples the reset values. In revision B this means that
+       ``CONTROL.GUARD`` reads 0, a running tile keeps its guard setting and
+       the next tile runs without the guard.

@@ -10,6 +10,10 @@ point gets an edge placement error (EPE) in sixteenths of a pixel. Outliers,
 broken features, bridges and a summary of each tile leave on the result
 stream.
 
+The engine is built in two revisions from the same design. Revision B adds a
+label guard to the EPE unit, switched on by ``CONTROL.GUARD`` (see "EPE of a
+point"). With the guard off, revision B gives the same results as revision A.
+
 The ports, stream formats, registers, records and resets are defined in the
 interface page (doc/interface.rst). This page defines the algorithms bit for
 bit, the units that carry them out, their memories and the tile schedule.
@@ -136,8 +140,8 @@ EPE of a point
 For a point at (Y, X) in sixteenths, y0 = Y >> 4, fy = Y & 15, x0 = X >> 4
 and fx = X & 15. The window holds d00 = D(y0, x0), d01 = D(y0, x0 + 1),
 d10 = D(y0 + 1, x0) and d11 = D(y0 + 1, x0 + 1) with their labels. The
-nearest sample is (y0 + [fy >= 8], x0 + [fx >= 8]), and its label *L* is the
-point's label::
+nearest sample is (y0 + [fy >= 8], x0 + [fx >= 8]), so a fraction of exactly 8
+takes the sample at y0 + 1 or x0 + 1. Its label *L* is the point's label::
 
    S   = (16-fx)(16-fy) d00 + fx (16-fy) d01 + (16-fx) fy d10 + fx fy d11
    EPE = floor((S + 48) / 96)
@@ -148,8 +152,11 @@ upwards. EPE lies in -1,363 to 1,363 and is carried as 12 bits.
 
 In revision B, when ``CONTROL.GUARD`` is set for the tile and any of the four
 labels differs from *L*, all four distances are replaced by the nearest
-sample's before the sum. The weights add up to 256, so EPE is then that
-sample's distance, scaled.
+sample's distance dn before the sum. The weights add up to 256, so
+EPE = floor((256 dn + 48) / 96), which is dn alone in sixteenths of a pixel.
+The label is *L* in either case. The tile uses the value of ``CONTROL.GUARD``
+sampled at its first pixel beat, like every other setting, so a write takes
+effect at the next tile.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -204,7 +211,8 @@ Units
      - Pixel framing, Sobel, suppression, subpixel offset, queue writes.
    * - EPE unit
      - ``epe_unit``, ``epe_interpolator``, ``epe_multiplier``
-     - Window fetch, interpolation and scaling.
+     - Window fetch, interpolation and scaling, and in revision B the label
+       guard.
    * - Tile control
      - ``tile_control``
      - Slot flags, tile numbers, pairing, drop and abort.
@@ -446,6 +454,10 @@ Settings reach the units as ``tile_*`` signals from ``core_status``, sampled at
      - ``queue_write``, ``queue_word[63:0]``, ``queue_space``; ``queue_valid``,
        ``queue_read``, ``queue_data[63:0]``, ``queue_empty``
      - ``queue_space`` means at least two free words.
+   * - ``core_status`` to ``epe_unit``
+     - ``tile_guard`` (revision B)
+     - ``CONTROL.GUARD`` of the running tile. It selects the nearest sample's
+       distance for every point whose window holds more than one label.
    * - ``epe_unit`` to ``classifier``
      - ``item_valid``, ``item_ready``, ``item_kind[1:0]``, and the fields below
      - One item a tile start (kind 1), a point (kind 0) or a tile end
@@ -464,6 +476,6 @@ Settings reach the units as ``tile_*`` signals from ``core_status``, sampled at
      - The first beat of a tile is accepted. Settings are sampled.
 
 An item from the EPE unit carries ``item_tile[7:0]``, ``item_slot``,
-``item_abort``, ``item_cut``, ``item_framing`` and ``item_guard`` on a tile
-start or end, and ``item_row[4:0]``, ``item_col[6:0]``, ``item_dy[4:0]``,
-``item_dx[4:0]``, ``item_label[5:0]`` and ``item_epe[11:0]`` on a point.
+``item_abort``, ``item_cut`` and ``item_framing`` on a tile start or end, and
+``item_row[4:0]``, ``item_col[6:0]``, ``item_dy[4:0]``, ``item_dx[4:0]``,
+``item_label[5:0]`` and ``item_epe[11:0]`` on a point.

@@ -585,11 +585,15 @@ class EngineRun:
         return beats
 
 
+# Settings are one set for every tile, or a function that gives the set that a
+# tile samples from the stream index of its first pixel beat.
 def run_engine(pixel_beats, trap_beats, settings):
     pixel_framing = frame_pixel_stream(pixel_beats)
     trap_framing = frame_trap_stream(trap_beats)
     pairs, dropped, still_held = pair_tiles(pixel_framing.tiles, trap_framing.tiles)
-    results = [judge_tile(pixel_tile, trap_tile, settings) for pixel_tile, trap_tile in pairs]
+    sampled = settings if callable(settings) else (lambda first_beat: settings)
+    results = [judge_tile(pixel_tile, trap_tile, sampled(pixel_tile.first_beat))
+               for pixel_tile, trap_tile in pairs]
     return EngineRun(results, pixel_framing, trap_framing, dropped, still_held)
 
 
@@ -612,6 +616,21 @@ def read_hex(path, counted=True):
     return values[1:]
 
 
+TILE_SETTINGS_FIELDS = 5
+
+
+def pack_tile_settings(registers):
+    value = 0
+    for register in registers:
+        value = (value << 32) | (register & 0xFFFFFFFF)
+    return value
+
+
+def unpack_tile_settings(value):
+    return [(value >> (32 * (TILE_SETTINGS_FIELDS - 1 - index))) & 0xFFFFFFFF
+            for index in range(TILE_SETTINGS_FIELDS)]
+
+
 @dataclass
 class Case:
     entries: list
@@ -619,9 +638,16 @@ class Case:
     trap_beats: list
     result_beats: list
     registers: list
+    tile_registers: list = None
 
+    # A case with tile_settings.hex changes its registers between tiles, and
+    # each tile uses the set of the entry that holds its first pixel beat.
     def settings(self, revision="A"):
-        return Settings.from_registers(*self.registers, revision=revision)
+        if self.tile_registers is None:
+            return Settings.from_registers(*self.registers, revision=revision)
+        per_entry = [Settings.from_registers(*registers, revision=revision)
+                     for registers in self.tile_registers]
+        return lambda first_beat: per_entry[entry_index(self.entries, first_beat)]
 
 
 def read_case(folder):
@@ -639,21 +665,34 @@ def read_case(folder):
     for index, total in ((0, len(pixels)), (1, len(traps)), (2, len(results))):
         if sum(entry[index] for entry in entries) != total:
             raise ValueError(f"{folder}: tile entries do not add up to the stream lengths")
-    return Case(entries, pixels, traps, results, registers)
+
+    # read the settings of each entry, where the case has them
+    tile_registers = None
+    path = os.path.join(folder, "tile_settings.hex")
+    if os.path.exists(path):
+        tile_registers = [unpack_tile_settings(value) for value in read_hex(path)]
+        if len(tile_registers) != len(entries):
+            raise ValueError(f"{folder}: tile_settings.hex holds {len(tile_registers)} sets "
+                             f"for {len(entries)} tile entries")
+    return Case(entries, pixels, traps, results, registers, tile_registers)
+
+
+# Entry whose pixel beats hold a tile's first beat
+def entry_index(entries, first_beat):
+    start = 0
+    index = 0
+    for position, entry in enumerate(entries):
+        if start <= first_beat and entry[0] > 0:
+            index = position
+        start += entry[0]
+    return index
 
 
 # Result beats that belong to each tile entry, from the first pixel beat of each tile
 def results_per_entry(run, entries):
     counts = [0] * len(entries)
-    starts = []
-    total = 0
-    for entry in entries:
-        starts.append(total)
-        total += entry[0]
     for result, tile in zip(run.results, run.pixel_framing.tiles):
-        index = max(i for i, start in enumerate(starts) if start <= tile.first_beat
-                    and entries[i][0] > 0)
-        counts[index] += len(result.beats)
+        counts[entry_index(entries, tile.first_beat)] += len(result.beats)
     return counts
 
 
@@ -882,11 +921,13 @@ def print_schedule(schedule):
 def main():
     parser = argparse.ArgumentParser(description="Stonewall-EPE reference model")
     parser.add_argument("--case", help="run the model on a case folder and compare its results")
+    parser.add_argument("--revision", choices=("A", "B"), default="A",
+                        help="register revision of the case (B has CONTROL.GUARD)")
     arguments = parser.parse_args()
 
     if arguments.case:
         case = read_case(arguments.case)
-        run = run_engine(case.pixel_beats, case.trap_beats, case.settings())
+        run = run_engine(case.pixel_beats, case.trap_beats, case.settings(arguments.revision))
         for result in run.results:
             print(f"tile {result.number:02x}: points {len(result.points)}, flagged {result.flagged}, "
                   f"records {len(result.beats) - 5}, abort {int(result.abort)}, "

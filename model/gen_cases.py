@@ -2,6 +2,7 @@
 # Stonewall-EPE test case generator
 
 import argparse
+import dataclasses
 import math
 import os
 import sys
@@ -221,6 +222,7 @@ class Entry:
     pixels: list
     traps: list
     note: str = ""
+    registers: tuple = None
 
 
 @dataclass
@@ -229,11 +231,12 @@ class CaseSpec:
     entries: list = field(default_factory=list)
     registers: tuple = DEFAULT_REGISTERS
     notes: bool = False
+    revision: str = "A"
 
-    def add(self, tile, rng, note="", traps=True, pixels=True, ignored_bits=False):
+    def add(self, tile, rng, note="", traps=True, pixels=True, ignored_bits=False, registers=None):
         entry = Entry(pixel_beats(tile.number, tile.image(rng)) if pixels else [],
                       trap_beats(tile.number, tile.trapezoids(), rng=rng if ignored_bits else None)
-                      if traps else [], note)
+                      if traps else [], note, registers)
         self.entries.append(entry)
         return entry
 
@@ -584,9 +587,203 @@ def case_ahead(rng):
     return case
 
 
+# Revision B cases
+
+# OUTLIER 0 gives a point record for every nonzero EPE, so that a change made by
+# the guard shows in the records and not only in the histogram.
+GUARDED = (0x7, 16, 24, 0, 8)
+UNGUARDED = (0x3, 16, 24, 0, 8)
+RESET_VALUES = (0x3, 16, 24, 8, 8)
+REVISION_B_PREFIX = "revision_b_"
+
+
+# Contacts printed off their design by up to shift pixels, so that many
+# contours lie between two features, where the window mixes their labels.
+def misaligned_contacts(rng, number, size, gap, shift, bias=0.3):
+    features = []
+    label = 0
+    for y in range(2, 31 - size, size + gap):
+        for x in range(2, 127 - size, size + gap):
+            features.append(Feature([rect(y, y + size - 1, x, x + size - 1, label % 64)],
+                                    bias=rng.uniform(-bias, bias),
+                                    shift_x=rng.uniform(-shift, shift),
+                                    shift_y=rng.uniform(-shift, shift)))
+            label += 1
+    return TileSpec(number, features)
+
+
+# Label borders in the first and last rows and columns of the point window.
+# Each border lies in a gap of odd width, whose middle pixel ties and takes the
+# first label, so the two sides of the border hold different distances.
+def window_edge_tile(number):
+    features = [Feature([rect(0, 31, 0, 2, 1)]),
+                Feature([rect(8, 31, 6, 9, 2)], shift_x=-1.5),
+                Feature([rect(0, 2, 20, 100, 5)]),
+                Feature([rect(6, 9, 20, 60, 6)], shift_y=-1.5),
+                Feature([rect(0, 24, 112, 121, 4)], printed=[rectangle(-0.5, 24.5, 111.5, 120.5)]),
+                Feature([rect(0, 31, 125, 127, 3)], printed=[rectangle(-0.5, 31.5, 123.2, 127.5)]),
+                Feature([rect(20, 24, 64, 100, 8)]),
+                Feature([rect(28, 31, 20, 100, 7)], printed=[rectangle(26.6, 31.5, 19.5, 100.5)])]
+    return TileSpec(number, features)
+
+
+# A bar printed where the distance from the only feature reaches 511, the
+# border between its label and label 0 of the pixels that no seed reaches.
+def saturation_tile(number):
+    feature = Feature([rect(6, 25, 2, 9, 12)])
+    bar = rectangle(3.5, 28.5, 94.8, 100.5)
+    return TileSpec(number, [feature], extra=[bar])
+
+
+def single_label_tile(rng, number, label):
+    tile = realistic_tile(rng, number)
+    for feature in tile.features:
+        feature.trapezoids = [dataclasses.replace(trapezoid, label=label)
+                              for trapezoid in feature.trapezoids]
+    return tile
+
+
+def case_revision_b_windows(rng):
+    case = CaseSpec(REVISION_B_PREFIX + "windows", registers=GUARDED, notes=True, revision="B")
+    case.add(misaligned_contacts(rng, 0xE0, 4, 3, 1.5), rng,
+             "tile e0: contacts of 4 pixels at 3-pixel gaps, printed up to 1.5 pixels off.")
+    case.add(misaligned_contacts(rng, 0xE1, 6, 3, 1.0), rng,
+             "tile e1: contacts of 6 pixels at 3-pixel gaps, printed up to 1 pixel off.")
+    case.add(window_edge_tile(0xE2), rng,
+             "tile e2: label borders at rows 4 and 27 and columns 4 and 123, the edges of the "
+             "point window.")
+    case.add(single_label_tile(rng, 0xE3, 9), rng,
+             "tile e3: a realistic tile whose features all carry label 9, so no window mixes "
+             "labels and the guard changes nothing.")
+    case.add(saturation_tile(0xE4), rng,
+             "tile e4: one feature at columns 2 to 9 and an undesigned bar printed from column "
+             "94.8, where the distance saturates at 511 and the label turns to 0.")
+    return case
+
+
+def case_revision_b_switch(rng):
+    case = CaseSpec(REVISION_B_PREFIX + "switch", registers=UNGUARDED, notes=True, revision="B")
+    plan = ((0xE8, UNGUARDED, "GUARD off"),
+            (0xE9, GUARDED, "GUARD written to 1 while tile e8 runs"),
+            (0xEA, GUARDED, "GUARD still 1"),
+            (0xEB, UNGUARDED, "GUARD written to 0 while tile ea runs"),
+            (0xEC, GUARDED, "GUARD written to 1 while tile eb runs"))
+    for number, registers, what in plan:
+        case.add(misaligned_contacts(rng, number, 4, 3, 1.5), rng,
+                 f"tile {number:02x}: {what}. The running tile keeps the value it sampled at "
+                 f"its first beat.", registers=registers)
+    return case
+
+
+def case_revision_b_reset(rng):
+    case = CaseSpec(REVISION_B_PREFIX + "reset", registers=GUARDED, notes=True, revision="B")
+    case.add(misaligned_contacts(rng, 0xF0, 4, 3, 1.5), rng,
+             "tile f0: GUARD on. An AXI4-Lite reset falls while its pixels stream in, and the "
+             "tile keeps the settings it sampled.", registers=GUARDED)
+    case.add(misaligned_contacts(rng, 0xF1, 4, 3, 1.5), rng,
+             "tile f1: starts after the reset and samples the reset values, GUARD 0 among them.",
+             registers=RESET_VALUES)
+    case.add(misaligned_contacts(rng, 0xF2, 4, 3, 1.5), rng,
+             "tile f2: the settings of tile f0, written again while tile f1 runs.",
+             registers=GUARDED)
+    return case
+
+
 CASES = (case_workload, case_edges, case_empty, case_border, case_open, case_dense,
          case_extremes, case_overlap, case_framing, case_pairing, case_settings,
-         case_settings_clamp, case_ahead)
+         case_settings_clamp, case_ahead, case_revision_b_windows, case_revision_b_switch,
+         case_revision_b_reset)
+
+
+# Guard statistics of one tile
+
+NEAREST_NAMES = ("top left", "top right", "bottom left", "bottom right")
+WINDOW_EDGES = ("row 4", "row 27", "column 4", "column 123")
+CLASSES = (("one other label", "two other labels", "three other labels") + NEAREST_NAMES
+           + ("straddling a map word", "fraction of exactly 8") + WINDOW_EDGES)
+
+
+# Points whose window mixes labels, and those whose EPE the guard changes, by class
+@dataclass
+class GuardStatistics:
+    points: int = 0
+    uniform: int = 0
+    guarded: dict = field(default_factory=lambda: dict.fromkeys(CLASSES, 0))
+    changed: dict = field(default_factory=lambda: dict.fromkeys(CLASSES, 0))
+    guarded_points: int = 0
+    changed_points: int = 0
+    records: int = 0
+
+    def add(self, other):
+        self.points += other.points
+        self.uniform += other.uniform
+        self.guarded_points += other.guarded_points
+        self.changed_points += other.changed_points
+        self.records += other.records
+        for name in CLASSES:
+            self.guarded[name] += other.guarded[name]
+            self.changed[name] += other.changed[name]
+
+
+def point_record_keys(result):
+    return {(beat >> 30) & ((1 << 22) - 1): beat for beat in result.beats
+            if beat >> 60 == model.RECORD_POINT}
+
+
+def guard_statistics(pixel_tile, trap_tile, settings):
+    statistics = GuardStatistics()
+    if trap_tile is None:
+        return statistics
+    seeds = model.make_seeds(trap_tile.trapezoids)
+    distance, label = model.distance_transform(seeds)
+    points = model.find_points(pixel_tile.pixels, settings.edge_threshold, pixel_tile.last_beat)
+    statistics.points = len(points)
+    for point in points:
+        y, x = 16 * point.row + point.dy, 16 * point.column + point.dx
+        y0, fy, x0, fx = y >> 4, y & 15, x >> 4, x & 15
+        nearest = label[y0 + (fy >= 8)][x0 + (fx >= 8)]
+        window = (label[y0][x0], label[y0][x0 + 1], label[y0 + 1][x0], label[y0 + 1][x0 + 1])
+        others = sum(1 for value in window if value != nearest)
+        if not others:
+            statistics.uniform += 1
+            continue
+        changed = (model.point_epe(point, distance, label)[0]
+                   != model.point_epe(point, distance, label, guard=True)[0])
+        classes = [CLASSES[others - 1], NEAREST_NAMES[2 * (fy >= 8) + (fx >= 8)]]
+        classes += ["straddling a map word"] if x0 % 4 == 3 else []
+        classes += ["fraction of exactly 8"] if fx == 8 or fy == 8 else []
+        classes += [name for name, hit in zip(WINDOW_EDGES, (point.row == 4, point.row == 27,
+                                                             point.column == 4, point.column == 123))
+                    if hit]
+        statistics.guarded_points += 1
+        statistics.changed_points += changed
+        for name in classes:
+            statistics.guarded[name] += 1
+            statistics.changed[name] += changed
+
+    # point records that the guard changes, adds or removes
+    on = point_record_keys(model.judge_tile(pixel_tile, trap_tile, dataclasses.replace(settings, guard=True)))
+    off = point_record_keys(model.judge_tile(pixel_tile, trap_tile, dataclasses.replace(settings, guard=False)))
+    statistics.records = sum(1 for key in set(on) | set(off) if on.get(key) != off.get(key))
+    return statistics
+
+
+def describe_guard(statistics, guard):
+    s = statistics
+    classes = ", ".join(f"{name} {s.guarded[name]} ({s.changed[name]})" for name in CLASSES)
+    return (f"GUARD {int(guard)}. Of {s.points} points, {s.uniform} have four labels equal to the "
+            f"nearest sample's and {s.guarded_points} have not. Those by class, with the number "
+            f"whose EPE the guard changes in parentheses: {classes}. The guard changes "
+            f"{s.changed_points} EPEs and {s.records} point records of this tile"
+            f"{'' if guard else ', but it is off here'}.")
+
+
+def check_guard_coverage(name, total):
+    missing = [key for key in CLASSES if not total.changed[key]]
+    if not total.uniform:
+        missing.append("four equal labels")
+    if missing:
+        raise RuntimeError(f"{name}: no guarded point changes for {', '.join(missing)}")
 
 
 # Output
@@ -603,11 +800,20 @@ def write_hex(path, values, digits, counted=True):
 def build_case(spec, folder):
     pixels = [beat for entry in spec.entries for beat in entry.pixels]
     traps = [beat for entry in spec.entries for beat in entry.traps]
+    entries = [(len(entry.pixels), len(entry.traps), 0) for entry in spec.entries]
     settings = model.Settings.from_registers(*spec.registers)
+
+    # take each tile's settings from its entry in revision B
+    registers = [entry.registers or spec.registers for entry in spec.entries]
+    if spec.revision == "B":
+        if registers[0] != spec.registers:
+            raise RuntimeError(f"{spec.name}: settings.hex must hold the first entry's registers")
+        per_entry = [model.Settings.from_registers(*values, revision="B") for values in registers]
+        settings = lambda first_beat: per_entry[model.entry_index(entries, first_beat)]
+
     run = model.run_engine(pixels, traps, settings)
     if run.pixel_framing.open_tile or run.trap_framing.open_tile or run.still_held:
         raise RuntimeError(f"{spec.name}: a tile is left open or held at the end of the case")
-    entries = [(len(entry.pixels), len(entry.traps), 0) for entry in spec.entries]
     counts = model.results_per_entry(run, entries)
     entries = [(p, t, r) for (p, t, _), r in zip(entries, counts)]
     results = run.stream()
@@ -620,14 +826,39 @@ def build_case(spec, folder):
     write_hex(os.path.join(folder, "traps.hex"), [(last << 64) | data for last, data in traps], 17)
     write_hex(os.path.join(folder, "results.hex"), [(last << 64) | data for last, data in results], 17)
     write_hex(os.path.join(folder, "settings.hex"), list(spec.registers), 8, counted=False)
+    notes = [entry.note for entry in spec.entries]
+    if spec.revision == "B":
+        write_hex(os.path.join(folder, "tile_settings.hex"),
+                  [model.pack_tile_settings(values) for values in registers], 40)
+        notes = guard_notes(spec, run, entries, per_entry)
     if spec.notes:
         with open(os.path.join(folder, "notes.txt"), "w") as handle:
             handle.write(model.CASE_HEADER + "\n")
-            for index, entry in enumerate(spec.entries):
+            for index, note in enumerate(notes):
                 p, t, r = entries[index]
                 handle.write(f"entry {index}: {p} pixel beats, {t} trapezoid beats, {r} result beats. "
-                             f"{entry.note}\n")
+                             f"{note}\n")
     return run, entries
+
+
+# Add the guard statistics to the notes, and fail a case whose guarded tiles
+# lose a class of window.
+def guard_notes(spec, run, entries, per_entry):
+    notes = [entry.note for entry in spec.entries]
+    pairs = model.pair_tiles(run.pixel_framing.tiles, run.trap_framing.tiles)[0]
+    total = GuardStatistics()
+    for pixel_tile, trap_tile in pairs:
+        index = model.entry_index(entries, pixel_tile.first_beat)
+        settings = per_entry[index]
+        statistics = guard_statistics(pixel_tile, trap_tile, settings)
+        notes[index] += " " + describe_guard(statistics, settings.guard)
+        if statistics.guarded_points and not statistics.records:
+            raise RuntimeError(f"{spec.name}: the guard changes no record of tile {pixel_tile.number:02x}")
+        if settings.guard:
+            total.add(statistics)
+    if spec.name == REVISION_B_PREFIX + "windows":
+        check_guard_coverage(spec.name, total)
+    return notes
 
 
 def describe(spec, run, entries):

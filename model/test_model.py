@@ -12,6 +12,7 @@ from epe_model import COLUMNS, ROWS, Point, Seeds, Trapezoid
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = ("workload", "edges", "empty", "border", "open", "dense", "extremes", "overlap",
               "framing", "pairing", "settings", "settings_clamp", "ahead")
+REVISION_B_CASE_NAMES = ("revision_b_windows", "revision_b_switch", "revision_b_reset")
 
 passed = 0
 failed = 0
@@ -177,6 +178,14 @@ def test_epe():
     point = Point(10, 10, 4, 4)
     check("interpolation without the guard", model.point_epe(point, distance, label), (56, 1))
     check("guard takes the nearest sample", model.point_epe(point, distance, label, guard=True), (32, 1))
+    point = Point(10, 10, 0, 8)
+    check("a fraction of exactly 8 takes the far sample", model.point_epe(point, distance, label),
+          (48, 2))
+    check("guard at a fraction of exactly 8", model.point_epe(point, distance, label, guard=True),
+          (64, 2))
+    label[10][11] = 1
+    check("guard leaves a window of one label alone",
+          model.point_epe(Point(10, 10, 4, 4), distance, label, guard=True), (56, 1))
 
 
 def test_classification():
@@ -216,6 +225,12 @@ def test_records():
           (settings.guard, settings.edge_threshold, settings.capture, settings.outlier, settings.hit_ratio),
           (False, 0xFF, 32, 0xFFF, 16))
     check("guard in revision B", model.Settings.from_registers(0x4, 16, 24, 8, 8, revision="B").guard, True)
+    registers = [0x7, 0x10, 0x18, 0x0, 0xFFFFFFFF]
+    check("tile settings packed and unpacked",
+          model.unpack_tile_settings(model.pack_tile_settings(registers)), registers)
+    entries = [(1029, 27, 12), (0, 5, 0), (601, 9, 5)]
+    check("entry of a first beat", [model.entry_index(entries, beat) for beat in (0, 5, 1028, 1029, 1600)],
+          [0, 0, 0, 2, 2])
 
 
 def test_framing():
@@ -297,15 +312,21 @@ def test_schedule():
 
 def test_cases():
     print("generated cases")
-    for name in CASE_NAMES:
+    for name in CASE_NAMES + REVISION_B_CASE_NAMES:
         folder = os.path.join(CASES, name)
+        revision = "B" if name in REVISION_B_CASE_NAMES else "A"
         try:
             case = model.read_case(folder)
         except (OSError, ValueError) as error:
             check(f"case {name} readable", str(error), "")
             continue
-        run = model.run_engine(case.pixel_beats, case.trap_beats, case.settings())
+        run = model.run_engine(case.pixel_beats, case.trap_beats, case.settings(revision))
         check(f"case {name} results.hex equals the model", run.stream() == case.result_beats, True)
+        if revision == "B":
+            check(f"case {name} has settings for each entry",
+                  case.tile_registers is not None and len(case.tile_registers), len(case.entries))
+            unguarded = model.run_engine(case.pixel_beats, case.trap_beats, case.settings("A"))
+            check(f"case {name} differs from revision A", unguarded.stream() != case.result_beats, True)
         counts = model.results_per_entry(run, case.entries)
         check(f"case {name} result beats per entry", counts, [entry[2] for entry in case.entries])
         with open(os.path.join(folder, "pixels.hex")) as handle:

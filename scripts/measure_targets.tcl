@@ -134,6 +134,37 @@ foreach net [$block getNets] {
 }
 verdict keepout_wires [expr {$wires == 0}] "$wires wire segments and supply shapes on M1 to M4 inside"
 
+# Room for revision B: the cell density in the box that holds the middle
+# 90% of the EPE unit's named cells in each direction, fill left out.
+set epe_x {}
+set epe_y {}
+foreach inst [$block getInsts] {
+    if {![string match {u_epe.*} [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend epe_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend epe_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set epe_count [llength $epe_x]
+if {$epe_count < 100} { error "measure: only $epe_count cells of the EPE unit found" }
+set epe_x [lsort -integer $epe_x]
+set epe_y [lsort -integer $epe_y]
+set low [expr {int(0.05 * $epe_count)}]
+set high [expr {int(0.95 * $epe_count)}]
+lassign [list [lindex $epe_x $low] [lindex $epe_y $low] [lindex $epe_x $high] [lindex $epe_y $high]] x0 y0 x1 y1
+set epe_cell_area 0.0
+foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set overlap_x [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+    set overlap_y [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+    if {$overlap_x > 0 && $overlap_y > 0} {
+        set epe_cell_area [expr {$epe_cell_area + double($overlap_x) * $overlap_y}]
+    }
+}
+set epe_density [expr {100.0 * $epe_cell_area / (double($x1 - $x0) * ($y1 - $y0))}]
+verdict epe_density [expr {$epe_density <= 60.0}] [format "%.1f%% in %.1f x %.1f um around %d cells of u_epe (at most 60%%)" \
+    $epe_density [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] $epe_count]
+
 # Clock trees on extracted wires: insertion delay is the mean arrival at
 # the registers, skew the spread of their arrivals.
 read_sdc $sdc_file
@@ -155,6 +186,15 @@ foreach clock {core_clk axil_clk mask_clk} {
             "${clock}_$corner" $mean $spread [llength $times]]
     }
 }
+
+# The chamfer loop, from a lane's loop register back to it, at the slow corner
+set loop_registers [get_cells -regexp {u_distance\.lanes\[[0-9]+\]\.u_lane\.loop_.*}]
+if {![llength $loop_registers]} { error "measure: no chamfer loop registers found" }
+set loop_paths [find_timing_paths -from $loop_registers -to $loop_registers -path_delay max -corner slow]
+if {![llength $loop_paths]} { error "measure: no chamfer loop path timed" }
+set loop_path [lindex $loop_paths 0]
+puts [format "info  %-22s slack %.1f ps, %s to %s" chamfer_loop_slow [get_property $loop_path slack] \
+    [get_full_name [get_property $loop_path startpoint]] [get_full_name [get_property $loop_path endpoint]]]
 
 # The register clock is balanced to the core clock's insertion delay,
 # since paths between them are timed as synchronous. The bound is the

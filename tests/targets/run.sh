@@ -35,3 +35,27 @@ if ! grep -q "^FAIL  keepout_cells" "$work/intruder.log"; then
 fi
 grep "^FAIL" "$work/intruder.log"
 echo "targets test: pass, the cell in the keep-out was caught"
+
+echo "targets test: packing the EPE unit's cells into a 10 um square"
+awk '/^ *- u_epe\..* \+ (PLACED|FIXED) \( [0-9]+ [0-9]+ \)/ {
+         x = 150000 + (packed % 40) * 250; y = 100000 + int(packed / 40) * 400; packed++
+         sub(/\( [0-9]+ [0-9]+ \)/, "( " x " " y " )")
+     } { print }' "$final" > "$work/packed.def"
+if cmp -s "$final" "$work/packed.def"; then
+    echo "targets test: no cell of the EPE unit found to move"
+    exit 1
+fi
+
+echo "targets test: running the measurement, which must fail"
+if FINAL_DEF="$work/packed.def" SYNTH_NETLIST="$netlist" SPEF_DIR="$spef_dir" ${OPENROAD:-openroad} -exit -no_init \
+       scripts/measure_targets.tcl > "$work/packed.log" 2>&1; then
+    echo "targets test: FAIL, the measurement passed a packed EPE unit"
+    exit 1
+fi
+if ! grep -q "^FAIL  epe_density" "$work/packed.log"; then
+    echo "targets test: FAIL, the measurement failed for another reason"
+    tail -5 "$work/packed.log"
+    exit 1
+fi
+grep "^FAIL" "$work/packed.log"
+echo "targets test: pass, the packed EPE unit was caught"

@@ -584,9 +584,51 @@ def case_ahead(rng):
     return case
 
 
+# Columns 4k + 2 are bright and 4k dark, so every odd column holds the
+# gradient peak of a vertical edge. The odd columns 8k + 5 and 8k + 7 are
+# raised by a step that changes every 8 columns, which moves each point's
+# subpixel offset towards the side of the stronger neighbour: the points of
+# columns 3 mod 4 lean right and their windows straddle a map word. A row
+# offset that flips every two rows turns the gradient diagonal, so that dy
+# is not 0 either.
+def straddle_pixels(steps):
+    pixels = []
+    for r in range(ROWS):
+        offset = 40 if (r // 2) % 2 else 0
+        row = []
+        for c in range(COLUMNS):
+            if c % 2 == 0:
+                value = 80 + (40 if c % 4 == 2 else 0)
+            else:
+                value = 90 + (steps[(c // 8) % len(steps)] if c % 8 in (5, 7) else 0)
+            row.append(value + offset)
+        pixels.append(row)
+    return pixels
+
+
+# The window of a point at column X (sixteenths) covers columns X >> 4 and
+# (X >> 4) + 1, which lie in different map words when X >> 4 is 3 mod 4.
+def straddling_windows(points):
+    return sum(1 for point in points if ((16 * point.column + point.dx) >> 4) % 4 == 3)
+
+
+def case_straddle(rng):
+    case = CaseSpec("straddle", registers=(0x3, 16, 24, 0, 8), notes=True)
+    steps = [6, 14, 22, 30, 38]
+    lines = [rect(0, 31, 4 * k + 1, 4 * k + 3, k + 1) for k in range(32)]
+    for index, number in enumerate(range(0xE0, 0xE5)):
+        pixels = straddle_pixels(steps[index:] + steps[:index])
+        points = model.find_points(pixels, 16)
+        note = (f"tile {number:02x}: {len(points)} points, {straddling_windows(points)} of them with a "
+                f"window that straddles a map word. Each is flagged as an outlier, so each gives a "
+                f"point record.")
+        case.entries.append(Entry(pixel_beats(number, pixels), trap_beats(number, lines), note))
+    return case
+
+
 CASES = (case_workload, case_edges, case_empty, case_border, case_open, case_dense,
          case_extremes, case_overlap, case_framing, case_pairing, case_settings,
-         case_settings_clamp, case_ahead)
+         case_settings_clamp, case_ahead, case_straddle)
 
 
 # Output

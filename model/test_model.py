@@ -11,7 +11,7 @@ from epe_model import COLUMNS, ROWS, Point, Seeds, Trapezoid
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = ("workload", "edges", "empty", "border", "open", "dense", "extremes", "overlap",
-              "framing", "pairing", "settings", "settings_clamp", "ahead")
+              "framing", "pairing", "settings", "settings_clamp", "ahead", "straddle")
 
 passed = 0
 failed = 0
@@ -310,6 +310,18 @@ def test_cases():
         check(f"case {name} result beats per entry", counts, [entry[2] for entry in case.entries])
         with open(os.path.join(folder, "pixels.hex")) as handle:
             check(f"case {name} header line", handle.readline().rstrip("\n"), model.CASE_HEADER)
+        if name == "straddle":
+            test_straddle_load(run)
+
+
+# The bench holds the straddle case to the workload's interval limit on the
+# strength of these counts.
+def test_straddle_load(run):
+    for result in run.results:
+        straddling = sum(1 for point in result.points
+                         if ((16 * point.point.column + point.point.dx) >> 4) % 4 == 3)
+        check(f"case straddle tile {result.number:02x} points and straddling windows",
+              (len(result.points), straddling), (1440, 720))
 
 
 def main():

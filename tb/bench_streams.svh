@@ -124,6 +124,7 @@
   bit  pixel_gate        [0:MAX_TILES];
   bit  pixel_no_wait     [0:MAX_TILES];
   longint pixel_start_cycle [0:MAX_TILES];
+  longint pixel_taken_cycle [0:MAX_TILES];
   int  pixel_accepted    [0:MAX_TILES];
 
   // trapezoid driver
@@ -143,6 +144,11 @@
     if (s_pix_tvalid && s_pix_tready) begin
       if (pixel_next_beat == pixel_first[pixel_entry]) begin
         pixel_start_cycle[pixel_entry] = core_cycle;
+      end
+      // The first two beats wait in the two-entry input buffer, so the third
+      // is taken just after the engine took the first.
+      if (pixel_accepted[pixel_entry] == 2) begin
+        pixel_taken_cycle[pixel_entry] = core_cycle;
       end
       pixel_accepted[pixel_entry]++;
       pixel_next_beat++;
@@ -384,6 +390,7 @@
       pixel_no_wait[e]     = 1'b0;
       pixel_accepted[e]    = 0;
       pixel_start_cycle[e] = 0;
+      pixel_taken_cycle[e] = 0;
       trap_header_done[e]  = 1'b0;
       trap_accepted[e]     = 0;
       abort_allowed[e]     = 1'b0;

@@ -145,6 +145,38 @@
     check_counters(0, tile_count, 1'b1);
   endtask
 
+  // Mean interval between summary ends over the intervals that longest_interval
+  // takes, from summary first_end on.
+  function automatic real mean_interval(input int first_end);
+    int last = (summary_ends < 64 ? summary_ends : 64) - 1;
+    if (last < first_end) return 0.0;
+    return real'(summary_end_cycle[last] - summary_end_cycle[first_end - 1]) / real'(last - first_end + 1);
+  endfunction
+
+  // Per tile, the time from the engine taking its first beat to the end of its
+  // summary, from summary first_end on. The bench sees no internal signal, so the
+  // map's completion is not seen directly. The first beat waits for the map and
+  // for the previous summary, and the gap after the previous summary shows which
+  // of the two it waited for.
+  task automatic report_tile_times(input int first_end);
+    int summary = 0;
+    longint shortest = 0;
+    longint longest  = 0;
+    longint time_taken;
+    for (int e = 0; e < tile_count && summary < summary_ends && summary < 64; e++) begin
+      if (result_beats[e] == 0) continue;
+      time_taken = summary_end_cycle[summary] - pixel_taken_cycle[e];
+      $display("  tile %02h: first beat taken %0d cycles after the previous summary, summary ends %0d cycles later",
+               entry_tile[e], summary > 0 ? pixel_taken_cycle[e] - summary_end_cycle[summary - 1] : 0, time_taken);
+      if (summary >= first_end) begin
+        if (shortest == 0 || time_taken < shortest) shortest = time_taken;
+        if (time_taken > longest) longest = time_taken;
+      end
+      summary++;
+    end
+    $display("first beat taken to summary end, summaries %0d on: %0d to %0d cycles", first_end, shortest, longest);
+  endtask
+
   task automatic test_workload();
     longint cycles;
     run_case("workload");
@@ -158,8 +190,35 @@
     end
     cycles = longest_interval(2);
     $display("FIGURE tile_cycles %0d", cycles);
+    $display("mean interval between summaries %0.1f cycles", mean_interval(2));
     if (cycles > TILE_CYCLES_LIMIT) begin
       fail($sformatf("workload: %0d cycles between summaries, limit %0d", cycles, TILE_CYCLES_LIMIT));
+    end
+    report_tile_times(2);
+  endtask
+
+  // Each straddle tile has 1,440 points, and 720 of their windows straddle a
+  // map word. At one point a cycle the EPE unit needs 1,440 cycles a tile,
+  // within a tile's time, so the distance transform keeps the pace and the
+  // workload's limit applies. A second read for each straddling window would
+  // add 720 cycles, and with the 190 beats that pass before the first point
+  // is complete the tile would run past the limit.
+  task automatic check_straddle_pace();
+    longint cycles;
+    if (summary_ends < 4) begin
+      fail("straddle: too few tiles to measure");
+      return;
+    end
+    cycles = longest_interval(2);
+    if (pixel_gaps || result_stalls) begin
+      $display("straddle: %0d cycles between summaries with gaps and stalls, not judged", cycles);
+      return;
+    end
+    $display("FIGURE straddle_tile_cycles %0d", cycles);
+    $display("straddle: mean interval between summaries %0.1f cycles", mean_interval(2));
+    report_tile_times(2);
+    if (cycles > TILE_CYCLES_LIMIT) begin
+      fail($sformatf("straddle: %0d cycles between summaries, limit %0d", cycles, TILE_CYCLES_LIMIT));
     end
   endtask
 
@@ -178,7 +237,7 @@
   endfunction
 
   task automatic test_cases(input int group);
-    string names [6];
+    string names [7];
     int count;
     if (group == 0) begin
       names[0] = "edges";
@@ -195,7 +254,8 @@
       names[3] = "pairing";
       names[4] = "settings";
       names[5] = "settings_clamp";
-      count = 6;
+      names[6] = "straddle";
+      count = 7;
     end
     for (int i = 0; i < count; i++) begin
       if (i > 0) pulse_core_reset();
@@ -206,6 +266,9 @@
       end
       if (names[i] == "dense") begin
         $display("FIGURE dense_tile_cycles %0d", dense_interval());
+      end
+      if (names[i] == "straddle") begin
+        check_straddle_pace();
       end
     end
   endtask
@@ -639,6 +702,7 @@
     expect_reg(REG_DROPS, 0, "DROPS after CLEAR_COUNTS");
     expect_reg(REG_FRAMING, 0, "FRAMING after CLEAR_COUNTS");
     expect_reg(REG_LAST_TILE, 32'h42, "LAST_TILE after CLEAR_COUNTS");
+
   endtask
 
   // Summaries and stray beats at both core phases of the axil clock. Each

@@ -32,6 +32,22 @@
     end
   end
 
+  // Core cycle of the last read's accepting edge and of the edge at which the
+  // last write response rose. BVALID is first seen one axil cycle after it rose.
+  longint read_accept_cycle    = 0;
+  longint write_response_cycle = 0;
+  bit     bvalid_before        = 1'b0;
+
+  always @(posedge axil_clk) begin
+    if (s_axil_arvalid && s_axil_arready) begin
+      read_accept_cycle = core_cycle;
+    end
+    if (s_axil_bvalid === 1'b1 && !bvalid_before) begin
+      write_response_cycle = core_cycle - 2;
+    end
+    bvalid_before = s_axil_bvalid === 1'b1;
+  end
+
   // Requests are driven a little after the edge at which the previous state was
   // sampled. Verilator lets a non-blocking write from a suspended task reach the
   // design at the edge that resumed the task, so the task never drives at the edge.

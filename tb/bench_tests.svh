@@ -286,6 +286,8 @@
     test_map_waits();
     pulse_core_reset();
     test_idle_first_beat();
+    pulse_core_reset();
+    test_missing_behind_newer();
   endtask
 
   // every directed case with gaps and stalls on all streams
@@ -484,6 +486,70 @@
     trap_entry_stop = tile_count;
     pixel_gate[3] = 1'b1;
     wait_results("idle first beat");
+  endtask
+
+  // A pixel tile whose trapezoid tile never came is missing as soon as a newer
+  // trapezoid tile is held, so it is processed with ABORT while the trapezoid
+  // stream stays paused. Tile 22 is newer and open in the rasterizer when tile
+  // 21 arrives. Then tile 32's map is finished while older tile 30 is open in
+  // the rasterizer when tile 31 arrives, and tile 32 later drops tile 30's map.
+  task automatic test_missing_behind_newer();
+    logic [31:0] status;
+    $display("missing behind newer: pixel tiles without a trapezoid tile behind newer held tiles");
+    begin_custom("missing behind newer");
+    add_paired(8'h21, 1024, TRAP_NONE,  1'b1);
+    add_paired(8'h22, 1024, TRAP_OPEN,  1'b0);
+    add_paired(8'h22, 0,    TRAP_CLOSE, 1'b0);
+    add_paired(8'h32, 0,    TRAP_EMPTY, 1'b0);
+    add_paired(8'h30, 0,    TRAP_OPEN,  1'b0);
+    add_paired(8'h31, 1024, TRAP_NONE,  1'b1);
+    add_paired(8'h30, 0,    TRAP_CLOSE, 1'b0);
+    add_paired(8'h32, 1024, TRAP_NONE,  1'b0);
+    reset_drivers();
+    clear_summaries();
+    for (int e = 0; e < tile_count; e++) begin
+      pixel_gate[e] = 1'b0;
+    end
+    abort_required[0] = 1'b1;
+    abort_required[5] = 1'b1;
+    start_entries(0, tile_count);
+
+    // newer tile 22 open in the rasterizer
+    trap_entry_stop = 2;
+    repeat (3000) @(posedge core_clk);
+    read_reg(REG_STATUS, status);
+    if (status[4:2] != 3'b110) begin
+      fail($sformatf("missing behind newer: STATUS 0x%02h, tile 22 not open in the rasterizer", status));
+    end
+    pixel_gate[0] = 1'b1;
+    wait_summaries(1, "tile 21 behind newer tile 22 open in the rasterizer");
+    $display("  tile 21 aborted with tile 22 open, trapezoid entry %0d", trap_entry);
+    trap_entry_stop = 3;
+    pixel_gate[1] = 1'b1;
+    wait_summaries(2, "tile 22 after its close");
+
+    // newer map 32 finished, older tile 30 open in the rasterizer
+    trap_entry_stop = 5;
+    repeat (8000) @(posedge core_clk);
+    read_reg(REG_STATUS, status);
+    if (status[4:2] != 3'b110) begin
+      fail($sformatf("missing behind newer: STATUS 0x%02h, tile 30 not open or a map still running", status));
+    end
+    pixel_gate[5] = 1'b1;
+    wait_summaries(3, "tile 31 behind the finished map of newer tile 32");
+    $display("  tile 31 aborted with the map of tile 32 held and tile 30 open, trapezoid entry %0d", trap_entry);
+
+    // tile 30's map is finished before tile 32 is judged, so it is dropped
+    trap_entry_stop = tile_count;
+    repeat (8000) @(posedge core_clk);
+    pixel_gate[7] = 1'b1;
+    wait_results("missing behind newer");
+    wait_inputs_sent();
+    repeat (20) @(posedge core_clk);
+    expect_reg(REG_TILES, 4, "TILES after the missing tiles");
+    expect_reg(REG_ABORTS, 2, "ABORTS after the missing tiles");
+    expect_reg(REG_DROPS, 1, "DROPS after the missing tiles");
+    expect_reg(REG_ERRORS, 32'hC, "ERRORS after the missing tiles");
   endtask
 
   // wait until the pixel driver took entry's beats
@@ -703,6 +769,143 @@
     expect_reg(REG_FRAMING, 0, "FRAMING after CLEAR_COUNTS");
     expect_reg(REG_LAST_TILE, 32'h42, "LAST_TILE after CLEAR_COUNTS");
 
+    test_clear_beside_event();
+  endtask
+
+  // One aborted four-beat tile, whose summary is queued a fixed time after its
+  // first beat is offered. The request is either a CLEAR_COUNTS write or a read
+  // of LAST_TILE. The first beat is offered gate_delay core cycles and the request
+  // starts request_delay axil cycles after one axil edge. Gives the request's edge
+  // (write response or read accept) less the summary end, and the outcome: the
+  // counters after the write, or whether the read saw the new LAST_TILE.
+  int event_trials = 0;
+  localparam int EVENT_IDLE_CYCLES = 1000;
+
+  task automatic event_trial(input bit clear, input int gate_delay, input int request_delay,
+                             output longint offset, output int outcome);
+    logic [7:0]  tile = 8'h80 + 8'(event_trials % 128);
+    logic [31:0] tiles_before;
+    logic [31:0] data;
+    logic [31:0] aborts;
+    logic [31:0] framing;
+    longint request_cycle;
+    event_trials++;
+    begin_custom("clear beside event");
+    add_custom(tile, 4, 1'b1, 1'b0, 1'b0);
+    reset_drivers();
+    clear_summaries();
+    pixel_gate[0] = 1'b0;
+    start_entries(0, 1);
+    read_reg(REG_TILES, tiles_before);
+
+    // A tile that follows the last one closely starts later, so the engine
+    // is left idle first to keep the timing the same in every trial.
+    repeat (EVENT_IDLE_CYCLES) @(posedge core_clk);
+    @(posedge axil_clk);
+    fork
+      begin
+        repeat (gate_delay) @(posedge core_clk);
+        pixel_gate[0] = 1'b1;
+      end
+      begin
+        repeat (request_delay) @(posedge axil_clk);
+        if (clear) begin
+          // the response monitor may run after this task at the response edge
+          write_reg(REG_CONTROL, 32'h103);
+          @(posedge axil_clk);
+          request_cycle = write_response_cycle;
+        end else begin
+          read_reg(REG_LAST_TILE, data);
+          request_cycle = read_accept_cycle;
+        end
+      end
+    join
+    wait_results("clear beside event");
+    offset = request_cycle - summary_end_cycle[0];
+    if (clear) begin
+      read_reg(REG_TILES, data);
+      read_reg(REG_ABORTS, aborts);
+      read_reg(REG_FRAMING, framing);
+      outcome = int'(data);
+      if (data > 1) begin
+        fail($sformatf("CLEAR_COUNTS at offset %0d: TILES reads %0d after %0d, so the clear did not act once",
+                       offset, data, tiles_before));
+      end
+      if (aborts !== data || framing !== data) begin
+        fail($sformatf("CLEAR_COUNTS at offset %0d: TILES %0d, ABORTS %0d, FRAMING %0d differ for one event",
+                       offset, data, aborts, framing));
+      end
+    end else begin
+      outcome = data[7:0] == tile;
+    end
+  endtask
+
+  // The summary's count event is inside the engine. Reads of LAST_TILE, which
+  // changes with the same event, find the first edge whose read sees it, and
+  // CLEAR_COUNTS writes find the last response edge whose clear keeps the
+  // event. Both sweeps cover every core cycle, because the first beat is offered
+  // at either core phase of the axil clock. The spec lets the clear act one or
+  // two core cycles after the response edge, and an event in the clear's own
+  // cycle counts, so the two edges must lie that far apart.
+  localparam int EVENT_GATE_DELAY  = 80;
+  localparam int EVENT_SWEEP_START = -30;
+  localparam int EVENT_SWEEP_STOP  = 4;
+
+  task automatic test_clear_beside_event();
+    longint base;
+    longint offset;
+    longint read_edge  = 1000;
+    longint clear_edge = -1000;
+    longint read_old   = -1000;
+    longint clear_lost = 1000;
+    longint latency;
+    int outcome;
+    int phase;
+    int delay;
+    $display("registers: CLEAR_COUNTS beside a count event");
+
+    for (int kind = 0; kind < 2; kind++) begin
+      // offset of the earliest request
+      event_trial(kind == 1, EVENT_GATE_DELAY, 0, base, outcome);
+      $display("  %s at delay 0 lands %0d cycles from the summary end", kind == 1 ? "write" : "read", base);
+      if (base > EVENT_SWEEP_START) begin
+        fail($sformatf("clear beside event: earliest request at offset %0d, sweep starts at %0d", base, EVENT_SWEEP_START));
+        return;
+      end
+      for (int target = EVENT_SWEEP_START; target <= EVENT_SWEEP_STOP; target++) begin
+        phase = int'((base - target) % 2 != 0);
+        delay = int'((target - base + phase) / 2);
+        event_trial(kind == 1, EVENT_GATE_DELAY + phase, delay, offset, outcome);
+        if (offset != target) begin
+          $display("  request aimed at offset %0d landed at %0d", target, offset);
+        end
+        if (kind == 0) begin
+          if (outcome != 0 && offset < read_edge) read_edge = offset;
+          if (outcome == 0 && offset > read_old) read_old = offset;
+        end else begin
+          if (outcome == 1 && offset > clear_edge) clear_edge = offset;
+          if (outcome != 1 && offset < clear_lost) clear_lost = offset;
+        end
+      end
+    end
+
+    // each sweep turns exactly once, inside its range
+    if (read_old != read_edge - 1 || read_edge > EVENT_SWEEP_STOP) begin
+      fail($sformatf("LAST_TILE reads: old value up to offset %0d, new from %0d", read_old, read_edge));
+      return;
+    end
+    if (clear_lost != clear_edge + 1 || clear_edge < EVENT_SWEEP_START) begin
+      fail($sformatf("CLEAR_COUNTS: event kept up to offset %0d, lost from %0d", clear_edge, clear_lost));
+      return;
+    end
+
+    // a read at edge A sees the event of edge A - 1, and a clear at edge C keeps it
+    latency = (read_edge - 1) - clear_edge;
+    $display("  count event at offset %0d, last clear that keeps it has its response at %0d", read_edge - 1, clear_edge);
+    $display("  CLEAR_COUNTS acts %0d core cycle(s) after the write response's edge", latency);
+    if (latency < 1 || latency > 2) begin
+      fail($sformatf("CLEAR_COUNTS acts %0d core cycles after the write response's edge, 1 or 2 allowed", latency));
+    end
   endtask
 
   // Summaries and stray beats at both core phases of the axil clock. Each

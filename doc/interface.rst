@@ -466,9 +466,31 @@ clock domain first.
 
 At power-up every flip-flop, those of the synchronizers included, starts in an
 unknown state. If you hold a reset port low from power-up, edge 0 is the first
-rising edge of the domain's clock, and the handshake outputs are low from
-edge 3, when the logic is cleared, until the reset ends. Before edge 3 they can
-be high, and the master must ignore them.
+rising edge of the domain's clock. The synchronizer's second stage is set at
+edge 1 whatever its start, so the handshake outputs are low from edge 2 until
+the reset ends, as after any other assertion. Before edge 2 they can be high
+without a request, and the master must ignore every handshake up to edge 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Reset port held low
+     - Low from
+     - Handshakes to ignore
+   * - ``s_pix_tready``, ``m_res_tvalid``
+     - ``core_rst_n``
+     - edge 2 of ``core_clk``
+     - edges 0 to 2
+   * - ``s_trap_tready``
+     - ``mask_rst_n``
+     - edge 2 of ``mask_clk``
+     - edges 0 to 2
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``
+     - ``axil_rst_n``
+     - edge 2 of ``axil_clk``
+     - edges 0 to 2
 
 .. list-table::
    :header-rows: 1

@@ -1,13 +1,11 @@
 // Protocol and reset assertions
 
-  // Edge 0 is the first rising edge of a domain clock after its reset port falls.
-  // From edge 3 until the port rises no handshake of the ports behind it completes.
+  // Edge 0 is the first rising edge of a domain clock after its reset port
+  // falls, or its first rising edge at all when the port is held low from
+  // power-up. The hold comes from the second synchronizer stage, which is set
+  // at edge 1 whatever its start, and it clears every ready and valid at
+  // edge 2. From edge 3 until the port rises none of them is seen high.
   localparam int RESET_QUIET_EDGE = 3;
-
-  // A port held low from power-up has no falling edge, and its flops start in
-  // any state. Edge 0 is then the first rising edge, and the handshakes are
-  // judged one edge later, once the logic has cleared.
-  localparam int POWER_UP_QUIET_EDGE = 4;
 
   int core_reset_edge = -1;
   int axil_reset_edge = -1;
@@ -15,18 +13,26 @@
   int mask_core_edge  = -1;
   int handshakes_in_reset = 0;
 
-  // power-up resets, until each port first rises
+  // last edge of the power-up reset at which a ready or valid was high
   bit core_power_up = 1'b1;
   bit axil_power_up = 1'b1;
   bit mask_power_up = 1'b1;
+  int core_power_up_high = -1;
+  int axil_power_up_high = -1;
+  int mask_power_up_high = -1;
 
-  always @(posedge core_rst_n) core_power_up = 1'b0;
-  always @(posedge axil_rst_n) axil_power_up = 1'b0;
-  always @(posedge mask_rst_n) mask_power_up = 1'b0;
-
-  function automatic int quiet_edge(input bit power_up);
-    return power_up ? POWER_UP_QUIET_EDGE : RESET_QUIET_EDGE;
-  endfunction
+  always @(posedge core_rst_n) begin
+    if (core_power_up) $display("power-up: core ready or valid last high at edge %0d", core_power_up_high);
+    core_power_up = 1'b0;
+  end
+  always @(posedge axil_rst_n) begin
+    if (axil_power_up) $display("power-up: axil ready or valid last high at edge %0d", axil_power_up_high);
+    axil_power_up = 1'b0;
+  end
+  always @(posedge mask_rst_n) begin
+    if (mask_power_up) $display("power-up: mask ready last high at edge %0d", mask_power_up_high);
+    mask_power_up = 1'b0;
+  end
 
   // core side: pixel and result streams
   logic [64:0] result_held;
@@ -41,14 +47,17 @@
     end else begin
       core_reset_edge = -1;
     end
-    if (core_reset_edge >= quiet_edge(core_power_up)) begin
-      assert (!(s_pix_tvalid && s_pix_tready)) else begin
+    if (core_power_up && core_reset_edge >= 0 && (s_pix_tready !== 1'b0 || m_res_tvalid !== 1'b0)) begin
+      core_power_up_high = core_reset_edge;
+    end
+    if (core_reset_edge >= RESET_QUIET_EDGE) begin
+      assert (s_pix_tready === 1'b0) else begin
         handshakes_in_reset++;
-        fail($sformatf("s_pix handshake at core edge %0d of core_rst_n", core_reset_edge));
+        fail($sformatf("s_pix_tready high at core edge %0d of core_rst_n", core_reset_edge));
       end
-      assert (!(m_res_tvalid && m_res_tready)) else begin
+      assert (m_res_tvalid === 1'b0) else begin
         handshakes_in_reset++;
-        fail($sformatf("m_res handshake at core edge %0d of core_rst_n", core_reset_edge));
+        fail($sformatf("m_res_tvalid high at core edge %0d of core_rst_n", core_reset_edge));
       end
     end
 
@@ -86,10 +95,13 @@
     end else begin
       mask_core_edge = -1;
     end
-    if (mask_reset_edge >= quiet_edge(mask_power_up) || mask_core_edge >= RESET_QUIET_EDGE) begin
-      assert (!(s_trap_tvalid && s_trap_tready)) else begin
+    if (mask_power_up && mask_reset_edge >= 0 && s_trap_tready !== 1'b0) begin
+      mask_power_up_high = mask_reset_edge;
+    end
+    if (mask_reset_edge >= RESET_QUIET_EDGE || mask_core_edge >= RESET_QUIET_EDGE) begin
+      assert (s_trap_tready === 1'b0) else begin
         handshakes_in_reset++;
-        fail($sformatf("s_trap handshake during reset (mask edge %0d of mask_rst_n, %0d of core_rst_n)",
+        fail($sformatf("s_trap_tready high during reset (mask edge %0d of mask_rst_n, %0d of core_rst_n)",
                        mask_reset_edge, mask_core_edge));
       end
     end
@@ -127,10 +139,15 @@
     end else begin
       axil_reset_edge = -1;
     end
-    if (axil_reset_edge >= quiet_edge(axil_power_up)) begin
-      assert (!(aw_take || w_take || ar_take || b_take || r_take)) else begin
+    if (axil_power_up && axil_reset_edge >= 0
+        && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
+      axil_power_up_high = axil_reset_edge;
+    end
+    if (axil_reset_edge >= RESET_QUIET_EDGE) begin
+      assert ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} === 5'b0) else begin
         handshakes_in_reset++;
-        fail($sformatf("AXI4-Lite handshake at axil edge %0d of axil_rst_n", axil_reset_edge));
+        fail($sformatf("AXI4-Lite ready or valid high at axil edge %0d of axil_rst_n: %b", axil_reset_edge,
+                       {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}));
       end
     end
 

@@ -435,8 +435,9 @@ A write to a read-only register completes with ``OKAY`` and has no effect.
 The counters, ``ERRORS``, ``STATUS`` and ``LAST_TILE`` are held in the core
 clock domain. A read returns their value at the rising ``axil_clk`` edge that
 accepts its address. A write to ``ERRORS`` or ``CONTROL.CLEAR_COUNTS`` acts exactly
-once in the core domain, one or two core cycles after the write response's
-edge.
+once in the core domain, at the core edge one core cycle after the write
+response's edge. The two clocks' rising edges are aligned, so that edge is
+always the next core edge.
 
 Where two requests meet on one resource, the outcome is as follows.
 

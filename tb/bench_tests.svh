@@ -903,8 +903,8 @@
     latency = (read_edge - 1) - clear_edge;
     $display("  count event at offset %0d, last clear that keeps it has its response at %0d", read_edge - 1, clear_edge);
     $display("  CLEAR_COUNTS acts %0d core cycle(s) after the write response's edge", latency);
-    if (latency < 1 || latency > 2) begin
-      fail($sformatf("CLEAR_COUNTS acts %0d core cycles after the write response's edge, 1 or 2 allowed", latency));
+    if (latency != 1) begin
+      fail($sformatf("CLEAR_COUNTS acts %0d core cycles after the write response's edge, 1 specified", latency));
     end
   endtask
 

@@ -1,5 +1,3 @@
-diff --git a/tb/bench_streams.svh b/tb/bench_streams.svh
-index e557316..c3feda1 100644
 --- a/tb/bench_streams.svh
 +++ b/tb/bench_streams.svh
 @@ -100,6 +100,30 @@
@@ -33,8 +31,6 @@ index e557316..c3feda1 100644
    // write the case settings
    task automatic write_settings();
      write_reg(REG_CONTROL,        settings_memory[0]);
-diff --git a/tb/bench_tests.svh b/tb/bench_tests.svh
-index fb02565..80a4bf7 100644
 --- a/tb/bench_tests.svh
 +++ b/tb/bench_tests.svh
 @@ -30,7 +30,7 @@
@@ -46,7 +42,7 @@ index fb02565..80a4bf7 100644
        1: return {24'd0, value[7:0]};
        2: return {26'd0, value[5:0] > 6'd32 ? 6'd32 : value[5:0]};
        3: return {20'd0, value[11:0]};
-@@ -470,8 +470,8 @@
+@@ -599,8 +599,8 @@
      // writable fields and byte strobes
      $display("registers: fields, strobes and clamping");
      write_strobed(REG_CONTROL, 32'h0000_0000, 4'hF, 32'h0);
@@ -57,7 +53,7 @@ index fb02565..80a4bf7 100644
      write_strobed(REG_CONTROL, 32'h0000_0002, 4'h1, 32'h2);
      write_strobed(REG_CONTROL, 32'h0000_0001, 4'hF, 32'h1);
      write_strobed(REG_CONTROL, 32'h0000_0003, 4'h1, 32'h3);
-@@ -963,3 +963,110 @@
+@@ -1230,3 +1230,110 @@
      wait_results("after axil reset");
      check_counters(0, tile_count, 1'b1);
    endtask
@@ -168,24 +164,27 @@ index fb02565..80a4bf7 100644
 +    wait_results("guard_reset");
 +    check_counters(0, tile_count, 1'b1);
 +  endtask
-diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index f48891a..038cf63 100755
---- a/tb/run_bench.sh
-+++ b/tb/run_bench.sh
-@@ -18,6 +18,8 @@ runs=(
-   "+test=mask_reset +seed=2"
-   "+test=axil_reset"
-   "+test=phases"
-+  "+test=guard"
-+  "+test=guard_reset"
- )
- 
- if [ "${1:-}" = "--list" ]; then
-diff --git a/tb/stonewall_epe_tb.sv b/tb/stonewall_epe_tb.sv
-index ff0b057..e04f989 100644
 --- a/tb/stonewall_epe_tb.sv
 +++ b/tb/stonewall_epe_tb.sv
-@@ -192,6 +192,8 @@ module stonewall_epe_tb;
+@@ -185,13 +185,24 @@
+     else if (test_name == "cases_a") test_cases(0);
+     else if (test_name == "cases_b") test_cases(1);
+     else if (test_name == "backpressure") test_backpressure();
+-    else if (test_name == "registers") test_registers();
++    else if (test_name == "registers") begin
++      // revision B's guard runs follow, after a power-on reset
++      test_registers();
++      power_on_reset();
++      test_guard();
++    end
+     else if (test_name == "core_reset") test_core_reset();
+     else if (test_name == "mask_reset") test_mask_reset();
+-    else if (test_name == "axil_reset") test_axil_reset();
++    else if (test_name == "axil_reset") begin
++      test_axil_reset();
++      power_on_reset();
++      test_guard_reset();
++    end
      else if (test_name == "phases") test_phases();
      else if (test_name == "stress") test_stress();
      else if (test_name == "idle_first_beat") test_idle_first_beat();

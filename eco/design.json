@@ -98,9 +98,7 @@
       "+test=mask_reset +seed=1",
       "+test=mask_reset +seed=2",
       "+test=axil_reset",
-      "+test=phases",
-      "+test=guard",
-      "+test=guard_reset"
+      "+test=phases"
     ]
   },
   "spec": "doc/specification.rst",

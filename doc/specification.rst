@@ -181,6 +181,12 @@ An aborted tile has no map. Its points are counted, nothing else.
 Units
 -----
 
+The block runs ``LANES`` = 4 distance transform lanes. Its planned size is
+about 55,000 cells at first synthesis and 66,000 once routed, with 16
+macros. The first plan of about 50,000 did not count that every flop is a
+scan flop with only an inverted output, so about a fifth of the cells are
+inverters.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 26 54

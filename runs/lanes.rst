@@ -35,8 +35,8 @@ twins are kept out and the remaining flip-flops have only an inverted output.
 The unit test of the distance transform measured 2,087 cycles a tile with 4
 lanes and 1,232 with 8, against the 2,200-cycle budget.
 
-Why LANES is 8
---------------
+Why LANES was 8 for a time
+--------------------------
 
 The first run of the sustained workload on the full RTL, with 4 lanes, gave
 ``FIGURE tile_cycles 2412``, over the 2,200-cycle limit, although the mean
@@ -49,19 +49,67 @@ interval was the transform's 2,087 cycles::
 The contour queue holds 256 points, far fewer than a tile gives (583 to 884
 in the workload), so a tile's pixels finish only after its map is ready.
 The time from the map to the summary then follows the EPE unit's work, which
-costs one cycle a point and two when the window straddles a map word. Holding
-a tile's first beat until its map is ready (the fix that followed) made that
-time regular, but it still runs from 1,024 to 1,347 cycles over the workload's
-tiles, by a simulation of the queue over the model's points::
+cost one cycle a point and two when the window straddled a map word, because
+both words of a row lay in one bank. By a simulation of the queue over the
+model's points that time ran from 1,024 to 1,347 cycles::
 
   tile 65  583 points  106 straddling  1,024 cycles
   tile 70  884 points  257 straddling  1,347 cycles
 
-With 4 lanes the transform leaves 113 cycles of the 2,200 for that spread, so
-the longest interval was 2,407 cycles after the fix. A two-word cache of map
-words in the EPE unit would still leave 1,024 to 1,157 cycles (simulated, not
-built), too close to the limit. With 8 lanes the transform takes 1,232 cycles
-and the pixel phase and the rasterizer set the pace. The requirements accept
-4 to 8 lanes, so ``LANES`` is now 8, at 62,252 logic cells, and the plan's
-rule of the count nearest 50,000 is not followed. This is listed as a
-deviation in the README.
+With 4 lanes the transform left 113 cycles of the 2,200 for that spread, so
+``LANES`` was set to 8 (62,252 logic cells), and the third layout signed off
+with 8 lanes (run layout_3_routed).
+
+Four lanes with skewed banks
+----------------------------
+
+The limit came from the map's bank layout, not from the lane count. The
+distance banks now hold word (r, w) in bank (r + 2w) mod 4 (specification,
+"Distance bank layout"), so every window is one read, and ``LANES`` is 4
+again, as planned. First synthesis at dab8f7b gave 54,932 cells, of them
+54,834 logic cells and 15,317 registers.
+
+The bench on the RTL of 3529523 (``tb/run_bench.sh``, 12 runs passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Workload
+     - Case ``straddle``
+   * - Longest interval between summaries (limit 2,200)
+     - 2,180 (``FIGURE tile_cycles``)
+     - 2,089
+   * - Mean interval over the same tiles
+     - 2,094.6
+     - 2,089.0
+   * - First beat taken to summary end
+     - 1,125 to 1,220
+     - 1,735 every tile
+   * - Wait for the first beat after the previous summary
+     - 869 to 1,183
+     - 354
+
+The bench may not look inside the design, so the map's completion is not
+seen, and the time from a tile's first accepted beat to its summary stands
+for the time from map to summary. In the workload every tile waited 869 to
+1,183 cycles for its map, so the transform and, for the densest designs, the
+rasterizer set the interval (about 2,170 cycles for 1,400 seed words,
+specification "Throughput"). The spread of 95 cycles from first beat to
+summary follows the tile's point count.
+
+The straddle case (``cases_b``) has five tiles of 1,440 points, 720 of them
+with straddling windows, and the bench fails it above 2,200 cycles. With two
+reads for each straddling window those tiles would need about 720 cycles
+more (argued from the figures; no such design was run).
+
+The planned size
+----------------
+
+The plan sized the block at about 50,000 cells. At 4 lanes first synthesis
+gives 54,834 logic cells and the routed layout 65,782 cells without taps and
+fill (run layout_5_routed). The difference from the plan is in the flops:
+every flop is a scan flop with only an inverted output, and about a fifth of
+the cells are inverters (10,824 at first synthesis). The specification's
+planned size is now about 55,000 cells at first synthesis. No function was
+added or removed to reach a size.

@@ -14,3 +14,9 @@ ir_2,ee31e77+worktree,routed (sign-off power ir and drc),16.7,0.0,-0.8,0,0,20934
 layout_3_tree,ad2bea4,clock tree,30.4,0.0,10.0,,,,,axil_clk chain aimed 20 ps short of the estimate; repair with 15 ps setup margin; record in layout_closure.rst
 layout_3_grt,ad2bea4,global route,16.7,0.0,3.5,0,,,,estimates on global routes; grid of a3009f7
 layout_3_routed,a3009f7,routed (full sign-off),36.3,0.0,4.9,0,0,20943,69315,SIGNOFF PASS; ir 1.67% VDD 1.51% VSS; power 123.0 mW; sign-off 34 min
+layout_4_tree,dab8f7b,clock tree,30.5,0.0,10.0,,,,,LANES = 4 with skewed distance banks; die 215.9 x 167.0 um from 52%; record in four_lanes.rst
+layout_4_grt,dab8f7b,global route,31.0,0.0,-4.4,1,,,,estimates on global routes; one M4 gcell edge at 101%
+layout_4_routed,dab8f7b,routed (sign-off timing and layout),41.2,0.0,0.1,1,,,,sign-off --only timing layout: every item passed; hold at FF 0.1 ps on scan_in[14] to u_registers.s_axil_rvalid
+layout_5_tree,10bccaa,clock tree,30.5,0.0,20.0,,,,,hold repair margin 20 ps
+layout_5_grt,10bccaa,global route,30.8,0.0,-1.2,1,,,,estimates on global routes; one M4 gcell edge at 101%; detailed routing left no violation
+layout_5_routed,10bccaa,routed (full sign-off),40.6,0.0,11.6,1,0,20204,65782,SIGNOFF FAIL on record alone (figures older than the run); every other check passed; ir 1.55% VDD 1.46% VSS; power 119.8 mW; 32 min

@@ -12,3 +12,6 @@ OPENROAD      = openroad
 
 # equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
+
+# revision B: guard synthesis, repair hook and equivalence
+include tools/eco.mk

@@ -61,5 +61,6 @@ early: $(PLACED_DEF)
 include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 ci: model-test cases-check unit signoff-ci place floorplan-check equivalence equivalence-test early checks

@@ -158,3 +158,6 @@ targets-check: $(VIEWS)/stonewall_epe.lef
 	    $(OPENROAD) -exit -no_init scripts/measure_targets.tcl
 	FINAL_DEF=$(RESULTS)/6_final.def SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v SPEF_DIR=$(VIEWS) \
 	    sh tests/targets/run.sh
+
+# revision B, the label guard ECO
+include flow/eco.mk

@@ -20,7 +20,7 @@ help:
 	@echo "make place         floorplan and global placement"
 	@echo "make equivalence   equivalence of the placed netlist with the RTL"
 	@echo "make early         sign-off's early checks on the placed design"
-	@echo "make views         hand-off views of the routed design"
+	@echo "make views         hand-off views of revision A (views-eco: revision B)"
 	@echo "make eco-src       revision B sources, the frozen RTL and testbench with eco/ patches applied"
 	@echo "make signoff       everything to GDS, the whole sign-off run and the own checks"
 
@@ -46,14 +46,17 @@ bench:
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Every stage to GDS and the hand-off views, one whole sign-off run, then
-# the project's own checks. The own checks run even when sign-off fails, and
-# the target fails if either does. SIGNOFF_FLAGS=--record updates runs/signoff.csv.
+# Both revisions to GDS with their hand-off views, one whole sign-off run
+# of each, one after the other, then the project's own checks on each. The
+# own checks run even when sign-off fails, and the target fails if any
+# part does. SIGNOFF_FLAGS=--record updates runs/signoff.csv.
+ECO_CONFIG    := signoff/stonewall_epe_eco.toml
 SIGNOFF_FLAGS ?=
-signoff: final views routed-picture
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS); status=$$?; \
-	    $(MAKE) --no-print-directory checks targets-check || exit 1; \
-	    exit $$status
+signoff: final views routed-picture eco views-eco
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS); revision_a=$$?; \
+	    $(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 4 $(SIGNOFF_FLAGS); revision_b=$$?; \
+	    $(MAKE) --no-print-directory checks targets-check checks-eco targets-check-eco || exit 1; \
+	    test $$revision_a -eq 0 && test $$revision_b -eq 0
 
 # sign-off's early checks on the placed design
 early: $(PLACED_DEF)

@@ -5,6 +5,33 @@ These notes are for the chip team that places one Stonewall-EPE per beamlet.
 The block is one flat level, ``stonewall_epe``, with 16 SRAM macros inside.
 Its ports, registers and stream formats are in doc/interface.rst.
 
+Revisions
+---------
+
+The block comes in two revisions with the same ports, outline, pins, macros,
+power grid and clock tree, so either drops into the same place:
+
+* Revision A is the block as designed. ``CONTROL.GUARD`` (bit 2 at 0x004)
+  reads 0 and ignores writes.
+* Revision B adds the label guard: with ``CONTROL.GUARD`` set, a point whose
+  window mixes labels takes the nearest sample's distance instead of the
+  interpolated one (specification, "EPE of a point"). ``GUARD`` resets to 0,
+  so revision B behaves exactly as revision A until software sets it. It is
+  sampled at each tile's first beat like every other setting.
+
+Take revision B unless your metrology recipe has been approved only for
+revision A. Software can tell the two apart by writing 1 to ``GUARD`` and
+reading it back. ``ID`` is the same in both.
+
+Revision B was made as an ECO on revision A's routed layout: two flip-flops
+and about 130 cells were added, and no cell of revision A moved. Each
+revision has its own sign-off run and its own hand-off views, which
+``make views`` (revision A) and ``make views-eco`` (revision B) write into
+build/views/revision_a and build/views/revision_b: GDS, LEF abstract, Liberty
+at the slow, typical and fast corners, netlist, SPEF at each corner and the
+functional SDC. Use the views of the revision that you place; the timing
+models differ slightly.
+
 Clocks
 ------
 

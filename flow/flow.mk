@@ -27,7 +27,8 @@ GRT_INPUTS    := flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS  := flow/route.mk
 FINAL_INPUTS  := flow/layer_rc.tcl
 VIEW_INPUTS   := flow/views.tcl constraints/func.sdc constraints/clocks_func.sdc constraints/interfaces.sdc
-VIEWS         := build/views
+VIEWS         := build/views/revision_a
+VIEWS_ECO     := build/views/revision_b
 
 .PHONY: synth floorplan place place-picture floorplan-check cts global-route route final views routed-picture targets-check FORCE
 FORCE:
@@ -118,18 +119,23 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views: GDS, abstract, netlist, constraints, and Liberty and
-# SPEF at each corner, each corner in a session of its own.
+# SPEF at each corner, each corner in a session of its own. Each revision
+# gets a folder of its own.
+define write_views
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(2)/6_final.gds $(1)/stonewall_epe.gds
+	cp $(2)/6_final.v $(1)/stonewall_epe.v
+	for corner in slow typical fast abstract; do \
+	    VIEW_CORNER=$$$$corner VIEW_DIR=$(1) FINAL_DB=$(2)/6_final.odb \
+	        $(LAYOUT_EXE) -exit -no_init flow/views.tcl > $(1)/$$$$corner.log 2>&1 || { tail $(1)/$$$$corner.log; exit 1; }; \
+	done
+endef
+
 views: $(VIEWS)/stonewall_epe.lef
 
 $(VIEWS)/stonewall_epe.lef: $(STAMPS)/views.sum
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/stonewall_epe.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/stonewall_epe.v
-	for corner in slow typical fast abstract; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) FINAL_DB=$(RESULTS)/6_final.odb \
-	        $(LAYOUT_EXE) -exit -no_init flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail $(VIEWS)/$$corner.log; exit 1; }; \
-	done
+	$(call write_views,$(VIEWS),$(RESULTS))
 
 routed-picture: $(ROUTED_PICTURE)
 
@@ -161,3 +167,15 @@ targets-check: $(VIEWS)/stonewall_epe.lef
 
 # revision B, the label guard ECO
 include flow/eco.mk
+
+# revision B's hand-off views and targets, on the ECO's results
+.PHONY: views-eco targets-check-eco
+
+views-eco: $(VIEWS_ECO)/stonewall_epe.lef
+
+$(VIEWS_ECO)/stonewall_epe.lef: $(ECO_RESULTS)/6_final.gds flow/views.tcl
+	$(call write_views,$(VIEWS_ECO),$(ECO_RESULTS))
+
+targets-check-eco: $(VIEWS_ECO)/stonewall_epe.lef
+	FINAL_DEF=$(ECO_RESULTS)/6_final.def SYNTH_NETLIST=$(ECO_NETLIST) SPEF_DIR=$(VIEWS_ECO) \
+	    $(OPENROAD) -exit -no_init scripts/measure_targets.tcl

@@ -6,7 +6,7 @@ PLACED_DEF ?= build/flow/stonewall_epe_placed.def
 -include tools/xcheck.mk
 -include tools/scan.mk
 
-.PHONY: xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks
+.PHONY: xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks checks-eco
 
 xcheck: $(NETLIST)
 	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(NETLIST) --build build/checks/xcheck
@@ -24,3 +24,10 @@ scan-shift-bad-input: scan-shift
 	    SCAN_BUILD=build/checks/scan TEST_DIR=build/checks/scan_bad tests/scan/bad_input.sh
 
 checks: xcheck xcheck-bad-input scan-shift scan-shift-bad-input
+
+# Revision B: the reset X check on the ECO's final netlist and the scan
+# shift through every chain of its final layout
+checks-eco: $(ECO_RESULTS)/6_final.gds
+	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(ECO_RESULTS)/6_final.v --build build/checks/xcheck_eco
+	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
+	    scripts/scan_shift --def $(ECO_RESULTS)/6_final.def --build build/checks/scan_eco

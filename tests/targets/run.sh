@@ -4,7 +4,7 @@
 set -e
 final=${FINAL_DEF:-build/flow/results/asap7/stonewall_epe/base/6_final.def}
 netlist=${SYNTH_NETLIST:-build/flow/results/asap7/stonewall_epe/base/1_2_yosys.v}
-spef_dir=${SPEF_DIR:-build/views}
+spef_dir=${SPEF_DIR:-build/views/revision_a}
 work=${TEST_DIR:-build/tests/targets}
 mkdir -p "$work"
 

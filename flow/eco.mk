@@ -51,9 +51,16 @@ $(ECO_SYNTH)/stonewall_epe.v: $(ECO_DIR)/src.stamp $(SYNTH_SCRIPT) design.json $
 $(ECO_GUARD): flow/eco/label_guard.sv flow/eco/label_guard.sdc $(GUARD_SYNTH_SCRIPT)
 	GUARD_DIR=$(@D) $(SYNTH_TOOL) $(GUARD_SYNTH_SCRIPT)
 
+# Another start or revision B netlist restarts the change, as a newer one
+# does: this file names both and is rewritten only when they differ.
+$(ECO_DIR)/inputs.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(abspath $(ECO_START)) $(abspath $(ECO_NETLIST))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: start or netlist changed"; fi
+
 # the netlist change: new registers and changed cones from revision B's
 # netlist, and the guard between the window register and its loads
-$(ECO_PATCH): scripts/eco_patch.py flow/eco/label_guard.map $(ECO_START)/6_final.v $(ECO_NETLIST) $(ECO_GUARD)
+$(ECO_PATCH): scripts/eco_patch.py flow/eco/label_guard.map $(ECO_DIR)/inputs.txt $(ECO_START)/6_final.v $(ECO_NETLIST) $(ECO_GUARD)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py --start $(ECO_START)/6_final.v --revised $(ECO_NETLIST) \
 	    --lef $(ECO_LEFS) --changed '$(ECO_CHANGED)' \

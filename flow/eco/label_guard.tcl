@@ -202,28 +202,38 @@ proc scan_next {flop} {
     return ""
 }
 
-# Hang each new flop on the clock leaf of the nearest register that shares
-# its clock, and put it into that register's chain right behind it.
+# Hang each new flop on the clock leaf of a register that shares its clock,
+# put it into that register's chain right behind it, and place it beside
+# that register, so that the leaf gains no long branch. A register of the
+# flop's own unit is taken unless one of another unit lies more than 10 um
+# nearer to the flop's loads.
+set unit_reach [expr {10 * [$block getDbUnitsPerMicron]}]
 foreach entry $new_flops {
     lassign $entry flop siblings
     lassign [dict get $place [$flop getName]] x y
-    set best ""
-    set best_distance Inf
+    set unit [lindex [split [$flop getName] .] 0]
+    set best {"" Inf}
+    set best_unit {"" Inf}
     foreach name $siblings {
         set sibling [$block findInst $name]
         if {$sibling eq "NULL" || ![string match SDF* [[$sibling getMaster] getName]]} continue
         lassign [center $sibling] sibling_x sibling_y
         set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
-        if {$distance < $best_distance && [scan_next $sibling] ne ""} {
-            set best $sibling
-            set best_distance $distance
-        }
+        set same [string equal [lindex [split $name .] 0] $unit]
+        if {$distance >= [lindex $best 1] && (!$same || $distance >= [lindex $best_unit 1])} continue
+        if {[scan_next $sibling] eq ""} continue
+        if {$distance < [lindex $best 1]} { set best [list $sibling $distance] }
+        if {$same && $distance < [lindex $best_unit 1]} { set best_unit [list $sibling $distance] }
     }
-    if {$best eq ""} { error "eco: no scan register shares the clock of [$flop getName]" }
-    set clock_net [[$best findITerm CLK] getNet]
+    if {[lindex $best 0] eq ""} { error "eco: no scan register shares the clock of [$flop getName]" }
+    if {[lindex $best_unit 0] ne "" && [lindex $best_unit 1] <= [lindex $best 1] + $unit_reach} {
+        set best $best_unit
+    }
+    lassign $best sibling distance
+    set clock_net [[$sibling findITerm CLK] getNet]
     [$flop findITerm CLK] connect $clock_net
-    [$flop findITerm SE] connect [[$best findITerm SE] getNet]
-    set next [scan_next $best]
+    [$flop findITerm SE] connect [[$sibling findITerm SE] getNet]
+    set next [scan_next $sibling]
     set link [$next getNet]
     [$flop findITerm SI] connect $link
     $next disconnect
@@ -231,9 +241,10 @@ foreach entry $new_flops {
     foreach net [list $clock_net $link [[$flop findITerm QN] getNet]] {
         dict set touched [$net getName] 1
     }
-    puts [format "eco: %s on %s beside %s (%.1f um), scan in behind it, out to %s/%s" \
-        [$flop getName] [$clock_net getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}] \
+    $flop setLocation {*}[$sibling getLocation]
+    puts [format "eco: %s on %s beside %s, %.1f um from its loads, scan in behind it, out to %s/%s" \
+        [$flop getName] [$clock_net getName] [$sibling getName] \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}] \
         [[$next getInst] getName] [[$next getMTerm] getName]]
 }
 
@@ -279,12 +290,72 @@ proc report_slack {stage} {
     }
 }
 
+# Nets reached from a net through buffers, which carry the same value.
+proc buffer_tree {net} {
+    set tree [list $net]
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        foreach iterm [[lindex $tree $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [lsearch -exact $tree $output] < 0} { lappend tree $output }
+        }
+    }
+    return $tree
+}
+
+proc net_source {net} {
+    set driver [driver_of $net]
+    if {$driver ne ""} { return [center [$driver getInst]] }
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 legalize_new $new_cells
+
+# A new input on a port or on a net of more than 16 pins takes the point of
+# that net's buffer tree nearest to it, so that ports keep their buffers
+# and wide nets gain no long branch.
+set rehung 0
+foreach inst $new_cells {
+    lassign [center $inst] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match eco_net_* [$net getName]]} continue
+        if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set port [llength [$net getBTerms]]
+        if {!$port && [llength [$net getITerms]] <= 16} continue
+        set tree [buffer_tree $net]
+        if {$port && [llength $tree] > 1} { set tree [lrange $tree 1 end] }
+        set best $net
+        set best_distance Inf
+        foreach candidate $tree {
+            lassign [net_source $candidate] source_x source_y
+            set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            dict set touched [$net getName] 1
+            dict set touched [$best getName] 1
+            incr rehung
+        }
+    }
+}
+puts "eco: $rehung inputs moved to nearer points of their nets' buffer trees"
+
 reroute $touched
 report_slack "after the edit"
 
-# Repair timing where the change reaches: every cell of the start and every
-# net that the change left alone is held for the repair.
+# Repair slew, load and timing where the change reaches: every cell of the
+# start and every net that the change left alone is held for the repair.
+# Slew and load keep a tenth of their limits for the step from global
+# routes to extracted wires.
 set held {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_cells $inst] < 0 && ![$inst isDoNotTouch]} {
@@ -300,6 +371,7 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10 -cap_margin 10
 source $::env(ECO_REPAIR_TCL)
 foreach object $held {
     $object setDoNotTouch 0

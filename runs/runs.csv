@@ -20,3 +20,8 @@ layout_4_routed,dab8f7b,routed (sign-off timing and layout),41.2,0.0,0.1,1,,,,si
 layout_5_tree,10bccaa,clock tree,30.5,0.0,20.0,,,,,hold repair margin 20 ps
 layout_5_grt,10bccaa,global route,30.8,0.0,-1.2,1,,,,estimates on global routes; one M4 gcell edge at 101%; detailed routing left no violation
 layout_5_routed,10bccaa,routed (full sign-off),40.6,0.0,11.6,1,0,20204,65782,SIGNOFF FAIL on record alone (figures older than the run); every other check passed; ir 1.55% VDD 1.46% VSS; power 119.8 mW; 32 min
+eco_dev_bound,4fc70b4+worktree,ECO global route (8-lane start),-614.3,,7.0,,,,,revision B ECO on the 8-lane layout of d5004b7 with the 550 ps layout bound kept; record in eco_label_guard.rst
+eco_dev_buffers,4fc70b4+worktree,ECO global route (8-lane start),16.7,0.0,3.6,,,,,repair with buffers: 200 cells added against 150; the stage stopped
+eco_5_first,4fc70b4+worktree,ECO routed (sign-off slack clocks electrical),40.5,0.0,3.7,,0,,65908,on layout_5_routed; electrical failed on slew (0.324 ns) and 8 unbuffered address ports
+eco_5,2ad5beb,ECO routed (sign-off frozen equiv slack clocks electrical),40.5,0.0,4.1,,0,,65909,on layout_5_routed; 134 cells added 0 moved 7 removed; every checked group passed
+eco_dev,2ad5beb,ECO routed (8-lane start),26.0,0.0,1.6,,0,,,flow figures on extracted wires; 141 cells added 0 moved 8 removed; equivalence proved

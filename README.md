@@ -114,5 +114,6 @@ targets. `build/` holds every generated file and is never committed.
 - doc/implementation.rst: floorplan sizes, clock trees and power grid
 - doc/design_review.rst: review findings, fixes and covering tests
 - doc/integration.rst: notes for the chip team
+- doc/eco.rst: revision B's layout ECO on revision A's routed database
 - runs/: the run table and a record of each run that decided something
 - signoff/: the sign-off configuration, the limits and the pending list

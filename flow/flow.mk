@@ -127,8 +127,8 @@ define write_views
 	cp $(2)/6_final.gds $(1)/stonewall_epe.gds
 	cp $(2)/6_final.v $(1)/stonewall_epe.v
 	for corner in slow typical fast abstract; do \
-	    VIEW_CORNER=$$$$corner VIEW_DIR=$(1) FINAL_DB=$(2)/6_final.odb \
-	        $(LAYOUT_EXE) -exit -no_init flow/views.tcl > $(1)/$$$$corner.log 2>&1 || { tail $(1)/$$$$corner.log; exit 1; }; \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(1) FINAL_DB=$(2)/6_final.odb \
+	        $(LAYOUT_EXE) -exit -no_init flow/views.tcl > $(1)/$$corner.log 2>&1 || { tail $(1)/$$corner.log; exit 1; }; \
 	done
 endef
 

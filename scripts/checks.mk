@@ -25,9 +25,11 @@ scan-shift-bad-input: scan-shift
 
 checks: xcheck xcheck-bad-input scan-shift scan-shift-bad-input
 
-# Revision B: the reset X check on the ECO's final netlist and the scan
-# shift through every chain of its final layout
+# Revision B: the reset X check on its patched RTL and synthesized netlist,
+# as for revision A, and the scan shift through every chain of its final
+# layout
 checks-eco: $(ECO_RESULTS)/6_final.gds
-	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(ECO_RESULTS)/6_final.v --build build/checks/xcheck_eco
+	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(ECO_NETLIST) --rtl "$(ECO_DESIGN_FILES)" \
+	    --build build/checks/xcheck_eco
 	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
 	    scripts/scan_shift --def $(ECO_RESULTS)/6_final.def --build build/checks/scan_eco

@@ -67,4 +67,4 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 
-ci: model-test cases-check unit signoff-ci place floorplan-check equivalence equivalence-test early checks
+ci: model-test cases-check eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks

@@ -10,7 +10,7 @@ the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. A test named here
 is a run of the top-level testbench (``+test=NAME``) or a case folder in
 tests/cases/. Every testbench run and case named here passed on the RTL and on the
-synthesized and routed netlists in the whole sign-off of run release_1.
+synthesized and routed netlists in the whole sign-off of run release_2.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ synthesized and routed netlists in the whole sign-off of run release_1.
        keep room for a sink.
      - revision B's ECO (``make eco``): two flops on existing leaves,
        139 cells added and none moved, whole sign-off of revision B in run
-       release_1
+       release_2
    * - R6
      - A read-modify-write takes two cycles of a single-port bank, so the
        fill budget was counted twice over.

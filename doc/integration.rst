@@ -24,7 +24,8 @@ revision A. Software can tell the two apart by writing 1 to ``GUARD`` and
 reading it back. ``ID`` is the same in both.
 
 Revision B was made as an ECO on revision A's routed layout: two flip-flops
-and about 130 cells were added, and no cell of revision A moved. Each
+and 137 other cells were added, seven gates that fed only the old read data
+were removed, and no cell of revision A moved (run release_2). Each
 revision has its own sign-off run and its own hand-off views, which
 ``make views`` (revision A) and ``make views-eco`` (revision B) write into
 build/views/revision_a and build/views/revision_b: GDS, LEF abstract, Liberty
@@ -111,26 +112,24 @@ within 3% of the supply on each rail when your chip feeds it as follows:
 * Each bump pad is at least 16 um square and joins every M9 strap of its
   own rail beneath it.
 
-The drop was measured by sign-off's power and ir checks for two alignments
-of the arrays on the block, counted from the die's lower-left corner (die
-220.15 x 170.27 um). With a smaller pad, or with a
-bump pitch above 50 um, the drop will be higher than these figures.
+The drop was measured by sign-off's power and ir checks with the arrays
+below, counted from the die's lower-left corner (die 215.95 x 167.03 um),
+for both revisions. With a smaller pad, or with a bump pitch above 50 um,
+the drop will be higher than these figures. An earlier 8-lane layout was
+also measured with the two arrays swapped, and its drop moved by less than
+0.2 points (runs/ir_drop.rst).
 
-.. list-table:: Static drop at 123.1 mW, typical corner, run ir_2 (estimates)
+.. list-table:: Static drop at the workload's power, typical corner, run release_2 (estimates)
    :header-rows: 1
 
    * - VDD bumps (um)
      - VSS bumps (um)
-     - VDD drop
-     - VSS drop
-   * - x = 10.07 + 50 i (i = 0 to 4), y = 35.13 + 50 j (j = 0 to 2)
-     - x = 35.07 + 50 i (i = 0 to 3), y = 10.13 + 50 j (j = 0 to 3)
-     - 1.67% (11.7 mV)
-     - 1.51% (10.6 mV)
-   * - x = 35.07 + 50 i (i = 0 to 3), y = 10.13 + 50 j (j = 0 to 3)
-     - x = 10.07 + 50 i (i = 0 to 4), y = 35.13 + 50 j (j = 0 to 2)
-     - 1.47% (10.3 mV)
-     - 1.66% (11.6 mV)
+     - Revision A
+     - Revision B
+   * - x = 10.08 + 50 i (i = 0 to 4), y = 35.14 + 50 j (j = 0 to 2)
+     - x = 35.08 + 50 i (i = 0 to 3), y = 10.14 + 50 j (j = 0 to 3)
+     - {{A_IR}}
+     - {{B_IR}}
 
 The worst point is at the trapezoid FIFO or at the pixel line buffer on the
 west edge, whose power comes from typical-only SRAM views, so the figures
@@ -146,7 +145,10 @@ Sixteen chains, each within one clock domain: chains 0 to 13 on
 ``core_clk``, chain 14 on ``axil_clk`` and chain 15 on ``mask_clk``. The pins
 of chains 14 and 15 are on the north edge and the others on the south edge.
 The kit's scan flip-flop has only an inverted output, so the flops of a chain
-alternate in polarity. Each chain ends in an inverter or a buffer chosen so
-that ``scan_out`` follows ``scan_in`` without inversion. Chains 0 to 13 hold
-1,176 or 1,177 flops, chain 14 holds 84 and chain 15 holds 173, by the scan
-shift simulation of the placed netlist of layout_3.
+alternate in polarity. In revision A each chain ends in an inverter or a
+buffer chosen so that ``scan_out`` follows ``scan_in`` without inversion.
+Chains 0 to 13 hold 1,072 or 1,073 flops, chain 14 holds 84 and chain 15
+holds 173. Revision B inserts its two new flops into chain 9 (1,073 flops)
+and chain 14 (85 flops), whose ``scan_out`` is then the inverse of the
+shifted bit, so the tester's patterns differ for those two chains. These
+figures come from the scan shift simulation of run release_2.

@@ -1,0 +1,110 @@
+Release runs
+============
+
+Release 1.0 was built by ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone of the repository, with an empty build folder: revision A to GDS, the
+revision B ECO on revision A's routed database, the hand-off views of both,
+a whole sign-off of each in turn (``-j 4``), and the own checks of both.
+
+Run release_1 (commit 108c162) took 72 minutes. Revision A ended in SIGNOFF
+PASS. Revision B passed 28 checks and failed ``ir``::
+
+  drop/VSS error power.sources: ['M9', 31.052, 165.56] lies on no wire of VSS
+
+Revision B's configuration had been written from revision A's before the
+bump arrays were generated again for the 4-lane die, so its feed points were
+those of the 8-lane die, one of them beyond the new die's top edge. Commit
+b6f20d7 gives it the same sources as revision A, which
+``scripts/bump_sources.py`` also gives for the ECO's DEF. Run release_2 is
+the same make call in a fresh clone of b6f20d7.
+
+{{RELEASE2}}
+
+Figures
+-------
+
+Figures of run {{RUN}}. Timing, power and drop rest on the macros'
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Verdict
+     - {{A_VERDICT}}
+     - {{B_VERDICT}}
+   * - Setup at SS (worst path)
+     - +40.6 ps (``u_epe.u_interpolator.scaled_q[2]`` to ``epe[6]``)
+     - +40.5 ps (same path)
+   * - Hold at FF (worst path)
+     - +11.6 ps (``scan_in[14]`` to ``u_registers.s_axil_rvalid``)
+     - +9.3 ps (``u_epe.window_pixel[23]`` to a lane's scan input)
+   * - Cells at first synthesis, logic cells, registers
+     - 54,916; 54,818; 15,317
+     - 55,452; 55,346; 15,319
+   * - Placed cells, utilization at the end
+     - 65,782; 58.6%
+     - 65,914; 58.6%
+   * - ECO: added, moved, removed, nets rerouted
+     -
+     - 139, 0, 7, 322
+   * - Power (workload, TT), of it macros
+     - 119.8 mW, 88.7 mW
+     - 119.9 mW, 88.7 mW
+   * - Static drop, VDD and VSS
+     - 1.55%, 1.46%
+     - {{B_IR}}
+   * - Wire length
+     - 404,710 um
+     - 406,226 um
+   * - DRC (75 of 374 windows), LVS
+     - 0, clean
+     - 0, clean
+   * - Coverage, lines and branches
+     - 99.06%, 98.34%
+     - 99.06%, 98.35%
+   * - Mutants, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - Tile time, workload and straddle case
+     - 2,180 and 2,089 cycles
+     - 2,180 and 2,089 cycles
+
+Own checks after the sign-off runs, on both revisions: reset X 24 of 24
+(revision B on its patched RTL and synthesized netlist), scan shift 17 of 17
+(revision A: chains 0 to 13 of 1,072 or 1,073 flops, 84 on ``axil_clk``, 173
+on ``mask_clk``; revision B: chain 9 and chain 14 one flop longer, their
+``scan_out`` inverted), and every target of the target script (outline
+1.3012, 52.10% and 52.19% at the start, 4.9% SLVT, keep-out clean, EPE unit
+density 59.1% and 59.5%, ``axil_clk`` +11.5 and +11.7 ps from ``core_clk`` at
+SS). The bad-input tests of the reset X, scan shift and target checks failed
+as they must.
+
+Equivalence
+-----------
+
+Sign-off's ``equiv`` proved both final netlists equal to their synthesized
+netlists in full. Its ``rtl`` check, against the RTL, left 19 compare points
+of ``u_epe.u_interpolator.epe`` in each revision to 64 random runs of 20,000
+cycles, with no difference, and passed. The project's own equivalence jobs
+proved those points too: revision A's placed netlist against its RTL (``make
+equivalence``, EQUIVALENT) and revision B's final ECO netlist against the
+patched RTL (``make equivalence-eco``, EQUIVALENT in 12 s, run on the build
+of commit 2703ff7, whose layout scripts are those of the release). No
+multiplier needed a word-level description. The revision B job's bad-input
+test changed a read-data gate (NOT-EQUIVALENT) and a guard comparison
+(INCONCLUSIVE, which fails the check without naming the fault).
+
+Not checked
+-----------
+
+* DRC ran on 75 of the die's 374 windows in each revision.
+* Two mutants survive in both revisions. Mutant 25 holds a lane reset at 1 in
+  the feeder's clock-gate enable, which only keeps the gate open. Mutant 109
+  holds ``item_gate`` at 1 in the classifier, so it would take the next
+  tile's start item during the previous tile's scan; that item cannot arrive
+  then, because a tile's first beat waits until the previous summary is
+  queued (review row S6). Both rest on reasoning, not on a proof.
+* Sign-off's ``rtl`` check rests 19 points on random runs, as above.

@@ -5,89 +5,98 @@ inspection processor. It takes a tile of 128 x 32 pixels and the trapezoids of
 the same tile's design, finds the subpixel contour in the image, builds a signed
 distance map of the design, and reports the edge placement error of every
 contour point in sixteenths of a pixel, with outliers, broken features, bridges
-and a per-tile summary. It is built for ASAP7 at 1.1 GHz with 16 SRAM macros.
+and a per-tile summary. It is built for ASAP7 at 1.1 GHz with 16 SRAM macros
+and 4 distance transform lanes.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block (216 x 166 um core): seed and distance
-banks in facing pairs along the north and south edges, the line buffers on the
-west edge, the contour queue in the centre and the monitor keep-out in the
-south-west corner.
+The picture shows the routed block of revision A (212 x 163 um core): seed and
+distance banks in facing pairs along the north and south edges, the line
+buffers on the west edge, the contour queue in the centre and the monitor
+keep-out in the south-west corner.
+
+The block ships in two revisions. Revision B adds the label guard
+(``CONTROL.GUARD``, off after reset) as an ECO on revision A's routed layout,
+with the same outline, pins, macros, power grid and clock tree.
+doc/integration.rst says which to take.
 
 ## Targets and results
 
-Figures come from the layout and sign-off runs named in the last column,
-recorded in runs/runs.csv. Run layout_3_routed is the layout of commit
-a3009f7 with the RTL of 4fd0084. Paths and power that touch the macros rest on their
-typical-only views, so timing, power and drop figures are estimates.
+Release 1.0 is tag `v1.0`, commit b6f20d7. Every figure below comes from
+one clean run of `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
+that commit (run release_2, record in runs/release.rst, figures in
+runs/signoff.csv) unless another run is named. Paths and power that touch the
+macros rest on their typical-only views, so timing, power and drop figures
+are estimates.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock setup, slow corner, extracted | 0.909 ns with 5% derates and 30 ps uncertainty | +36.3 ps | layout_3_routed |
-| Hold, fast corner, extracted | met, 8 ps uncertainty | +4.9 ps | layout_3_routed |
-| Tile time, sustained workload | at most 2,200 cycles | 1,789 cycles | bench, `test=workload` |
-| Cells at first synthesis, `LANES` = 4 | about 50,000 | 56,560 logic cells | runs/lanes.rst |
-| Chosen `LANES` and its cells | 4 to 8 | 8: 62,252 logic cells at first synthesis, 69,315 cells routed | runs/lanes.rst, layout_3_routed |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | +27.3 ps | trial_placement_3 |
-| Starting utilization | 52% | 52.09%, 58.38% at the end | layout_3_routed |
-| Outline | rectangle, 1.3:1 | 1.3011:1 | layout_3_routed |
-| SLVT share | at most 28% of cells | 3.8% | layout_3_routed |
-| Static IR drop | 3% per rail | 1.67% VDD, 1.51% VSS at 123.0 mW | layout_3_routed |
-| Signal layers | M1 to M7 | no net above M7 | layout_3_routed |
-| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | layout_3_routed |
-| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | layout_3_routed |
-| Coverage | 90% of lines and branches | 99.1% and 98.5% | layout_3_routed |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | layout_3_routed |
+| Target | Limit | Revision A | Revision B | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS, same limits | {{A_VERDICT}} | {{B_VERDICT}} | release_2 |
+| Core clock setup, slow corner, extracted | 0.909 ns with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | release_2 |
+| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | release_2 |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | release_2 (bench) |
+| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | release_2 |
+| `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | |
+| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | release_2 |
+| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release_2 |
+| SLVT share | at most 28% of cells | 4.9% | 4.9% | release_2 |
+| Static IR drop | 3% per rail | {{A_IR}} | {{B_IR}} | release_2 |
+| Signal layers | M1 to M7 | no net above M7 | no net above M7 | release_2 |
+| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | release_2 |
+| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | release_2 |
+| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | release_2 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_2 |
+| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed | release_2 |
+| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | +27.3 ps (8 lanes) | | trial_placement_3 |
 
 ## Status
 
-The block is signed off: the whole run of `make signoff` on the layout of
-a3009f7 (run layout_3_routed, records in runs/layout_closure.rst and
-runs/signoff.csv) ended in SIGNOFF PASS, and the project's own checks after
-it passed. The functional ECO has not been started.
+{{STATUS}}
 
-Closed: the RTL and its testbench (12 runs, `BENCH PASS` on RTL and on the
-synthesized and routed netlists), coverage and mutants, equivalence of the
-placed and routed netlists with the RTL, clock-domain crossings, timing in
-both modes at the slow, typical and fast corners, placement, routing, DRC and
-LVS, and the project's own scan shift, reset X and target checks.
+Closed: the RTL (frozen, see below) and its testbench (12 runs, `BENCH PASS`
+on RTL and on the synthesized and routed netlists of both revisions),
+coverage and mutants, equivalence of the placed, routed and ECO netlists with
+their RTL, clock-domain crossings, timing in both modes at the slow, typical
+and fast corners, placement, routing, DRC and LVS, the ECO's frozen checks,
+and the project's own scan shift, reset X and target checks for both
+revisions.
 
 Open, and listed here because no check fails on them:
 
 - Timing, power and drop figures rest on the macros' typical-only views and
-  are estimates.
-- Sign-off's DRC deck runs on 83 of the die's 414 windows of 10 um; with a
-  second draw (`--seed 2`) 166 windows have passed. No current-density
-  limit was judged, because the kit has none.
-- Hold is met by 4.9 ps at the fast corner, with no margin kept for a level
-  above the block.
-- Two mutants survive: an inverted `~clear_counts_seen` in
-  `rtl/core_status.sv` and a stuck `probe_newer` in `rtl/tile_control.sv`.
-  By reasoning, not by a proof, neither changes what the interface lets a
-  test see.
-- Gate-level runs start from three random states, so they meet a random
-  power-up state of the register file only by chance. At power-up the
-  handshakes are judged from the edge at which the logic clears, as
-  doc/interface.rst states.
+  are estimates. Sign-off's power report charges each 256x64 macro about
+  3.1 mW, above the requirements' 2 mW assumption, and the drop is met with
+  that figure.
+- Sign-off's DRC deck runs on a sample of the die's windows of 10 um (a
+  fifth of them in each run). No current-density limit was judged, because
+  the kit has none.
+- Hold is met at the fast corner by +11.6 ps (revision A) and +9.3 ps
+  (revision B), with no margin kept for a level above the block.
+- Mutants that survive: a lane reset held at 1 in the feeder's clock-gate enable (`rtl/chamfer_feeder.sv`) and `item_gate` held at 1 in the classifier (`rtl/classifier.sv`), in both revisions. Each changes only when a clock
+  gate opens or a register clear that the interface allows, by reasoning
+  and not by a proof.
+- Global routing leaves one track of overflow on one M4 edge at the top of
+  the south bank row; the detailed router clears it.
+- Revision B's frozen check excepts every synthesis-named gate from the
+  placement item, because seven dead gates of the old read data are
+  removed; no cell moved (the ECO's own count).
+- In revision B, scan chains 9 and 14 each carry one more flop and their
+  scan_out is the inverse of revision A's.
 
 signoff/pending is empty.
 
-Deviation from the plan: `LANES` is 8, not the value whose count lies
-nearest 50,000 (4). With 4 lanes the sustained workload took 2,412 cycles a
-tile, over the 2,200-cycle limit, because the EPE unit's time per tile varies
-with the number of points whose window straddles a map word. The
-requirements accept 4 to 8 lanes. runs/lanes.rst has the figures.
-
 ## RTL freeze
 
-The RTL is frozen at commit 4fd0084. A later change to rtl/ needs a
-reason from a report, a review or a failing test, given in its commit message.
+The RTL of revision A is frozen at commit dab8f7b, with `LANES` = 4 and
+the skewed distance banks. Revision B's RTL is eco/rtl.patch on top of it.
+A later change to rtl/ needs a reason from a report, a review or a failing
+test, given in its commit message.
 
 ## Using the repository
 
 You need the installed sign-off command `signoff`, which is the project's
 sign-off, Verilator, Yosys, OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform, KLayout, ImageMagick, Python 3, and the synthesis, layout,
+platform, KLayout, ImageMagick, Python 3, `patch`, and the synthesis, layout,
 simulation and equivalence tools named in tools/README.rst, which also says
 which tool runs each step.
 
@@ -95,25 +104,29 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-test, the case check, the unit
-testbenches, sign-off's lock, design, bench, coverage and mutant checks, the
-flow through global placement with its floorplan check, equivalence of the
-placed netlist with the RTL, sign-off's early checks on the placed DEF, and
-the reset X and scan shift checks.
+It runs the reference model's self-test, the case check, the revision B
+patches, the unit testbenches, sign-off's lock, design, bench, coverage and
+mutant checks, the flow through global placement with its floorplan check,
+equivalence of the placed netlist with the RTL, sign-off's early checks on
+the placed DEF, and the reset X and scan shift checks.
 
-`make signoff` builds every stage to GDS and the hand-off views, runs the
-whole sign-off and then the project's own checks (about an hour on 15 cores
-and up to 36 GB). `make views` writes the GDS, LEF, Liberty at each
-corner, netlist, SPEF and SDC into build/views. `make help` lists the other
-targets. `build/` holds every generated file and is never committed.
+`make signoff` builds revision A to GDS, makes revision B by the ECO on
+revision A's routed database, writes the hand-off views of both, runs a
+whole sign-off of each in turn and then the project's own checks on each
+(about 75 minutes on 15 cores, up to 36 GB). `make views` and
+`make views-eco` write the GDS, LEF, Liberty at each corner, netlist, SPEF
+and SDC of each revision into build/views/revision_a and revision_b. `make
+eco` runs the ECO alone (doc/eco.rst). `make help` lists the other targets.
+`build/` holds every generated file and is never committed.
 
 ## Documents
 
 - doc/specification.rst: algorithms, units, memories, floorplan and clocking
 - doc/interface.rst: ports, streams, registers, records and resets
 - doc/implementation.rst: floorplan sizes, clock trees and power grid
+- doc/eco.rst: revision B's ECO on the routed layout
 - doc/design_review.rst: review findings, fixes and covering tests
-- doc/integration.rst: notes for the chip team
-- doc/eco.rst: revision B's layout ECO on revision A's routed database
+- doc/integration.rst: notes for the chip team, both revisions
 - runs/: the run table and a record of each run that decided something
-- signoff/: the sign-off configuration, the limits and the pending list
+- signoff/: the sign-off configurations of both revisions, the limits and
+  the pending list

@@ -18,12 +18,12 @@ b6f20d7 gives it the same sources as revision A, which
 ``scripts/bump_sources.py`` also gives for the ECO's DEF. Run release_2 is
 the same make call in a fresh clone of b6f20d7.
 
-{{RELEASE2}}
+Run release_2 was running when this record was written.
 
 Figures
 -------
 
-Figures of run {{RUN}}. Timing, power and drop rest on the macros'
+Figures of run release_1. Timing, power and drop rest on the macros'
 typical-only views and are estimates.
 
 .. list-table::
@@ -33,8 +33,8 @@ typical-only views and are estimates.
      - Revision A
      - Revision B
    * - Verdict
-     - {{A_VERDICT}}
-     - {{B_VERDICT}}
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on ir alone
    * - Setup at SS (worst path)
      - +40.6 ps (``u_epe.u_interpolator.scaled_q[2]`` to ``epe[6]``)
      - +40.5 ps (same path)
@@ -55,7 +55,7 @@ typical-only views and are estimates.
      - 119.9 mW, 88.7 mW
    * - Static drop, VDD and VSS
      - 1.55%, 1.46%
-     - {{B_IR}}
+     - 1.47% VDD, VSS not measured
    * - Wire length
      - 404,710 um
      - 406,226 um

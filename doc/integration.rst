@@ -119,7 +119,7 @@ the drop will be higher than these figures. An earlier 8-lane layout was
 also measured with the two arrays swapped, and its drop moved by less than
 0.2 points (runs/ir_drop.rst).
 
-.. list-table:: Static drop at the workload's power, typical corner, run release_1 (estimates)
+.. list-table:: Static drop at the workload's power, typical corner, run release_2 (estimates)
    :header-rows: 1
 
    * - VDD bumps (um)
@@ -128,8 +128,8 @@ also measured with the two arrays swapped, and its drop moved by less than
      - Revision B
    * - x = 10.08 + 50 i (i = 0 to 4), y = 35.14 + 50 j (j = 0 to 2)
      - x = 35.08 + 50 i (i = 0 to 3), y = 10.14 + 50 j (j = 0 to 3)
-     - 1.55% (10.9 mV), 1.46% (10.2 mV)
-     - 1.47% (10.3 mV) on VDD in run release_1; VSS to follow
+     - 1.55% (10.9 mV) VDD, 1.46% (10.2 mV) VSS
+     - 1.55% (10.9 mV) VDD, 1.46% (10.2 mV) VSS
 
 The worst point is at the trapezoid FIFO or at the pixel line buffer on the
 west edge, whose power comes from typical-only SRAM views, so the figures

@@ -18,12 +18,23 @@ b6f20d7 gives it the same sources as revision A, which
 ``scripts/bump_sources.py`` also gives for the ECO's DEF. Run release_2 is
 the same make call in a fresh clone of b6f20d7.
 
-Run release_2 was running when this record was written.
+Run release_2 took 74 minutes and ended in SIGNOFF PASS for both revisions
+(revision A 28 checks, revision B 29 with ``frozen``), and the own checks of
+both passed. Its revision A figures equal release_1's. ``runs/signoff.csv``
+was recorded by it. Release 1.0 is tag ``v1.0`` on b6f20d7.
+
+Lines of the run::
+
+  SIGNOFF PASS stonewall_epe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS stonewall_epe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  goals cells_added 139 (at most 150), cells_moved 0 (at most 300), die_area_um2 36070 (at most 37500)
+  ir drop/VDD 1.5544 % (at most 3), 10.9 mV at u_trap_fifo.u_fifo_ram.u_macro
+  ir drop/VSS 1.461 % (at most 3), 10.2 mV at u_trap_fifo.u_fifo_ram.u_macro
 
 Figures
 -------
 
-Figures of run release_1. Timing, power and drop rest on the macros'
+Figures of run release_2. Timing, power and drop rest on the macros'
 typical-only views and are estimates.
 
 .. list-table::
@@ -34,7 +45,7 @@ typical-only views and are estimates.
      - Revision B
    * - Verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL on ir alone
+     - SIGNOFF PASS
    * - Setup at SS (worst path)
      - +40.6 ps (``u_epe.u_interpolator.scaled_q[2]`` to ``epe[6]``)
      - +40.5 ps (same path)
@@ -55,7 +66,7 @@ typical-only views and are estimates.
      - 119.9 mW, 88.7 mW
    * - Static drop, VDD and VSS
      - 1.55%, 1.46%
-     - 1.47% VDD, VSS not measured
+     - 1.55%, 1.46%
    * - Wire length
      - 404,710 um
      - 406,226 um

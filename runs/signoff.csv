@@ -1,16 +1,33 @@
 name,figure,value
-stonewall_epe,bench_dense_tile_cycles,3176
-stonewall_epe,bench_tile_cycles,1789
-stonewall_epe,cell_area_um2,11454
-stonewall_epe,core_area_um2,35875.8
-stonewall_epe,die_area_um2,37485.7
-stonewall_epe,excepted_endpoints,10566
+stonewall_epe,bench_dense_tile_cycles,3340
+stonewall_epe,bench_straddle_tile_cycles,2089
+stonewall_epe,bench_tile_cycles,2180
+stonewall_epe,cell_area_um2,10717
+stonewall_epe,core_area_um2,34490
+stonewall_epe,die_area_um2,36070.2
+stonewall_epe,excepted_endpoints,10372
 stonewall_epe,exceptions,14
-stonewall_epe,hold_slack_ns,0.004948
+stonewall_epe,hold_slack_ns,0.01163
 stonewall_epe,max_delays_ns,3.977
 stonewall_epe,period_ns,0.909
-stonewall_epe,power_mw,122.988
-stonewall_epe,setup_slack_ns,0.036257
-stonewall_epe,synth_cells,59876
-stonewall_epe,timed_endpoints,69593
-stonewall_epe,wire_length_um,417495
+stonewall_epe,power_mw,119.833
+stonewall_epe,setup_slack_ns,0.040562
+stonewall_epe,synth_cells,54916
+stonewall_epe,timed_endpoints,63733
+stonewall_epe,wire_length_um,404708
+stonewall_epe_eco,bench_dense_tile_cycles,3340
+stonewall_epe_eco,bench_straddle_tile_cycles,2089
+stonewall_epe_eco,bench_tile_cycles,2180
+stonewall_epe_eco,cell_area_um2,10731.5
+stonewall_epe_eco,core_area_um2,34490
+stonewall_epe_eco,die_area_um2,36070.2
+stonewall_epe_eco,excepted_endpoints,10376
+stonewall_epe_eco,exceptions,14
+stonewall_epe_eco,hold_slack_ns,0.009323
+stonewall_epe_eco,max_delays_ns,3.977
+stonewall_epe_eco,period_ns,0.909
+stonewall_epe_eco,power_mw,119.852
+stonewall_epe_eco,setup_slack_ns,0.040547
+stonewall_epe_eco,synth_cells,55452
+stonewall_epe_eco,timed_endpoints,63741
+stonewall_epe_eco,wire_length_um,406226

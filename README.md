@@ -31,7 +31,7 @@ are estimates.
 
 | Target | Limit | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (release_1 and release_2) | release_1: all but ir, which stopped on a stale bump source (fixed in b6f20d7); release_2 running | release_2 |
+| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS | SIGNOFF PASS | release_2 |
 | Core clock setup, slow corner, extracted | 0.909 ns with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | release_2 |
 | Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | release_2 |
 | Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | release_2 (bench) |
@@ -40,7 +40,7 @@ are estimates.
 | Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | release_2 |
 | Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release_2 |
 | SLVT share | at most 28% of cells | 4.9% | 4.9% | release_2 |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.47% VDD; VSS not measured in release_1 | release_2 |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | release_2 |
 | Signal layers | M1 to M7 | no net above M7 | no net above M7 | release_2 |
 | Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | release_2 |
 | DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | release_2 |
@@ -51,12 +51,13 @@ are estimates.
 
 ## Status
 
-Revision A is signed off: the clean `make signoff` of run release_1
-(commit 108c162) ended in SIGNOFF PASS for it, and its own checks passed.
-Revision B passed every check of that run but the drop, whose configuration
-still held the bump sources of the 8-lane die; commit b6f20d7 fixes them and
-run release_2 repeats the clean run on it. Until that run passes, revision B
-is not signed off and `v1.0` is not tagged.
+Both revisions are signed off: the clean `make signoff` of run release_2
+(commit b6f20d7, 74 minutes) ended in SIGNOFF PASS for revision A and for
+revision B, with the same limits, and the project's own checks of both
+passed. The first clean run (release_1, commit 108c162) failed revision B's
+drop check on a stale bump source in its configuration; runs/release.rst
+has both. `v1.0` is tagged on b6f20d7. The figures above are those of
+release_2; the README itself was updated after the tag.
 
 Closed: the RTL (frozen, see below) and its testbench (12 runs, `BENCH PASS`
 on RTL and on the synthesized and routed netlists of both revisions),

@@ -1,12 +1,14 @@
 # Functional clocks
 
+source constraints/periods.sdc
+
 # core clock
-create_clock -name core_clk -period 909 -waveform {0 454.5} [get_ports core_clk]
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # register clock, divided from core_clk outside the block and aligned with it
-create_clock -name axil_clk -period 1818 -waveform {0 909} [get_ports axil_clk]
+create_clock -name axil_clk -period $axil_period -waveform [list 0 $core_period] [get_ports axil_clk]
 set_clock_uncertainty -setup 30 [get_clocks axil_clk]
 set_clock_uncertainty -hold 8 [get_clocks axil_clk]
 

@@ -15,12 +15,13 @@ set_input_delay 0 -clock mask_clk [get_ports mask_rst_n]
 # them to one core period into every domain, and leave out their hold.
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay 0 -clock core_clk $test_controls
-set_max_delay 909 -from $test_controls
+set_max_delay $core_period -from $test_controls
 set_false_path -hold -from $test_controls
 
 # Keep the interpolator's first stage well inside the period, so that a
 # label guard can later be placed between the window register and the
-# products without moving the pipeline. This bound is for the layout only.
+# products without moving the pipeline. The bound is 60.5% of the period
+# (550 ps at 1.1 GHz, 504 ps at 1.2 GHz) and is for the layout only.
 set window_register [get_cells -regexp {u_epe\.window_.*}]
 set first_products [get_cells -regexp {u_epe\.u_interpolator\.product_(sum|carry)_q.*}]
-set_max_delay 550 -from $window_register -to $first_products
+set_max_delay [expr {round(0.605 * $core_period)}] -from $window_register -to $first_products

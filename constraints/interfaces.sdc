@@ -72,9 +72,9 @@ set_output_delay {*}$outside -max 300 [get_ports {scan_out[15]}]
 # Each reset port is asynchronous and is captured only by the first flop of
 # its domain's synchronizer: bound the wire to one period of that domain and
 # leave out hold, which the second flop makes harmless.
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 1818 -ignore_clock_latency -from [get_ports axil_rst_n]
+set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports axil_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports mask_rst_n]
 set_false_path -hold -from [get_ports mask_rst_n]
@@ -86,7 +86,7 @@ set first_stages [get_cells -regexp {.*\.stage1(\[[0-9]+\])?[^A-Za-z0-9_].*}]
 # between mask_clk and core_clk only into a synchronizer. Bound each crossing
 # to one core period, so that pointer bits arrive within one read cycle of
 # each other, and leave out hold, which the second flop makes harmless.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks mask_clk] -to $first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mask_clk] -to $first_stages
 set_false_path -hold -from [get_clocks mask_clk] -to $first_stages
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $first_stages

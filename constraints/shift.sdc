@@ -1,5 +1,7 @@
 # Stonewall-EPE scan shift mode
 
+source constraints/periods.sdc
+
 # shift clock on every clock port
 create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
 create_clock -name axil_clk -period 10000 -waveform {0 5000} [get_ports axil_clk]

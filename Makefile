@@ -22,6 +22,7 @@ help:
 	@echo "make early         sign-off's early checks on the placed design"
 	@echo "make views         hand-off views of revision A (views-eco: revision B)"
 	@echo "make eco-src       revision B sources, the frozen RTL and testbench with eco/ patches applied"
+	@echo "make grade-1200    the speed grade at 1.2 GHz to GDS (grade-1200-views: its views)"
 	@echo "make signoff       everything to GDS, the whole sign-off run and the own checks"
 
 # reference model and generated cases
@@ -66,5 +67,6 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+include flow/grade_1200/grade.mk
 
 ci: model-test cases-check eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks

@@ -6,28 +6,37 @@ STAMPS       := $(FLOW_BUILD)/stamps
 RESULTS      := $(FLOW_BUILD)/results/asap7/stonewall_epe/base
 NETLIST      := $(SYNTH_BUILD)/stonewall_epe.v
 PLACED_DEF   := $(FLOW_BUILD)/stonewall_epe_placed.def
-PLACE_PICTURE := doc/images/placed.png
-ROUTED_PICTURE := doc/images/routed.png
+PLACE_PICTURE ?= doc/images/placed.png
+ROUTED_PICTURE ?= doc/images/routed.png
 IMAGE_SCALE   ?= convert
 
 # The platform sets its own list of barred cells, so ours goes on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* SDF* ICG*
 
+# A speed grade names its own settings, stage by stage, and build folders
+# on make's command line.
+FLOW_CONFIG  ?= flow/config.mk
+GRADE_SYNTH  ?=
+GRADE_FLOOR  ?=
+GRADE_PLACE  ?=
+GRADE_CTS    ?=
+GRADE_GRT    ?=
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
        PROJECT=$(CURDIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=8 \
        DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 DESIGN_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SYNTH_INPUTS  := $(SYNTH_SCRIPT) $(DESIGN_FILES) design.json $(wildcard constraints/*.sdc)
-FLOOR_INPUTS  := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS  := flow/post_place.tcl flow/scan_stitch.tcl flow/report_place.tcl
-CTS_INPUTS    := flow/cts.mk flow/cts.tcl flow/post_cts.tcl
-GRT_INPUTS    := flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
+SYNTH_INPUTS  := $(SYNTH_SCRIPT) $(DESIGN_FILES) design.json $(wildcard constraints/*.sdc) $(GRADE_SYNTH)
+FLOOR_INPUTS  := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(GRADE_FLOOR)
+PLACE_INPUTS  := flow/post_place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(GRADE_PLACE)
+CTS_INPUTS    := flow/cts.mk flow/cts.tcl flow/post_cts.tcl $(GRADE_CTS)
+GRT_INPUTS    := flow/route.mk flow/global_route.tcl flow/post_global_route.tcl $(GRADE_GRT)
 ROUTE_INPUTS  := flow/route.mk
 FINAL_INPUTS  := flow/layer_rc.tcl
 VIEW_INPUTS   := flow/views.tcl constraints/func.sdc constraints/clocks_func.sdc constraints/interfaces.sdc
-VIEWS         := build/views/revision_a
+VIEWS         ?= build/views/revision_a
 VIEWS_ECO     := build/views/revision_b
 
 .PHONY: synth floorplan place place-picture floorplan-check cts global-route route final views routed-picture targets-check FORCE
@@ -65,7 +74,7 @@ $(STAMPS)/views.sum: $(RESULTS)/6_final.gds
 synth: $(NETLIST)
 
 $(NETLIST): $(STAMPS)/synth.sum
-	$(SYNTH_TOOL) $(SYNTH_SCRIPT)
+	SYNTH_DIR=$(SYNTH_BUILD) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 	@cat $(SYNTH_BUILD)/cell_counts.txt
 
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -1,0 +1,1 @@
+# Speed grade at 1.2 GHz: clock tree and repair settings

@@ -1,0 +1,1 @@
+# Speed grade at 1.2 GHz: placement settings

@@ -47,17 +47,21 @@ bench:
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Both revisions to GDS with their hand-off views, one whole sign-off run
-# of each, one after the other, then the project's own checks on each. The
-# own checks run even when sign-off fails, and the target fails if any
-# part does. SIGNOFF_FLAGS=--record updates runs/signoff.csv.
+# Both revisions and the speed grade at 1.2 GHz to GDS with their hand-off
+# views, one whole sign-off run of each, one after the other, then the
+# project's own checks on each. The own checks run even when sign-off
+# fails, and the target fails if any part does. SIGNOFF_FLAGS=--record
+# updates runs/signoff.csv.
 ECO_CONFIG    := signoff/stonewall_epe_eco.toml
+GRADE_CONFIG  := signoff/stonewall_epe_1200.toml
 SIGNOFF_FLAGS ?=
-signoff: final views routed-picture eco views-eco
+signoff: final views routed-picture eco views-eco grade-1200 grade-1200-views
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS); revision_a=$$?; \
 	    $(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 4 $(SIGNOFF_FLAGS); revision_b=$$?; \
-	    $(MAKE) --no-print-directory checks targets-check checks-eco targets-check-eco || exit 1; \
-	    test $$revision_a -eq 0 && test $$revision_b -eq 0
+	    $(SIGNOFF) run $(GRADE_CONFIG) --out $(BUILD)/signoff/grade_1200 -j 4 $(SIGNOFF_FLAGS); grade_1200=$$?; \
+	    $(MAKE) --no-print-directory checks targets-check checks-eco targets-check-eco \
+	        checks-1200 targets-check-1200 || exit 1; \
+	    test $$revision_a -eq 0 && test $$revision_b -eq 0 && test $$grade_1200 -eq 0
 
 # sign-off's early checks on the placed design
 early: $(PLACED_DEF)

@@ -6,7 +6,7 @@ PLACED_DEF ?= build/flow/stonewall_epe_placed.def
 -include tools/xcheck.mk
 -include tools/scan.mk
 
-.PHONY: xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks checks-eco
+.PHONY: xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks checks-eco checks-1200
 
 xcheck: $(NETLIST)
 	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(NETLIST) --build build/checks/xcheck
@@ -33,3 +33,10 @@ checks-eco: $(ECO_RESULTS)/6_final.gds
 	    --build build/checks/xcheck_eco
 	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
 	    scripts/scan_shift --def $(ECO_RESULTS)/6_final.def --build build/checks/scan_eco
+
+# The speed grade at 1.2 GHz: the reset X check on its own synthesized
+# netlist and the scan shift through every chain of its final layout
+checks-1200: grade-1200
+	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist build/synth_1200/stonewall_epe.v --build build/checks/xcheck_1200
+	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
+	    scripts/scan_shift --def $(GRADE_1200_RESULTS)/6_final.def --build build/checks/scan_1200

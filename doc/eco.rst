@@ -166,8 +166,8 @@ revision A's 6_final.def:
    * - ``clock_tree``
      - the tree's cells, places and sinks, except the two guard registers
    * - ``placement``
-     - no cell of the start moved or removed, except gates named by
-       synthesis (``_NNNNNN_``), which the sweep removes
+     - no cell of the start moved or removed, except the seven gates of
+       the old CONTROL read data that the sweep removes, listed by name
    * - layers M8, V8, M9
      - the power grid's top straps and their vias, which carry no signal
 

@@ -108,6 +108,31 @@ multiplier needed a word-level description. The revision B job's bad-input
 test changed a read-data gate (NOT-EQUIVALENT) and a guard comparison
 (INCONCLUSIVE, which fails the check without naming the fault).
 
+Frozen exceptions of revision B
+-------------------------------
+
+Release_2 judged revision B's ``frozen`` placement item with every gate that
+synthesis named (``_*_``) excepted, so a gate elsewhere that moved or
+vanished would also have passed. Run frozen_names (commit b6f20d7, release_2's
+build) ran ``--only frozen`` on a copy of the configuration without that
+pattern::
+
+  FAIL  frozen       9 of 10 items passed, 107 s
+          fail placement: 7 changes: _061189_ (removed), _071993_ (removed), _071994_ (removed), _071995_ (removed), _081358_ (removed) and 2 more
+  figures: cells_added=139 cells_removed=7 cells_resized=0 cells_moved=0 nets_rerouted=322
+
+The two names that the line leaves out, ``_081359_`` and ``_089497_``, were
+read from the cell lists of the start and final layouts that the check
+wrote, in which no other cell but fill is missing or moved. The seven are exactly
+the cells that the ECO's sweep logged as removed, in release_1 and
+release_2 alike, and in revision A's netlist they form one chain into the
+``u_registers.s_axil_rdata[2]`` register, the old CONTROL read data. The
+configuration now excepts them by name. Run frozen_check, on the same build
+with the committed configuration::
+
+  PASS  frozen       10 of 10 items passed, 88 s
+          note: placement: frozen.except allows 7 changes
+
 Not checked
 -----------
 

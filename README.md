@@ -83,9 +83,11 @@ Open, and listed here because no check fails on them:
   and not by a proof.
 - Global routing leaves one track of overflow on one M4 edge at the top of
   the south bank row; the detailed router clears it.
-- Revision B's frozen check excepts every synthesis-named gate from the
-  placement item, because seven dead gates of the old read data are
-  removed; no cell moved (the ECO's own count).
+- Run release_2 judged revision B's placement with every synthesis-named
+  gate excepted. Its configuration now excepts only the seven removed gates
+  of the old CONTROL read data, by name. With it, `frozen` alone passed on
+  release_2's build (run frozen_check, 0 cells moved), and no whole sign-off
+  has run with it yet.
 - In revision B, scan chains 9 and 14 each carry one more flop and their
   scan_out is the inverse of revision A's.
 

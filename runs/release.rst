@@ -49,6 +49,11 @@ typical-only views and are estimates.
    * - Setup at SS (worst path)
      - +40.6 ps (``u_epe.u_interpolator.scaled_q[2]`` to ``epe[6]``)
      - +40.5 ps (same path)
+   * - Setup at SS after global placement, ideal clocks, WNS and TNS
+     - -46.3 ps, -141.0 ps over 5 endpoints
+       (``u_extractor.rise_ahead_first[2][0]`` to
+       ``u_extractor.g_divide[2].u_divider.remainder_first[11]``)
+     - same placement
    * - Hold at FF (worst path)
      - +11.6 ps (``scan_in[14]`` to ``u_registers.s_axil_rvalid``)
      - +9.3 ps (``u_epe.window_pixel[23]`` to a lane's scan input)
@@ -82,6 +87,12 @@ typical-only views and are estimates.
    * - Tile time, workload and straddle case
      - 2,180 and 2,089 cycles
      - 2,180 and 2,089 cycles
+
+The placed setup figures are the layout's own, from its report at global
+placement (``3_place_summary.txt`` and ``3_place_setup.rpt``, written by
+``flow/report_place.tcl``) with wires estimated from placement. They come
+after the floorplan's setup repair and the port buffers, and before the
+repair that follows global placement. No other tool measured them.
 
 Own checks after the sign-off runs, on both revisions: reset X 24 of 24
 (revision B on its patched RTL and synthesized netlist), scan shift 17 of 17

@@ -27,5 +27,6 @@ eco_5,2ad5beb,ECO routed (sign-off frozen equiv slack clocks electrical),40.5,0.
 eco_dev,2ad5beb,ECO routed (8-lane start),26.0,0.0,1.6,,0,,,flow figures on extracted wires; 141 cells added 0 moved 8 removed; equivalence proved
 release_1_a,108c162,routed (clean make signoff),40.6,0.0,11.6,1,0,20204,65782,revision A: SIGNOFF PASS; ir 1.55% VDD 1.46% VSS; power 119.8 mW; record in release.rst
 release_1_b,108c162,ECO routed (clean make signoff),40.5,0.0,9.3,,0,20219,65914,revision B: SIGNOFF FAIL on ir alone (bump sources of the 8-lane die in its configuration); 139 cells added 0 moved 7 removed
+release_2_place,b6f20d7,global placement,-46.3,-141.0,-9.6,0.0990,,,,revision A: the layout report at global placement; slow-corner setup and fast-corner hold with ideal clocks before the repair after placement; 5 endpoints fail; record in release.rst
 release_2_a,b6f20d7,routed (clean make signoff),40.6,0.0,11.6,1,0,20204,65782,revision A: SIGNOFF PASS; figures equal release_1; ir 1.55% VDD 1.46% VSS; power 119.8 mW; tagged v1.0
 release_2_b,b6f20d7,ECO routed (clean make signoff),40.5,0.0,9.3,,0,20219,65914,revision B: SIGNOFF PASS; 139 cells added 0 moved 7 removed; ir 1.55% VDD 1.46% VSS; power 119.9 mW

@@ -47,7 +47,7 @@ are estimates.
 | Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | release_2 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_2 |
 | ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed | release_2 |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | +27.3 ps (8 lanes) | | trial_placement_3 |
+| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | release_2 (global placement) |
 
 ## Status
 
@@ -81,6 +81,13 @@ Open, and listed here because no check fails on them:
 - Mutants that survive: a lane reset held at 1 in the feeder's clock-gate enable (`rtl/chamfer_feeder.sv`) and `item_gate` held at 1 in the classifier (`rtl/classifier.sv`), in both revisions. Each changes only when a clock
   gate opens or a register clear that the interface allows, by reasoning
   and not by a proof.
+- Setup after global placement, the layout's own estimate with ideal
+  clocks and before the repair that follows placement, is -46.3 ps in run
+  release_2. That is 0.8 ps beyond 5% of the period (45.5 ps), on a path
+  through a divider of the extractor
+  (`u_extractor.g_divide[2].u_divider.remainder_first[11]`). Repair after
+  placement and after the tree closes it, and sign-off's setup slack is
+  +40.6 ps.
 - Global routing leaves one track of overflow on one M4 edge at the top of
   the south bank row; the detailed router clears it.
 - Run release_2 judged revision B's placement with every synthesis-named

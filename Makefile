@@ -23,6 +23,7 @@ help:
 	@echo "make views         hand-off views of revision A (views-eco: revision B)"
 	@echo "make eco-src       revision B sources, the frozen RTL and testbench with eco/ patches applied"
 	@echo "make signoff       everything to GDS, the whole sign-off run and the own checks"
+	@echo "make drc-seeds     sign-off DRC on window draws 2 to 5 (CONFIG=, DRC_OUT=)"
 
 # reference model and generated cases
 model-test:

@@ -1,4 +1,4 @@
-# Project checks: reset X check and scan shift
+# Project checks: reset X check, scan shift and DRC window draws
 
 NETLIST    ?= build/synth/stonewall_epe.v
 PLACED_DEF ?= build/flow/stonewall_epe_placed.def
@@ -6,7 +6,7 @@ PLACED_DEF ?= build/flow/stonewall_epe_placed.def
 -include tools/xcheck.mk
 -include tools/scan.mk
 
-.PHONY: xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks checks-eco
+.PHONY: xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks checks-eco drc-seeds
 
 xcheck: $(NETLIST)
 	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(NETLIST) --build build/checks/xcheck
@@ -33,3 +33,30 @@ checks-eco: $(ECO_RESULTS)/6_final.gds
 	    --build build/checks/xcheck_eco
 	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
 	    scripts/scan_shift --def $(ECO_RESULTS)/6_final.def --build build/checks/scan_eco
+
+# Sign-off's DRC reads a fifth of the 10 um windows in a run, drawn by its
+# seed. This runs the other draws of one configuration side by side, each
+# into its own folder (DRC_OUT with the seed appended), and fails unless
+# every draw ends in PASS. Four runs of -j 3 take 12 cores.
+DRC_SEEDS ?= 2 3 4 5
+DRC_JOBS  ?= 3
+DRC_OUT   ?= $(BUILD)/signoff/drc_$(notdir $(basename $(CONFIG)))_seed
+
+drc-seeds:
+	@mkdir -p $(dir $(DRC_OUT)); \
+	for seed in $(DRC_SEEDS); do \
+	    echo "drc-seeds: seed $$seed of $(CONFIG) started, log $(DRC_OUT)$$seed.log"; \
+	    $(SIGNOFF) run $(CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out $(DRC_OUT)$$seed \
+	        > $(DRC_OUT)$$seed.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	failed=0; set -- $(DRC_SEEDS); \
+	for pid in $$pids; do \
+	    wait $$pid; status=$$?; \
+	    verdict=$$(grep -m 1 '^[A-Z]*  *drc ' $(DRC_OUT)$$1.log); \
+	    echo "drc-seeds: seed $$1 exit $$status: $${verdict:-no drc line}"; \
+	    grep -h 'note: the deck ran on' $(DRC_OUT)$$1.log; \
+	    case "$$status $$verdict" in "0 PASS "*) ;; *) failed=1 ;; esac; \
+	    shift; \
+	done; \
+	test $$failed -eq 0

@@ -74,8 +74,10 @@ Open, and listed here because no check fails on them:
   3.1 mW, above the requirements' 2 mW assumption, and the drop is met with
   that figure.
 - Sign-off's DRC deck runs on a sample of the die's windows of 10 um (a
-  fifth of them in each run). No current-density limit was judged, because
-  the kit has none.
+  fifth of them in each run). Four more draws of each revision (seeds 2 to
+  5, `make drc-seeds`) passed as well, and windows outside the five draws
+  are unchecked (runs/release.rst). No current-density limit was judged,
+  because the kit has none.
 - Hold is met at the fast corner by +11.6 ps (revision A) and +9.3 ps
   (revision B), with no margin kept for a level above the block.
 - Mutants that survive: a lane reset held at 1 in the feeder's clock-gate enable (`rtl/chamfer_feeder.sv`) and `item_gate` held at 1 in the classifier (`rtl/classifier.sv`), in both revisions. Each changes only when a clock

@@ -24,6 +24,7 @@ help:
 	@echo "make eco-src       revision B sources, the frozen RTL and testbench with eco/ patches applied"
 	@echo "make grade-1200    the speed grade at 1.2 GHz to GDS (grade-1200-views: its views)"
 	@echo "make signoff       everything to GDS, the whole sign-off run and the own checks"
+	@echo "make drc-seeds     sign-off DRC on window draws 2 to 5 (CONFIG=, DRC_OUT=)"
 
 # reference model and generated cases
 model-test:

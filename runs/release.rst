@@ -49,6 +49,11 @@ typical-only views and are estimates.
    * - Setup at SS (worst path)
      - +40.6 ps (``u_epe.u_interpolator.scaled_q[2]`` to ``epe[6]``)
      - +40.5 ps (same path)
+   * - Setup at SS after global placement, ideal clocks, WNS and TNS
+     - -46.3 ps, -141.0 ps over 5 endpoints
+       (``u_extractor.rise_ahead_first[2][0]`` to
+       ``u_extractor.g_divide[2].u_divider.remainder_first[11]``)
+     - same placement
    * - Hold at FF (worst path)
      - +11.6 ps (``scan_in[14]`` to ``u_registers.s_axil_rvalid``)
      - +9.3 ps (``u_epe.window_pixel[23]`` to a lane's scan input)
@@ -83,6 +88,12 @@ typical-only views and are estimates.
      - 2,180 and 2,089 cycles
      - 2,180 and 2,089 cycles
 
+The placed setup figures are the layout's own, from its report at global
+placement (``3_place_summary.txt`` and ``3_place_setup.rpt``, written by
+``flow/report_place.tcl``) with wires estimated from placement. They come
+after the floorplan's setup repair and the port buffers, and before the
+repair that follows global placement. No other tool measured them.
+
 Own checks after the sign-off runs, on both revisions: reset X 24 of 24
 (revision B on its patched RTL and synthesized netlist), scan shift 17 of 17
 (revision A: chains 0 to 13 of 1,072 or 1,073 flops, 84 on ``axil_clk``, 173
@@ -108,10 +119,81 @@ multiplier needed a word-level description. The revision B job's bad-input
 test changed a read-data gate (NOT-EQUIVALENT) and a guard comparison
 (INCONCLUSIVE, which fails the check without naming the fault).
 
+Frozen exceptions of revision B
+-------------------------------
+
+Release_2 judged revision B's ``frozen`` placement item with every gate that
+synthesis named (``_*_``) excepted, so a gate elsewhere that moved or
+vanished would also have passed. Run frozen_names (commit b6f20d7, release_2's
+build) ran ``--only frozen`` on a copy of the configuration without that
+pattern::
+
+  FAIL  frozen       9 of 10 items passed, 107 s
+          fail placement: 7 changes: _061189_ (removed), _071993_ (removed), _071994_ (removed), _071995_ (removed), _081358_ (removed) and 2 more
+  figures: cells_added=139 cells_removed=7 cells_resized=0 cells_moved=0 nets_rerouted=322
+
+The two names that the line leaves out, ``_081359_`` and ``_089497_``, were
+read from the cell lists of the start and final layouts that the check
+wrote, in which no other cell but fill is missing or moved. The seven are exactly
+the cells that the ECO's sweep logged as removed, in release_1 and
+release_2 alike, and in revision A's netlist they form one chain into the
+``u_registers.s_axil_rdata[2]`` register, the old CONTROL read data. The
+configuration now excepts them by name. Run frozen_check, on the same build
+with the committed configuration::
+
+  PASS  frozen       10 of 10 items passed, 88 s
+          note: placement: frozen.except allows 7 changes
+
+DRC window draws
+----------------
+
+On this kit sign-off's ``drc`` runs the deck on 75 of the die's 374 windows
+of 10 um, drawn by the run's seed. The whole runs of release_2 used the
+default draw, seed 0. Four more draws of each revision ran on release_2's
+build with ``make drc-seeds``, which starts ``signoff run CONFIG --only drc
+--seed N -j 3`` for seeds 2 to 5 side by side, each with its own output
+folder, and fails unless every draw passes. Times are the check's own, at
+``-j 4`` in the whole runs and ``-j 3`` with four runs side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows checked
+     - Revision A
+     - Revision B
+   * - 0 (release_2)
+     - 75 of 374
+     - PASS, 0 violations, 1,651 s
+     - PASS, 0 violations, 1,690 s
+   * - 2
+     - 75 of 374
+     - PASS, 0 violations, 810 s
+     - PASS, 0 violations, 960 s
+   * - 3
+     - 75 of 374
+     - PASS, 0 violations, 806 s
+     - PASS, 0 violations, 958 s
+   * - 4
+     - 75 of 374
+     - PASS, 0 violations, 794 s
+     - PASS, 0 violations, 942 s
+   * - 5
+     - 75 of 374
+     - PASS, 0 violations, 812 s
+     - PASS, 0 violations, 967 s
+
+Every draw also counted 138,163 to 142,080 markers in the 14 or 15 rules
+that stock blocks break too, which sign-off does not judge. The report names
+no window, and draws may overlap, so the number of distinct windows that
+the five draws cover was not computed. Windows outside these five draws are
+unchecked in both revisions, and so is seed 1, which no run drew.
+
 Not checked
 -----------
 
-* DRC ran on 75 of the die's 374 windows in each revision.
+* DRC ran on five draws of 75 of the die's 374 windows in each revision
+  (seeds 0, 2, 3, 4 and 5), and windows outside them are unchecked.
 * Two mutants survive in both revisions. Mutant 25 holds a lane reset at 1 in
   the feeder's clock-gate enable, which only keeps the gate open. Mutant 109
   holds ``item_gate`` at 1 in the classifier, so it would take the next

@@ -47,7 +47,7 @@ are estimates.
 | Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | release_2 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_2 |
 | ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed | release_2 |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | +27.3 ps (8 lanes) | | trial_placement_3 |
+| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | release_2 (global placement) |
 
 ## Status
 
@@ -74,18 +74,29 @@ Open, and listed here because no check fails on them:
   3.1 mW, above the requirements' 2 mW assumption, and the drop is met with
   that figure.
 - Sign-off's DRC deck runs on a sample of the die's windows of 10 um (a
-  fifth of them in each run). No current-density limit was judged, because
-  the kit has none.
+  fifth of them in each run). Four more draws of each revision (seeds 2 to
+  5, `make drc-seeds`) passed as well, and windows outside the five draws
+  are unchecked (runs/release.rst). No current-density limit was judged,
+  because the kit has none.
 - Hold is met at the fast corner by +11.6 ps (revision A) and +9.3 ps
   (revision B), with no margin kept for a level above the block.
 - Mutants that survive: a lane reset held at 1 in the feeder's clock-gate enable (`rtl/chamfer_feeder.sv`) and `item_gate` held at 1 in the classifier (`rtl/classifier.sv`), in both revisions. Each changes only when a clock
   gate opens or a register clear that the interface allows, by reasoning
   and not by a proof.
+- Setup after global placement, the layout's own estimate with ideal
+  clocks and before the repair that follows placement, is -46.3 ps in run
+  release_2. That is 0.8 ps beyond 5% of the period (45.5 ps), on a path
+  through a divider of the extractor
+  (`u_extractor.g_divide[2].u_divider.remainder_first[11]`). Repair after
+  placement and after the tree closes it, and sign-off's setup slack is
+  +40.6 ps.
 - Global routing leaves one track of overflow on one M4 edge at the top of
   the south bank row; the detailed router clears it.
-- Revision B's frozen check excepts every synthesis-named gate from the
-  placement item, because seven dead gates of the old read data are
-  removed; no cell moved (the ECO's own count).
+- Run release_2 judged revision B's placement with every synthesis-named
+  gate excepted. Its configuration now excepts only the seven removed gates
+  of the old CONTROL read data, by name. With it, `frozen` alone passed on
+  release_2's build (run frozen_check, 0 cells moved), and no whole sign-off
+  has run with it yet.
 - In revision B, scan chains 9 and 14 each carry one more flop and their
   scan_out is the inverse of revision A's.
 

@@ -6,7 +6,7 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/stonewall_epe.toml
 BUILD    := build
 
-.PHONY: all ci model-test cases cases-check unit bench signoff-ci signoff early help
+.PHONY: all ci configs-check model-test cases cases-check unit bench signoff-ci signoff early help
 
 all: ci
 
@@ -44,6 +44,11 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
+# the three sign-off configurations read without error
+configs-check:
+	@set -e; for config in $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG); do \
+	    echo "configs-check: $$config"; $(SIGNOFF) validate $$config; done
+
 # sign-off's function checks, as CI runs them
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
@@ -74,4 +79,4 @@ include flow/flow.mk
 -include eco/eco.mk
 include flow/grade_1200/grade.mk
 
-ci: model-test cases-check eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks
+ci: model-test cases-check configs-check eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks

@@ -4,6 +4,7 @@ set def_file $::env(FINAL_DEF)
 set netlist_file $::env(SYNTH_NETLIST)
 set spef_dir $::env(SPEF_DIR)
 set sdc_file [expr {[info exists ::env(MEASURE_SDC)] ? $::env(MEASURE_SDC) : "constraints/func.sdc"}]
+set reference_def [expr {[info exists ::env(REFERENCE_DEF)] ? $::env(REFERENCE_DEF) : ""}]
 set failures 0
 
 proc verdict {name ok detail} {
@@ -12,7 +13,9 @@ proc verdict {name ok detail} {
     if {!$ok} { incr failures }
 }
 
-foreach file [list $def_file $netlist_file $sdc_file $spef_dir/stonewall_epe_slow.spef $spef_dir/stonewall_epe_fast.spef] {
+set inputs [list $def_file $netlist_file $sdc_file $spef_dir/stonewall_epe_slow.spef $spef_dir/stonewall_epe_fast.spef]
+if {$reference_def ne ""} { lappend inputs $reference_def }
+foreach file $inputs {
     if {![file readable $file]} { error "measure: $file is missing" }
 }
 
@@ -46,6 +49,185 @@ set core_area [um2 $core]
 # outline
 set ratio [expr {double([$core dx]) / [$core dy]}]
 verdict outline_ratio [expr {abs($ratio - 1.3) <= 0.013}] [format "core ratio %.4f (1.3 within 1%%)" $ratio]
+
+# A layout in the reference's outline keeps its pins and its M8 and M9
+# supply straps, on which the bump array lands.
+if {$reference_def ne ""} {
+    # Read the reference into a database of its own, so that the measured
+    # design and its timing stay as they are.
+    set reference_db [odb::dbDatabase_create]
+    odb::read_lef $reference_db $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} { odb::read_lef $reference_db $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    foreach macro $macros { odb::read_lef $reference_db $platform/lef/$macro.lef }
+    set reference_chip [odb::read_def [$reference_db getTech] $reference_def]
+    if {$reference_chip eq "NULL" || [$reference_chip getBlock] eq "NULL"} { error "measure: no design read from $reference_def" }
+    set reference [$reference_chip getBlock]
+    puts [format "info  %-22s %s (design %s)" reference_def $reference_def [$reference getName]]
+
+    proc um {value} { format %.3f [expr {double($value) / $::dbu}] }
+    proc corners {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+    proc corners_um {box} { lassign [corners $box] x0 y0 x1 y1; return "([um $x0] [um $y0]) ([um $x1] [um $y1])" }
+
+    # compare the die and core boxes
+    set layout_outline "die [corners_um $die], core [corners_um $core]"
+    set reference_outline "die [corners_um [$reference getDieArea]], core [corners_um [$reference getCoreArea]]"
+    if {$layout_outline eq $reference_outline} {
+        verdict outline 1 "$layout_outline as in the reference"
+    } else {
+        verdict outline 0 "$layout_outline, reference $reference_outline"
+    }
+
+    # The database holds pin shapes at their placed location, so equal boxes
+    # mean equal layer, shape, location and orientation.
+    proc pin_shapes {block} {
+        set shapes {}
+        foreach bterm [$block getBTerms] {
+            set boxes {}
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    set layer [expr {[$box isVia] ? "via [[$box getTechVia] getName]" : [[$box getTechLayer] getName]}]
+                    lappend boxes [list $layer {*}[corners $box]]
+                }
+            }
+            dict set shapes [$bterm getName] [lsort $boxes]
+        }
+        return $shapes
+    }
+    proc pin_place {boxes} {
+        if {![llength $boxes]} { return "unplaced" }
+        set layers [lsort -unique [lmap box $boxes { lindex $box 0 }]]
+        set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] + [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 2 }]] + [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 4 }]]) / 2}]
+        return "([um $x] [um $y]) on [join $layers /]"
+    }
+    set layout_pins [pin_shapes $block]
+    set reference_pins [pin_shapes $reference]
+    set pin_differences {}
+    set identical 0
+    dict for {name boxes} $reference_pins {
+        if {![dict exists $layout_pins $name]} {
+            lappend pin_differences "$name missing"
+        } elseif {[dict get $layout_pins $name] ne $boxes} {
+            lappend pin_differences "$name at [pin_place [dict get $layout_pins $name]], reference [pin_place $boxes]"
+        } else {
+            incr identical
+        }
+    }
+    dict for {name boxes} $layout_pins {
+        if {![dict exists $reference_pins $name]} { lappend pin_differences "$name not in the reference" }
+    }
+    set pin_count [dict size $reference_pins]
+    set pin_detail [format "%d of %d reference pins identical, %d in the layout" $identical $pin_count [dict size $layout_pins]]
+    if {[llength $pin_differences]} { append pin_detail ": [join [lrange $pin_differences 0 2] {, }]" }
+    verdict pins [expr {$pin_count > 0 && ![llength $pin_differences]}] $pin_detail
+
+    # Pins that touch the die edge, sorted by edge and then by position
+    # along it. Supply pins inside the die are left out.
+    proc edge_order {block} {
+        set die [$block getDieArea]
+        set order [dict create north {} east {} south {} west {}]
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                if {![llength [$bpin getBoxes]]} continue
+                set box [$bpin getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {[$box yMax] >= [$die yMax]} {
+                    dict lappend order north [list $x [$bterm getName]]
+                } elseif {[$box xMax] >= [$die xMax]} {
+                    dict lappend order east [list $y [$bterm getName]]
+                } elseif {[$box yMin] <= [$die yMin]} {
+                    dict lappend order south [list $x [$bterm getName]]
+                } elseif {[$box xMin] <= [$die xMin]} {
+                    dict lappend order west [list $y [$bterm getName]]
+                }
+            }
+        }
+        dict map {side pins} $order { lmap pin [lsort -integer -index 0 [lsort -index 1 $pins]] { lindex $pin 1 } }
+    }
+    set layout_order [edge_order $block]
+    set reference_order [edge_order $reference]
+    set order_differences {}
+    set order_counts {}
+    set edge_pins 0
+    foreach side {north east south west} {
+        # leave out pins missing from either layout, which the pins item names
+        set layout_names [lmap name [dict get $layout_order $side] { if {![dict exists $reference_pins $name]} continue; set name }]
+        set reference_names [lmap name [dict get $reference_order $side] { if {![dict exists $layout_pins $name]} continue; set name }]
+        lappend order_counts "$side [llength $reference_names]"
+        incr edge_pins [llength $reference_names]
+        if {$layout_names eq $reference_names} continue
+        set places {}
+        for {set index 0} {$index < max([llength $layout_names], [llength $reference_names])} {incr index} {
+            if {[lindex $layout_names $index] ne [lindex $reference_names $index]} { lappend places $index }
+        }
+        lassign $places first second
+        if {[llength $places] == 2 && [llength $layout_names] == [llength $reference_names]
+                && [lindex $layout_names $first] eq [lindex $reference_names $second]
+                && [lindex $layout_names $second] eq [lindex $reference_names $first]} {
+            lappend order_differences "[lindex $reference_names $first] and [lindex $reference_names $second] swapped on the $side edge"
+        } else {
+            set layout_name [lindex $layout_names $first]
+            set reference_name [lindex $reference_names $first]
+            lappend order_differences [format "%s edge differs from place %d: %s, reference %s" $side [expr {$first + 1}] \
+                [expr {$layout_name eq "" ? "no pin" : $layout_name}] [expr {$reference_name eq "" ? "no pin" : $reference_name}]]
+        }
+    }
+    set order_detail "$edge_pins edge pins ([join $order_counts {, }])"
+    if {[llength $order_differences]} {
+        append order_detail ": [join [lrange $order_differences 0 2] {, }]"
+    } else {
+        append order_detail " in the reference order"
+    }
+    verdict pin_order [expr {$edge_pins > 0 && ![llength $order_differences]}] $order_detail
+
+    # collect the M8 and M9 straps of both supplies and the V8 vias between them
+    proc strap_shapes {block} {
+        set shapes {}
+        foreach net_name {VDD VSS} {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} continue
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    if {[$wire isVia]} {
+                        set via [$wire getTechVia]
+                        if {$via eq "NULL"} { set via [$wire getBlockVia] }
+                        if {[[$via getBottomLayer] getName] ne "M8" || [[$via getTopLayer] getName] ne "M9"} continue
+                        set boxes [lsort [lmap box [$via getBoxes] { list [[$box getTechLayer] getName] {*}[corners $box] }]]
+                        dict set shapes [list $net_name V8 {*}[$wire getViaXY] $boxes] 1
+                    } elseif {[[$wire getTechLayer] getName] in {M8 M9}} {
+                        dict set shapes [list $net_name [[$wire getTechLayer] getName] {*}[corners $wire]] 1
+                    }
+                }
+            }
+        }
+        return $shapes
+    }
+    proc strap_counts {shapes} {
+        set counts [dict create M8 0 M9 0 V8 0]
+        foreach shape [dict keys $shapes] { dict incr counts [lindex $shape 1] }
+        return $counts
+    }
+    proc strap_text {shape} {
+        lassign $shape net layer x0 y0 x1 y1
+        if {$layer eq "V8"} { return "$net V8 at ([um $x0] [um $y0])" }
+        return "$net $layer ([um $x0] [um $y0]) ([um $x1] [um $y1])"
+    }
+    set layout_straps [strap_shapes $block]
+    set reference_straps [strap_shapes $reference]
+    set missing [lmap shape [dict keys $reference_straps] { if {[dict exists $layout_straps $shape]} continue; set shape }]
+    set extra [lmap shape [dict keys $layout_straps] { if {[dict exists $reference_straps $shape]} continue; set shape }]
+    set strap_detail [format "%d M8 and %d M9 stripes, %d V8 vias of VDD and VSS in the reference" {*}[dict values [strap_counts $reference_straps]]]
+    if {[llength $missing] || [llength $extra]} {
+        append strap_detail [format ", %d M8, %d M9, %d V8 in the layout, %d missing, %d extra" \
+            {*}[dict values [strap_counts $layout_straps]] [llength $missing] [llength $extra]]
+        if {[llength $missing]} { append strap_detail ", first missing [strap_text [lindex $missing 0]]" }
+        if {[llength $extra]} { append strap_detail ", first extra [strap_text [lindex $extra 0]]" }
+    } else {
+        append strap_detail ", all identical"
+    }
+    verdict power_straps [expr {[dict size $reference_straps] > 0 && ![llength $missing] && ![llength $extra]}] $strap_detail
+}
 
 # utilization at the start: synthesized cells and macros over the core
 set synth_area 0.0

@@ -159,10 +159,14 @@ floorplan-check: $(PLACED_DEF)
 
 # Measure the targets that sign-off leaves to the project on the routed
 # design, and see the measurement fail on a copy with a cell in the keep-out.
+# Set TARGETS_REFERENCE to a final DEF whose outline, pins and M8 and M9
+# straps the layout must keep.
+TARGETS_REFERENCE ?=
+
 targets-check: $(VIEWS)/stonewall_epe.lef
-	FINAL_DEF=$(RESULTS)/6_final.def SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v SPEF_DIR=$(VIEWS) \
+	FINAL_DEF=$(RESULTS)/6_final.def SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v SPEF_DIR=$(VIEWS) REFERENCE_DEF=$(TARGETS_REFERENCE) \
 	    $(OPENROAD) -exit -no_init scripts/measure_targets.tcl
-	FINAL_DEF=$(RESULTS)/6_final.def SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v SPEF_DIR=$(VIEWS) \
+	FINAL_DEF=$(RESULTS)/6_final.def SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v SPEF_DIR=$(VIEWS) REFERENCE_DEF=$(TARGETS_REFERENCE) \
 	    sh tests/targets/run.sh
 
 # revision B, the label guard ECO

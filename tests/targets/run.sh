@@ -1,6 +1,6 @@
 #!/bin/sh
-# Target measurement on a bad input: a copy of the final DEF with one cell
-# moved into the monitor keep-out must fail.
+# Target measurement on bad inputs: every edited copy of the final DEF must
+# fail, and fail on the target that the edit breaks.
 set -e
 final=${FINAL_DEF:-build/flow/results/asap7/stonewall_epe/base/6_final.def}
 netlist=${SYNTH_NETLIST:-build/flow/results/asap7/stonewall_epe/base/1_2_yosys.v}
@@ -59,3 +59,146 @@ if ! grep -q "^FAIL  epe_density" "$work/packed.log"; then
 fi
 grep "^FAIL" "$work/packed.log"
 echo "targets test: pass, the packed EPE unit was caught"
+
+reference=${REFERENCE_DEF:-}
+if [ -z "$reference" ]; then
+    echo "targets test: no REFERENCE_DEF given, the reference cases are not run"
+    exit 0
+fi
+
+echo "targets test: giving a reference that does not exist"
+if FINAL_DEF="$final" REFERENCE_DEF="$work/absent.def" SYNTH_NETLIST="$netlist" SPEF_DIR="$spef_dir" \
+       ${OPENROAD:-openroad} -exit -no_init scripts/measure_targets.tcl > "$work/absent.log" 2>&1; then
+    echo "targets test: FAIL, the measurement passed without its reference"
+    exit 1
+fi
+if ! grep -q "measure: $work/absent.def is missing" "$work/absent.log"; then
+    echo "targets test: FAIL, the measurement failed for another reason"
+    tail -5 "$work/absent.log"
+    exit 1
+fi
+echo "targets test: pass, the missing reference stopped the measurement"
+
+# Rewrite the placement of the first signal pin. The mode "move" shifts it
+# by three routing tracks along its edge, and "swap" exchanges its place
+# with the next signal pin on the same edge and layer. The edited pins'
+# names are written to the third argument.
+edit_pins() {
+    awk -v mode="$1" -v names="$3" '
+        function edge(x, y) {
+            if ((y < top - y ? y : top - y) < (x < right - x ? x : right - x)) return "X"
+            return "Y"
+        }
+        FNR == NR && /^DIEAREA / { right = $7; top = $8 }
+        FNR == NR && /^TRACKS / {
+            for (i = 1; i <= NF; i++) {
+                if ($i == "STEP") pitch = $(i + 1)
+                if ($i == "LAYER") for (j = i + 1; j <= NF && $j != ";"; j++) step[$2 " " $j] = pitch
+            }
+        }
+        FNR == NR && /^PINS / { pins = 1 }
+        FNR == NR && /^END PINS/ { pins = 0 }
+        FNR == NR && pins && /^ *- / { name = $2; layer = ""; signal = $0 !~ /SPECIAL|USE (POWER|GROUND)/ }
+        FNR == NR && pins && signal && / LAYER / { for (i = 1; i < NF; i++) if ($i == "LAYER") layer = $(i + 1) }
+        FNR == NR && pins && signal && /(PLACED|FIXED) \( -?[0-9]+ -?[0-9]+ \)/ {
+            for (i = 1; i < NF; i++) if ($i == "PLACED" || $i == "FIXED") { x = $(i + 2); y = $(i + 3) }
+            if (!first_line) {
+                first_line = FNR; first_name = name; first_x = x; first_y = y; first_layer = layer
+            } else if (mode == "swap" && !second_line && layer == first_layer && edge(x, y) == edge(first_x, first_y) \
+                       && (x != first_x || y != first_y)) {
+                second_line = FNR; second_name = name; second_x = x; second_y = y
+            }
+        }
+        FNR == NR { next }
+        FNR == 1 && mode == "move" {
+            shift = 3 * step[edge(first_x, first_y) " " first_layer]
+            second_x = first_x + (edge(first_x, first_y) == "X" ? shift : 0)
+            second_y = first_y + (edge(first_x, first_y) == "Y" ? shift : 0)
+            print first_name > names
+        }
+        FNR == 1 && mode == "swap" && second_line { print first_name > names; print second_name > names }
+        FNR == first_line && (mode == "move" || second_line) { sub("\\( " first_x " " first_y " \\)", "( " second_x " " second_y " )") }
+        FNR == second_line { sub("\\( " second_x " " second_y " \\)", "( " first_x " " first_y " )") }
+        { print }
+    ' "$final" "$final" > "$2"
+}
+
+echo "targets test: moving one pin by three tracks along its edge"
+rm -f "$work/moved.names"
+edit_pins move "$work/moved.def" "$work/moved.names"
+if cmp -s "$final" "$work/moved.def"; then
+    echo "targets test: no signal pin found to move"
+    exit 1
+fi
+moved=$(cat "$work/moved.names")
+echo "targets test: moved $moved"
+
+echo "targets test: running the measurement against the reference, which must fail"
+if FINAL_DEF="$work/moved.def" REFERENCE_DEF="$reference" SYNTH_NETLIST="$netlist" SPEF_DIR="$spef_dir" \
+       ${OPENROAD:-openroad} -exit -no_init scripts/measure_targets.tcl > "$work/moved.log" 2>&1; then
+    echo "targets test: FAIL, the measurement passed a moved pin"
+    exit 1
+fi
+if ! grep "^FAIL  pins" "$work/moved.log" | grep -qF "$moved at"; then
+    echo "targets test: FAIL, the measurement failed for another reason"
+    tail -5 "$work/moved.log"
+    exit 1
+fi
+grep "^FAIL" "$work/moved.log"
+echo "targets test: pass, the moved pin was caught"
+
+echo "targets test: swapping two pins on one edge"
+rm -f "$work/swapped.names"
+edit_pins swap "$work/swapped.def" "$work/swapped.names"
+if cmp -s "$final" "$work/swapped.def"; then
+    echo "targets test: no two signal pins found to swap"
+    exit 1
+fi
+first=$(head -1 "$work/swapped.names")
+second=$(tail -1 "$work/swapped.names")
+echo "targets test: swapped $first and $second"
+
+echo "targets test: running the measurement against the reference, which must fail"
+if FINAL_DEF="$work/swapped.def" REFERENCE_DEF="$reference" SYNTH_NETLIST="$netlist" SPEF_DIR="$spef_dir" \
+       ${OPENROAD:-openroad} -exit -no_init scripts/measure_targets.tcl > "$work/swapped.log" 2>&1; then
+    echo "targets test: FAIL, the measurement passed two swapped pins"
+    exit 1
+fi
+order_line=$(grep "^FAIL  pin_order" "$work/swapped.log" || true)
+case "$order_line" in
+    *"$first and $second swapped"* | *"$second and $first swapped"*) ;;
+    *)
+        echo "targets test: FAIL, the measurement failed for another reason"
+        tail -5 "$work/swapped.log"
+        exit 1 ;;
+esac
+grep "^FAIL" "$work/swapped.log"
+echo "targets test: pass, the swapped pins were caught"
+
+echo "targets test: raising the die's top edge and narrowing one M9 strap"
+awk '/^DIEAREA \( -?[0-9]+ -?[0-9]+ \) \( -?[0-9]+ -?[0-9]+ \) ;/ { $8 += 270 }
+     /^SPECIALNETS / { special = 1 }
+     special && !narrowed && / M9 [0-9]+ \+ SHAPE STRIPE \( -?[0-9]+ -?[0-9]+ \) \( / {
+         for (i = 1; i < NF; i++) if ($i == "M9") { $(i + 1) = int($(i + 1) / 2); break }
+         narrowed = 1
+     }
+     { print }' "$final" > "$work/outline.def"
+changed=$(diff "$final" "$work/outline.def" | grep -c '^>' || true)
+if [ "$changed" != 2 ]; then
+    echo "targets test: no die area or M9 strap found to change"
+    exit 1
+fi
+
+echo "targets test: running the measurement against the reference, which must fail"
+if FINAL_DEF="$work/outline.def" REFERENCE_DEF="$reference" SYNTH_NETLIST="$netlist" SPEF_DIR="$spef_dir" \
+       ${OPENROAD:-openroad} -exit -no_init scripts/measure_targets.tcl > "$work/outline.log" 2>&1; then
+    echo "targets test: FAIL, the measurement passed a changed outline and strap"
+    exit 1
+fi
+if ! grep -q "^FAIL  outline " "$work/outline.log" || ! grep -q "^FAIL  power_straps" "$work/outline.log"; then
+    echo "targets test: FAIL, the measurement failed for another reason"
+    tail -5 "$work/outline.log"
+    exit 1
+fi
+grep "^FAIL" "$work/outline.log"
+echo "targets test: pass, the changed outline and strap were caught"

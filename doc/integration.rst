@@ -33,11 +33,55 @@ at the slow, typical and fast corners, netlist, SPEF at each corner and the
 functional SDC. Use the views of the revision that you place; the timing
 models differ slightly.
 
+Speed grade at 1.2 GHz
+----------------------
+
+Revision A also comes in a faster speed grade, laid out again for
+``core_clk`` at 1.2 GHz and ``axil_clk`` at 600 MHz. Its RTL is revision A's
+(frozen at commit dab8f7b), so its function, registers, cycle counts and
+``ID`` are those of revision A, and a tile still takes at most 2,200 core
+cycles (1.83 us at 1.2 GHz). ``mask_clk``, the scan shift clock, the port
+budgets in picoseconds, the drivers and loads, and the resets are the same
+as at 1.1 GHz.
+
+The speed grade has revision A's die (215.95 x 167.03 um), every signal pin
+in the same place and order, the same M8 and M9 straps and the same bump
+array, so it takes the same place on your chip as either revision. The
+macros stand where they stand in revision A. The standard cells were
+synthesized for 833 ps and placed anew, so its netlist, scan chain contents
+and timing models are its own. ``make grade-1200-views`` writes its GDS, LEF
+abstract, Liberty at the slow, typical and fast corners, netlist, SPEF at
+each corner and functional SDC into build/views/speed_1200.
+
+Which build to take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Your chip runs ``core_clk`` at
+     - Take
+     - Views
+   * - 1.1 GHz, with the label guard
+     - Revision B
+     - build/views/revision_b
+   * - 1.1 GHz, without the label guard
+     - Revision A
+     - build/views/revision_a
+   * - 1.2 GHz
+     - The speed grade (revision A's function)
+     - build/views/speed_1200
+
+The speed grade has no label guard. Its scan chains have the lengths of
+revision A's (1,072 or 1,073 flops on chains 0 to 13, 84 on chain 14, 173
+on chain 15, run grade_1200), but they link other flops, so generate its
+test patterns from its own netlist.
+
 Clocks
 ------
 
-Deliver ``core_clk`` at 1.1 GHz and ``axil_clk`` at 550 MHz, divided from
-``core_clk`` outside the block. The two rising edges must reach the block's
+Deliver ``core_clk`` at 1.1 GHz and ``axil_clk`` at 550 MHz (1.2 GHz and
+600 MHz for the speed grade), ``axil_clk`` divided from ``core_clk``
+outside the block. The two rising edges must reach the block's
 pins aligned within 20 ps, because paths between the two domains are timed as
 synchronous paths of one core period and the block's constraints carry exactly
 20 ps of extra uncertainty between them. ``mask_clk`` (800 MHz) may have any

@@ -26,11 +26,13 @@ follows AXI4-Lite. Resets are active low and may be asserted at any time.
    * - ``core_clk``
      - in
      -
-     - Core clock, 1.1 GHz (0.909 ns).
+     - Core clock, 1.1 GHz (0.909 ns), or 1.2 GHz (0.833 ns) in the speed
+       grade at 1.2 GHz.
    * - ``axil_clk``
      - in
      -
-     - Register clock, 550 MHz, divided from ``core_clk`` outside the block.
+     - Register clock, half of ``core_clk`` (550 or 600 MHz), divided from
+       ``core_clk`` outside the block.
        Its rising edges coincide with rising edges of ``core_clk`` within 20 ps.
    * - ``mask_clk``
      - in

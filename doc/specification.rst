@@ -13,6 +13,9 @@ stream.
 The engine is built in two revisions from the same design. Revision B adds a
 label guard to the EPE unit, switched on by ``CONTROL.GUARD`` (see "EPE of a
 point"). With the guard off, revision B gives the same results as revision A.
+Revision A is also laid out a second time for a faster speed grade, with
+``core_clk`` at 1.2 GHz. It has the same RTL, and so the same function,
+registers and cycle counts.
 
 The ports, stream formats, registers, records and resets are defined in the
 interface page (doc/interface.rst). This page defines the algorithms bit for
@@ -418,7 +421,9 @@ A tile's 1,024 pixel beats enter at one beat a cycle, and the distance
 transform (2,084 cycles with 4 lanes) or, for a dense design, the rasterizer
 sets the pace. The longest interval between the ends of two
 summaries in the sustained workload must be at most 2,200 cycles, which is
-4,096 pixels in 2.0 ns at 1.1 GHz, or 2.05 Gpixel/s. With the 8-pixel overlap
+4,096 pixels in 2.0 us at 1.1 GHz, or 2.05 Gpixel/s. The speed grade at
+1.2 GHz keeps the same bound in cycles, so a tile takes at most 1.83 us there,
+or 2.23 Gpixel/s. With the 8-pixel overlap
 the host needs between tiles, a tile adds 120 x 24 = 2,880 new image pixels,
 so the host sizes its own rate from that figure.
 

@@ -30,3 +30,6 @@ release_1_b,108c162,ECO routed (clean make signoff),40.5,0.0,9.3,,0,20219,65914,
 release_2_place,b6f20d7,global placement,-46.3,-141.0,-9.6,0.0990,,,,revision A: the layout report at global placement; slow-corner setup and fast-corner hold with ideal clocks before the repair after placement; 5 endpoints fail; record in release.rst
 release_2_a,b6f20d7,routed (clean make signoff),40.6,0.0,11.6,1,0,20204,65782,revision A: SIGNOFF PASS; figures equal release_1; ir 1.55% VDD 1.46% VSS; power 119.8 mW; tagged v1.0
 release_2_b,b6f20d7,ECO routed (clean make signoff),40.5,0.0,9.3,,0,20219,65914,revision B: SIGNOFF PASS; 139 cells added 0 moved 7 removed; ir 1.55% VDD 1.46% VSS; power 119.9 mW
+a_at_833,b6f20d7,routed (release_2 revision A timed at 833 ps),-35.4,-448.5,,,,,,revision A's routed database at 833 ps with sign-off's SS parasitics; 31 failing endpoints by group in speed_1200.rst
+grade_1200_1,0617459+worktree,routed,22.5,0.0,10.8,1,0,,,speed grade: synthesis at 833 ps; pin placer moved 258 signal pins off revision A's places; slack from sign-off --only run g1200_try1
+grade_1200_2,b8fc3fb,routed,26.5,0.0,11.2,1,0,20270,67268,speed grade: pins at revision A's places; whole sign-off g1200_full passed 28 checks and failed record (no row yet); ir 1.62% VDD 1.55% VSS; power 127.8 mW; record in speed_1200.rst

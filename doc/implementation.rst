@@ -168,3 +168,26 @@ clocks, and timing is repaired at the slow and fast corners with margins of
 ``make targets-check`` measures these figures on the routed DEF and the
 extracted parasitics of the views. It requires ``axil_clk`` to lie within
 30 ps of ``core_clk``, the port skew that the block allows.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The speed grade is built by ``make grade-1200`` into build/synth_1200 and
+build/flow_1200. It runs the same flow scripts as revision A with the
+settings in flow/grade_1200, which differ in three ways:
+
+* Synthesis and every timing step read the constraints with
+  ``CORE_CLK_PERIOD`` at 833 ps (``flow/grade_1200/period.mk``). The core and
+  register clocks, the reset and crossing bounds and the interpolator's
+  layout bound follow it (``constraints/periods.sdc``).
+* The die and core are given as revision A's (215.945 x 167.034 um die, 2 um
+  margin), instead of being sized from the synthesized area, which is 0.5%
+  larger at 833 ps.
+* The pins are not placed by the pin placer but put where revision A has
+  them (``flow/grade_1200/pin_places.tcl``). Regenerate that file with
+  ``make grade-1200-pins`` if revision A's pins ever move.
+
+The macros, the power grid, the clock tree settings and the repair margins
+(15 ps setup, 20 ps hold) are those of revision A. ``make
+targets-check-1200`` measures revision A's targets on the speed grade and
+compares its die, pins and M8 and M9 straps with revision A's final DEF.

@@ -17,55 +17,64 @@ keep-out in the south-west corner.
 
 The block ships in two revisions. Revision B adds the label guard
 (``CONTROL.GUARD``, off after reset) as an ECO on revision A's routed layout,
-with the same outline, pins, macros, power grid and clock tree.
+with the same outline, pins, macros, power grid and clock tree. A speed
+grade lays out revision A's RTL again for ``core_clk`` at 1.2 GHz, in the
+same die with the same pins, straps and bump array.
 doc/integration.rst says which to take.
 
 ## Targets and results
 
-Release 1.0 is tag `v1.0`, commit b6f20d7. Every figure below comes from
-one clean run of `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
-that commit (run release_2, record in runs/release.rst, figures in
-runs/signoff.csv) unless another run is named. Paths and power that touch the
+Release 1.0 is tag `v1.0`, commit b6f20d7. The figures of both revisions
+come from one clean run of `make signoff SIGNOFF_FLAGS=--record` on a fresh
+clone of that commit (run release_2, record in runs/release.rst, figures in
+runs/signoff.csv) unless another run is named. The speed grade's figures
+come from its whole sign-off run g1200_full at commit b8fc3fb and the flow's
+run grade_1200_2 (runs/speed_1200.rst). Paths and power that touch the
 macros rest on their typical-only views, so timing, power and drop figures
 are estimates.
 
-| Target | Limit | Revision A | Revision B | Run |
-| --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS | SIGNOFF PASS | release_2 |
-| Core clock setup, slow corner, extracted | 0.909 ns with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | release_2 |
-| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | release_2 |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | release_2 (bench) |
-| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | release_2 |
-| `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | |
-| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | release_2 |
-| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release_2 |
-| SLVT share | at most 28% of cells | 4.9% | 4.9% | release_2 |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | release_2 |
-| Signal layers | M1 to M7 | no net above M7 | no net above M7 | release_2 |
-| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | release_2 |
-| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | release_2 |
-| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | release_2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_2 |
-| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed | release_2 |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | release_2 (global placement) |
+| Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Run |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS but record (no row before its first --record run) | release_2; g1200_full |
+| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | release_2; g1200_full |
+| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | release_2; g1200_full |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | release_2 (bench); g1200_full |
+| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | release_2; g1200_full |
+| `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | 4 |  |
+| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | release_2; g1200_full |
+| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release_2; grade_1200_2 |
+| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | release_2; g1200_full |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | release_2; g1200_full |
+| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | release_2; g1200_full |
+| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | release_2; g1200_full |
+| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | release_2; g1200_full |
+| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | release_2; g1200_full |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_2; g1200_full |
+| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  | release_2 |
+| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -1.4 ps at 0.833 ns (0.2%), TNS -1.4 ps | release_2 (global placement); grade_1200_2 |
 
 ## Status
 
-Both revisions are signed off: the clean `make signoff` of run release_2
-(commit b6f20d7, 74 minutes) ended in SIGNOFF PASS for revision A and for
-revision B, with the same limits, and the project's own checks of both
-passed. The first clean run (release_1, commit 108c162) failed revision B's
-drop check on a stale bump source in its configuration; runs/release.rst
-has both. `v1.0` is tagged on b6f20d7. The figures above are those of
-release_2; the README itself was updated after the tag.
+Release 1.0 (tag `v1.0`, commit b6f20d7) signed off both revisions at
+1.1 GHz: the clean `make signoff` of run release_2 ended in SIGNOFF PASS for
+revision A and for revision B, and the project's own checks of both passed
+(runs/release.rst).
+
+The speed grade at 1.2 GHz is laid out and passed every check of its first
+whole sign-off (run g1200_full, commit b8fc3fb) but `record`, which needs
+its first row in runs/signoff.csv, and its own checks passed (runs/
+speed_1200.rst). It is not signed off until release 1.1's clean
+`make signoff SIGNOFF_FLAGS="--record --release"` has run on all three
+configurations; `v1.1` is not tagged yet.
 
 Closed: the RTL (frozen, see below) and its testbench (12 runs, `BENCH PASS`
-on RTL and on the synthesized and routed netlists of both revisions),
+on RTL and on the synthesized and routed netlists of both revisions and the
+speed grade),
 coverage and mutants, equivalence of the placed, routed and ECO netlists with
 their RTL, clock-domain crossings, timing in both modes at the slow, typical
 and fast corners, placement, routing, DRC and LVS, the ECO's frozen checks,
 and the project's own scan shift, reset X and target checks for both
-revisions.
+revisions and the speed grade.
 
 Open, and listed here because no check fails on them:
 
@@ -74,12 +83,13 @@ Open, and listed here because no check fails on them:
   3.1 mW, above the requirements' 2 mW assumption, and the drop is met with
   that figure.
 - Sign-off's DRC deck runs on a sample of the die's windows of 10 um (a
-  fifth of them in each run). Four more draws of each revision (seeds 2 to
+  fifth of them in each run). Four more draws of each layout (seeds 2 to
   5, `make drc-seeds`) passed as well, and windows outside the five draws
   are unchecked (runs/release.rst). No current-density limit was judged,
   because the kit has none.
-- Hold is met at the fast corner by +11.6 ps (revision A) and +9.3 ps
-  (revision B), with no margin kept for a level above the block.
+- Hold is met at the fast corner by +11.6 ps (revision A), +9.3 ps
+  (revision B) and +11.2 ps (speed grade), with no margin kept for a level
+  above the block.
 - Mutants that survive: a lane reset held at 1 in the feeder's clock-gate enable (`rtl/chamfer_feeder.sv`) and `item_gate` held at 1 in the classifier (`rtl/classifier.sv`), in both revisions. Each changes only when a clock
   gate opens or a register clear that the interface allows, by reasoning
   and not by a proof.
@@ -99,14 +109,17 @@ Open, and listed here because no check fails on them:
   has run with it yet.
 - In revision B, scan chains 9 and 14 each carry one more flop and their
   scan_out is the inverse of revision A's.
+- The speed grade's worst setup path is the port path from `m_res_tready`
+  into the result output (+26.5 ps at SS), where the 450 ps budget outside
+  the block leaves 353 ps of the 833 ps period inside it.
 
 signoff/pending is empty.
 
 ## RTL freeze
 
 The RTL of revision A is frozen at commit dab8f7b, with `LANES` = 4 and
-the skewed distance banks. Revision B's RTL is eco/rtl.patch on top of it.
-A later change to rtl/ needs a reason from a report, a review or a failing
+the skewed distance banks. Revision B's RTL is eco/rtl.patch on top of it,
+and the speed grade uses revision A's RTL unchanged. A later change to rtl/ needs a reason from a report, a review or a failing
 test, given in its commit message.
 
 ## Using the repository
@@ -128,12 +141,15 @@ equivalence of the placed netlist with the RTL, sign-off's early checks on
 the placed DEF, and the reset X and scan shift checks.
 
 `make signoff` builds revision A to GDS, makes revision B by the ECO on
-revision A's routed database, writes the hand-off views of both, runs a
-whole sign-off of each in turn and then the project's own checks on each
-(about 75 minutes on 15 cores, up to 36 GB). `make views` and
-`make views-eco` write the GDS, LEF, Liberty at each corner, netlist, SPEF
-and SDC of each revision into build/views/revision_a and revision_b. `make
-eco` runs the ECO alone (doc/eco.rst). `make help` lists the other targets.
+revision A's routed database, builds the speed grade at 1.2 GHz, writes the
+hand-off views of all three, runs a whole sign-off of each in turn and then
+the project's own checks on each (about 110 minutes on 15 cores, up to
+36 GB). `make views`, `make views-eco` and `make grade-1200-views` write the
+GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of each into
+build/views/revision_a, revision_b and speed_1200. `make eco` runs the ECO
+alone (doc/eco.rst), `make grade-1200` builds the speed grade alone
+(doc/implementation.rst), and `make drc-seeds CONFIG=...` runs sign-off's
+DRC on four more window draws. `make help` lists the other targets.
 `build/` holds every generated file and is never committed.
 
 ## Documents
@@ -144,6 +160,7 @@ eco` runs the ECO alone (doc/eco.rst). `make help` lists the other targets.
 - doc/eco.rst: revision B's ECO on the routed layout
 - doc/design_review.rst: review findings, fixes and covering tests
 - doc/integration.rst: notes for the chip team, both revisions
-- runs/: the run table and a record of each run that decided something
-- signoff/: the sign-off configurations of both revisions, the limits and
-  the pending list
+- runs/: the run table and a record of each run that decided something;
+  runs/speed_1200.rst for the speed grade
+- signoff/: the sign-off configurations of both revisions and the speed
+  grade, the limits and the pending list

@@ -148,12 +148,15 @@ DRC window draws
 ----------------
 
 On this kit sign-off's ``drc`` runs the deck on 75 of the die's 374 windows
-of 10 um, drawn by the run's seed. The whole runs of release_2 used the
-default draw, seed 0. Four more draws of each revision ran on release_2's
-build with ``make drc-seeds``, which starts ``signoff run CONFIG --only drc
---seed N -j 3`` for seeds 2 to 5 side by side, each with its own output
-folder, and fails unless every draw passes. Times are the check's own, at
-``-j 4`` in the whole runs and ``-j 3`` with four runs side by side.
+of 10 um, drawn by the run's seed. The whole runs of release_2 and the speed
+grade's run grade_1200_record used the default draw, seed 0. Four more draws
+of each layout ran with ``make drc-seeds``, which starts ``signoff run CONFIG
+--only drc --seed N -j J`` for seeds 2 to 5 side by side, each with its own
+output folder, and fails unless every draw passes: revision A and revision B
+on release_2's build with ``-j 3``, the speed grade on the build of run
+grade_1200_record (commit e130ae5) with ``DRC_JOBS=2``, next to that run's
+own sign-off. Times are the check's own; the speed grade's are longer
+because 12 of the 15 cores were busy with other runs.
 
 .. list-table::
    :header-rows: 1
@@ -162,37 +165,44 @@ folder, and fails unless every draw passes. Times are the check's own, at
      - Windows checked
      - Revision A
      - Revision B
-   * - 0 (release_2)
+     - Speed grade 1.2 GHz
+   * - 0 (release_2; grade_1200_record)
      - 75 of 374
      - PASS, 0 violations, 1,651 s
      - PASS, 0 violations, 1,690 s
+     - PASS, 0 violations, 3,698 s
    * - 2
      - 75 of 374
      - PASS, 0 violations, 810 s
      - PASS, 0 violations, 960 s
+     - PASS, 0 violations, 2,738 s
    * - 3
      - 75 of 374
      - PASS, 0 violations, 806 s
      - PASS, 0 violations, 958 s
+     - PASS, 0 violations, 2,856 s
    * - 4
      - 75 of 374
      - PASS, 0 violations, 794 s
      - PASS, 0 violations, 942 s
+     - PASS, 0 violations, 2,781 s
    * - 5
      - 75 of 374
      - PASS, 0 violations, 812 s
      - PASS, 0 violations, 967 s
+     - PASS, 0 violations, 2,795 s
 
-Every draw also counted 138,163 to 142,080 markers in the 14 or 15 rules
-that stock blocks break too, which sign-off does not judge. The report names
+Every draw also counted 138,163 to 142,417 markers in the 14 or 15 rules
+that stock blocks break too (the speed grade's draws 139,360 to 142,417),
+which sign-off does not judge. The report names
 no window, and draws may overlap, so the number of distinct windows that
 the five draws cover was not computed. Windows outside these five draws are
-unchecked in both revisions, and so is seed 1, which no run drew.
+unchecked in all three layouts, and so is seed 1, which no run drew.
 
 Not checked
 -----------
 
-* DRC ran on five draws of 75 of the die's 374 windows in each revision
+* DRC ran on five draws of 75 of the die's 374 windows in each layout
   (seeds 0, 2, 3, 4 and 5), and windows outside them are unchecked.
 * Two mutants survive in both revisions. Mutant 25 holds a lane reset at 1 in
   the feeder's clock-gate enable, which only keeps the gate open. Mutant 109

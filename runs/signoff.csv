@@ -15,6 +15,22 @@ stonewall_epe,setup_slack_ns,0.040562
 stonewall_epe,synth_cells,54916
 stonewall_epe,timed_endpoints,63733
 stonewall_epe,wire_length_um,404708
+stonewall_epe_1200,bench_dense_tile_cycles,3340
+stonewall_epe_1200,bench_straddle_tile_cycles,2089
+stonewall_epe_1200,bench_tile_cycles,2180
+stonewall_epe_1200,cell_area_um2,10782.7
+stonewall_epe_1200,core_area_um2,34490
+stonewall_epe_1200,die_area_um2,36070.2
+stonewall_epe_1200,excepted_endpoints,10372
+stonewall_epe_1200,exceptions,14
+stonewall_epe_1200,hold_slack_ns,0.011187
+stonewall_epe_1200,max_delays_ns,3.749
+stonewall_epe_1200,period_ns,0.833
+stonewall_epe_1200,power_mw,127.804
+stonewall_epe_1200,setup_slack_ns,0.026471
+stonewall_epe_1200,synth_cells,55990
+stonewall_epe_1200,timed_endpoints,63733
+stonewall_epe_1200,wire_length_um,410551
 stonewall_epe_eco,bench_dense_tile_cycles,3340
 stonewall_epe_eco,bench_straddle_tile_cycles,2089
 stonewall_epe_eco,bench_tile_cycles,2180

@@ -155,7 +155,26 @@ Sign-off
 A whole sign-off of run grade_1200_2 (``signoff run
 signoff/stonewall_epe_1200.toml``, run g1200_full, commit b8fc3fb) passed
 28 checks. Its ``record`` check failed, because runs/signoff.csv had no row
-for the speed grade yet. The release run records them.
+for the speed grade yet.
+
+Sign-off writes the record only in a run of its own (``--record`` and
+``--release`` do not combine). Run grade_1200_record did it: a fresh clone
+of commit e130ae5 with an empty build folder, ``make grade-1200
+grade-1200-views``, then ``signoff run signoff/stonewall_epe_1200.toml
+--record``. It ended in SIGNOFF PASS with 28 checks passed and wrote the 16
+figures that runs/signoff.csv holds since commit 3e5e83f. They equal
+g1200_full's::
+
+  PASS  slack        36 of 36 items passed, 2131 s
+  PASS  ir           2 of 2 items passed, 2580 s
+  PASS  drc          3 of 3 items passed, 3698 s
+  PASS  mutants      2 of 2 items passed, 3946 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: bench_tile_cycles=2180 ... synth_cells=55990 die_area_um2=36070 ... power_mw=127.8 period_ns=0.833 setup_slack_ns=0.026471 hold_slack_ns=0.011187
+  SIGNOFF PASS stonewall_epe_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its times are longer than g1200_full's because the four DRC draws of the
+speed grade (runs/release.rst) ran beside it. The excerpt of g1200_full:
 
 ::
 
@@ -262,6 +281,6 @@ cells and macros was not compared further. The drop stays well inside 3%.
 Not checked
 -----------
 
-DRC read 75 of 374 windows in the whole run. The four other draws are in
-runs/release.rst. Windows outside every draw are unchecked. Paths, power
+DRC read 75 of 374 windows in each whole run. Four other draws (seeds 2
+to 5) passed too, and are in runs/release.rst. Windows outside every draw are unchecked. Paths, power
 and drop through the macros rest on typical-only views.

@@ -1,6 +1,101 @@
 Release runs
 ============
 
+Release 1.1 (run release_3)
+---------------------------
+
+Release 1.1 adds the speed grade at 1.2 GHz to both revisions at 1.1 GHz.
+Run release_3 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of commit 3e5e83f with an empty build folder, started at 06:02 UTC: revision
+A to GDS, revision B by the ECO on revision A's routed database, the speed
+grade's own synthesis and layout, the hand-off views of all three, a whole
+sign-off of each in turn (``-j 4``) with the release bars, and then the own
+checks of all three.
+
+Sign-off writes its record only in a run of its own: ``--record`` and
+``--release`` do not combine. Revision A's and B's rows in runs/signoff.csv
+are release_2's and were not written again, so release_3's record check
+compares both revisions with release 1.0. The speed grade's rows were
+written by run grade_1200_record (runs/speed_1200.rst), a fresh clone of
+commit e130ae5 with an empty build folder, earlier in the same session.
+Between e130ae5 and 3e5e83f only runs/signoff.csv and this file changed.
+
+Lines of the run::
+
+  SIGNOFF PASS stonewall_epe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  record (A) 18 of 18 items passed: setup_slack_ns 0.040562, recorded as 0.040562 (within 0.0182)
+  record (B) 18 of 18 items passed: hold_slack_ns 0.009323, recorded as 0.009323 (within 0.0182)
+  record (speed grade) 18 of 18 items passed: setup_slack_ns 0.026471, recorded as 0.026471 (within 0.0167)
+  frozen (B) 10 of 10 items passed; placement: frozen.except allows 7 changes;
+             listed: 0 frozen.except names that match no change
+  goals (B) cells_added 139 (at most 150), cells_moved 0 (at most 300)
+
+Every figure that the record check compared equals its recorded value in
+all three configurations, so release_3 repeats release_2's revision A and B
+and grade_1200_record's speed grade. Figures, with timing, power and drop
+resting on the macros' typical-only views (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+     - Speed grade 1.2 GHz
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
+   * - Period, setup at SS, hold at FF
+     - 909 ps, +40.6 ps, +11.6 ps
+     - 909 ps, +40.5 ps, +9.3 ps
+     - 833 ps, +26.5 ps, +11.2 ps
+   * - Cells at first synthesis, placed cells
+     - 54,916; 65,782
+     - 55,452; 65,914
+     - 55,990; 67,268
+   * - Power (workload, TT), static drop VDD and VSS
+     - 119.8 mW; 1.55%, 1.46%
+     - 119.9 mW; 1.55%, 1.46%
+     - 127.8 mW; 1.62%, 1.55%
+   * - Wire length
+     - 404,708 um
+     - 406,226 um
+     - 410,551 um
+   * - DRC (75 of 374 windows), LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - Coverage, lines and branches; mutants, all and control
+     - 99.06%, 98.34%; 29 of 30, 19 of 20
+     - 99.06%, 98.35%; 29 of 30, 19 of 20
+     - 99.06%, 98.48%; 29 of 30, 19 of 20
+   * - Tile time, workload and straddle case
+     - 2,180 and 2,089 cycles
+     - 2,180 and 2,089 cycles
+     - 2,180 and 2,089 cycles
+
+Own checks after the three sign-off runs (``make checks targets-check
+checks-eco targets-check-eco checks-1200 targets-check-1200``): reset X 24 of
+24 on each synthesized netlist (revision B on its patched RTL), scan shift 17
+of 17 in each layout, and the target script on each: revision A outline
+1.3012, 52.10% at the start, SLVT 4.9%, keep-out clean, EPE unit density
+59.1%, chamfer loop +177.1 ps; revision B 52.19%, SLVT 4.9%, EPE unit density
+59.5%; the speed grade's die, 326 of 326 pins, pin order (324 edge pins) and
+58 M8 and 76 M9 stripes with 2,204 V8 vias identical to revision A's final
+DEF, 52.22% at the start, SLVT 4.6%, EPE unit density 54.7%. The bad-input
+tests of the reset X, scan shift and target checks failed as they must.
+``make signoff`` exited 0 after 244 minutes. That is longer than release_2's
+74 minutes for two revisions, because the eight DRC draws of revisions A and
+B (below) ran on the same machine beside the sign-off runs.
+
+Release 1.1 is tag ``v1.1`` on commit 3e5e83f.
+
+Release 1.0 (runs release_1 and release_2)
+------------------------------------------
+
 Release 1.0 was built by ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
 clone of the repository, with an empty build folder: revision A to GDS, the
 revision B ECO on revision A's routed database, the hand-off views of both,
@@ -32,7 +127,7 @@ Lines of the run::
   ir drop/VSS 1.461 % (at most 3), 10.2 mV at u_trap_fifo.u_fifo_ram.u_macro
 
 Figures
--------
+~~~~~~~
 
 Figures of run release_2. Timing, power and drop rest on the macros'
 typical-only views and are estimates.
@@ -105,7 +200,7 @@ SS). The bad-input tests of the reset X, scan shift and target checks failed
 as they must.
 
 Equivalence
------------
+~~~~~~~~~~~
 
 Sign-off's ``equiv`` proved both final netlists equal to their synthesized
 netlists in full. Its ``rtl`` check, against the RTL, left 19 compare points
@@ -120,7 +215,7 @@ test changed a read-data gate (NOT-EQUIVALENT) and a guard comparison
 (INCONCLUSIVE, which fails the check without naming the fault).
 
 Frozen exceptions of revision B
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release_2 judged revision B's ``frozen`` placement item with every gate that
 synthesis named (``_*_``) excepted, so a gate elsewhere that moved or
@@ -144,19 +239,29 @@ with the committed configuration::
   PASS  frozen       10 of 10 items passed, 88 s
           note: placement: frozen.except allows 7 changes
 
+Release_3's whole sign-off of revision B then passed ``frozen`` with the
+committed configuration (10 of 10 items, every excepted name matching a
+change).
+
 DRC window draws
 ----------------
 
 On this kit sign-off's ``drc`` runs the deck on 75 of the die's 374 windows
-of 10 um, drawn by the run's seed. The whole runs of release_2 and the speed
-grade's run grade_1200_record used the default draw, seed 0. Four more draws
-of each layout ran with ``make drc-seeds``, which starts ``signoff run CONFIG
---only drc --seed N -j J`` for seeds 2 to 5 side by side, each with its own
-output folder, and fails unless every draw passes: revision A and revision B
-on release_2's build with ``-j 3``, the speed grade on the build of run
-grade_1200_record (commit e130ae5) with ``DRC_JOBS=2``, next to that run's
-own sign-off. Times are the check's own; the speed grade's are longer
-because 12 of the 15 cores were busy with other runs.
+of 10 um, drawn by the run's seed. Every whole run uses the default draw,
+seed 0. Four more draws of each layout of release 1.1 ran with ``make
+drc-seeds``, which starts ``signoff run CONFIG --only drc --seed N -j J`` for
+seeds 2 to 5 side by side, each with its own output folder, and fails unless
+every draw passes:
+
+* revision A and revision B on release_3's build, beside its sign-off runs
+  (revision A with ``DRC_JOBS=1``, revision B with ``DRC_JOBS=2``);
+* the speed grade on the build of run grade_1200_record (commit e130ae5),
+  beside that run's sign-off, with ``DRC_JOBS=2``. That build's final DEF is
+  the same file as release_3's.
+
+Times are the check's own and grew with the other runs beside them; in
+release_2's build, with ``-j 3`` and nothing else running, seeds 2 to 5
+took 794 to 967 s and passed for both revisions too.
 
 .. list-table::
    :header-rows: 1
@@ -166,35 +271,34 @@ because 12 of the 15 cores were busy with other runs.
      - Revision A
      - Revision B
      - Speed grade 1.2 GHz
-   * - 0 (release_2; grade_1200_record)
+   * - 0 (release_3)
      - 75 of 374
-     - PASS, 0 violations, 1,651 s
-     - PASS, 0 violations, 1,690 s
-     - PASS, 0 violations, 3,698 s
+     - PASS, 0 violations, 3,308 s
+     - PASS, 0 violations, 3,286 s
+     - PASS, 0 violations, 3,613 s
    * - 2
      - 75 of 374
-     - PASS, 0 violations, 810 s
-     - PASS, 0 violations, 960 s
+     - PASS, 0 violations, 4,722 s
+     - PASS, 0 violations, 2,696 s
      - PASS, 0 violations, 2,738 s
    * - 3
      - 75 of 374
-     - PASS, 0 violations, 806 s
-     - PASS, 0 violations, 958 s
+     - PASS, 0 violations, 4,667 s
+     - PASS, 0 violations, 2,630 s
      - PASS, 0 violations, 2,856 s
    * - 4
      - 75 of 374
-     - PASS, 0 violations, 794 s
-     - PASS, 0 violations, 942 s
+     - PASS, 0 violations, 4,626 s
+     - PASS, 0 violations, 2,611 s
      - PASS, 0 violations, 2,781 s
    * - 5
      - 75 of 374
-     - PASS, 0 violations, 812 s
-     - PASS, 0 violations, 967 s
+     - PASS, 0 violations, 4,718 s
+     - PASS, 0 violations, 2,659 s
      - PASS, 0 violations, 2,795 s
 
 Every draw also counted 138,163 to 142,417 markers in the 14 or 15 rules
-that stock blocks break too (the speed grade's draws 139,360 to 142,417),
-which sign-off does not judge. The report names
+that stock blocks break too, which sign-off does not judge. The report names
 no window, and draws may overlap, so the number of distinct windows that
 the five draws cover was not computed. Windows outside these five draws are
 unchecked in all three layouts, and so is seed 1, which no run drew.

@@ -34,3 +34,4 @@ a_at_833,b6f20d7,routed (release_2 revision A timed at 833 ps),-35.4,-448.5,,,,,
 grade_1200_1,0617459+worktree,routed,22.5,0.0,10.8,1,0,,,speed grade: synthesis at 833 ps; pin placer moved 258 signal pins off revision A's places; slack from sign-off --only run g1200_try1
 grade_1200_2,b8fc3fb,routed,26.5,0.0,11.2,1,0,20270,67268,speed grade: pins at revision A's places; whole sign-off g1200_full passed 28 checks and failed record (no row yet); ir 1.62% VDD 1.55% VSS; power 127.8 mW; record in speed_1200.rst
 grade_1200_record,e130ae5,routed,26.5,0.0,11.2,1,0,20270,67268,speed grade: fresh clone and empty build folder; signoff run --record SIGNOFF PASS (28 checks) wrote its runs/signoff.csv rows; DRC seeds 2 to 5 passed on the same build
+release_3,3e5e83f,routed (release 1.1),,,,,0,,,make signoff SIGNOFF_FLAGS=--release on a fresh clone: SIGNOFF PASS revision A (29 checks) revision B (30) speed grade (29); every recorded figure equal; own checks passed; record in release.rst

@@ -112,9 +112,10 @@ Run grade_1200_2 is the speed grade. The flow's own figures on the way:
      - Hold WNS (ps)
      - Notes
    * - Global placement, ideal clocks, before the placement repair
-     - -1.4
-     - -8.1
-     - revision A at 909 ps: -46.3
+     - -21.1
+     - -10.4
+     - TNS -61.4 ps; worst path ``u_epe.u_interpolator.scaled_q[1]`` to
+       ``epe[11]``; revision A at 909 ps: -46.3
    * - Clock tree, after repair
      - +28.0
      - +19.1
@@ -127,6 +128,13 @@ Run grade_1200_2 is the speed grade. The flow's own figures on the way:
      -
      -
      - no violation
+
+The placement row is read from ``3_place_summary.txt`` and
+``3_place_setup.rpt`` of the clean builds of runs grade_1200_record (commit
+e130ae5) and release_3, which agree. Their final DEFs are the same file,
+and their sign-off figures equal grade_1200_2's. An earlier
+version of this table gave -1.4 ps and -8.1 ps there; no build reproduces
+those figures, and they are withdrawn.
 
 Outline, pins and straps
 ------------------------

@@ -24,48 +24,45 @@ doc/integration.rst says which to take.
 
 ## Targets and results
 
-Release 1.0 is tag `v1.0`, commit b6f20d7. The figures of both revisions
-come from one clean run of `make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone of that commit (run release_2, record in runs/release.rst, figures in
-runs/signoff.csv) unless another run is named. The speed grade's figures
-come from its whole sign-off run g1200_full at commit b8fc3fb and the flow's
-run grade_1200_2 (runs/speed_1200.rst). Paths and power that touch the
-macros rest on their typical-only views, so timing, power and drop figures
-are estimates.
+Release 1.1 is tag `v1.1`, commit 3e5e83f. The figures of all three
+columns come from one clean run of `make signoff SIGNOFF_FLAGS=--release` on
+a fresh clone of that commit with an empty build folder (run release_3,
+record in runs/release.rst) unless another run is named. Its record check
+compared them with runs/signoff.csv, written by run release_2 (release 1.0,
+tag `v1.0`, commit b6f20d7) for both revisions and by run grade_1200_record
+(commit e130ae5) for the speed grade, and every figure equalled its record.
+How the speed grade was closed is in runs/speed_1200.rst. Paths and power
+that touch the macros rest on their typical-only views, so timing, power and
+drop figures are estimates.
 
 | Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Run |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS but record (no row before its first --record run) | release_2; g1200_full |
-| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | release_2; g1200_full |
-| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | release_2; g1200_full |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | release_2 (bench); g1200_full |
-| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | release_2; g1200_full |
+| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (29 checks) | release_3 |
+| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | release_3 |
+| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | release_3 |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | release_3 |
+| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | release_3 |
 | `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | 4 |  |
-| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | release_2; g1200_full |
-| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release_2; grade_1200_2 |
-| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | release_2; g1200_full |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | release_2; g1200_full |
-| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | release_2; g1200_full |
-| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | release_2; g1200_full |
-| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | release_2; g1200_full |
-| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | release_2; g1200_full |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_2; g1200_full |
-| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  | release_2 |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -1.4 ps at 0.833 ns (0.2%), TNS -1.4 ps | release_2 (global placement); grade_1200_2 |
+| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | release_3 |
+| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release_3 (target script) |
+| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | release_3 |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | release_3 |
+| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | release_3 |
+| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | release_3 |
+| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | release_3 |
+| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | release_3 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_3 |
+| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  | release_3 |
+| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | release_3 (global placement) |
 
 ## Status
 
-Release 1.0 (tag `v1.0`, commit b6f20d7) signed off both revisions at
-1.1 GHz: the clean `make signoff` of run release_2 ended in SIGNOFF PASS for
-revision A and for revision B, and the project's own checks of both passed
-(runs/release.rst).
-
-The speed grade at 1.2 GHz is laid out and passed every check of its first
-whole sign-off (run g1200_full, commit b8fc3fb) but `record`, which needs
-its first row in runs/signoff.csv, and its own checks passed (runs/
-speed_1200.rst). It is not signed off until release 1.1's clean
-`make signoff SIGNOFF_FLAGS="--record --release"` has run on all three
-configurations; `v1.1` is not tagged yet.
+Release 1.1 (tag `v1.1`, commit 3e5e83f) signs off revision A and revision B
+at 1.1 GHz and the speed grade at 1.2 GHz: the clean `make signoff
+SIGNOFF_FLAGS=--release` of run release_3 ended in SIGNOFF PASS for all
+three, with the release bars, and the project's own checks of all three
+passed (runs/release.rst). Release 1.0 (tag `v1.0`, commit b6f20d7, run
+release_2) signed off both revisions.
 
 Closed: the RTL (frozen, see below) and its testbench (12 runs, `BENCH PASS`
 on RTL and on the synthesized and routed netlists of both revisions and the
@@ -83,10 +80,10 @@ Open, and listed here because no check fails on them:
   3.1 mW, above the requirements' 2 mW assumption, and the drop is met with
   that figure.
 - Sign-off's DRC deck runs on a sample of the die's windows of 10 um (a
-  fifth of them in each run). Four more draws of each layout (seeds 2 to
-  5, `make drc-seeds`) passed as well, and windows outside the five draws
-  are unchecked (runs/release.rst). No current-density limit was judged,
-  because the kit has none.
+  fifth of them in each run). Four more draws of each of the three layouts
+  (seeds 2 to 5, `make drc-seeds`) passed as well. Windows outside the five
+  draws are unchecked, and seed 1 was never drawn (runs/release.rst). No
+  current-density limit was judged, because the kit has none.
 - Hold is met at the fast corner by +11.6 ps (revision A), +9.3 ps
   (revision B) and +11.2 ps (speed grade), with no margin kept for a level
   above the block.
@@ -95,23 +92,23 @@ Open, and listed here because no check fails on them:
   and not by a proof.
 - Setup after global placement, the layout's own estimate with ideal
   clocks and before the repair that follows placement, is -46.3 ps in run
-  release_2. That is 0.8 ps beyond 5% of the period (45.5 ps), on a path
+  release_3, as in release_2. That is 0.8 ps beyond 5% of the period
+  (45.5 ps), on a path
   through a divider of the extractor
   (`u_extractor.g_divide[2].u_divider.remainder_first[11]`). Repair after
   placement and after the tree closes it, and sign-off's setup slack is
   +40.6 ps.
-- Global routing leaves one track of overflow on one M4 edge at the top of
-  the south bank row; the detailed router clears it.
-- Run release_2 judged revision B's placement with every synthesis-named
-  gate excepted. Its configuration now excepts only the seven removed gates
-  of the old CONTROL read data, by name. With it, `frozen` alone passed on
-  release_2's build (run frozen_check, 0 cells moved), and no whole sign-off
-  has run with it yet.
+- Global routing leaves one track of overflow on one gcell edge, in
+  revision A on M4 at the top of the south bank row and in the speed grade
+  too; the detailed router clears it.
+- LVS traces metal and vias to the cell pins; the kit has no device deck.
 - In revision B, scan chains 9 and 14 each carry one more flop and their
   scan_out is the inverse of revision A's.
 - The speed grade's worst setup path is the port path from `m_res_tready`
   into the result output (+26.5 ps at SS), where the 450 ps budget outside
-  the block leaves 353 ps of the 833 ps period inside it.
+  the block leaves 353 ps of the 833 ps period inside it. Its power is 6.7%
+  above revision A's (127.8 against 119.8 mW); the split between cells and
+  macros was not analysed.
 
 signoff/pending is empty.
 
@@ -143,8 +140,8 @@ the placed DEF, and the reset X and scan shift checks.
 `make signoff` builds revision A to GDS, makes revision B by the ECO on
 revision A's routed database, builds the speed grade at 1.2 GHz, writes the
 hand-off views of all three, runs a whole sign-off of each in turn and then
-the project's own checks on each (about 110 minutes on 15 cores, up to
-36 GB). `make views`, `make views-eco` and `make grade-1200-views` write the
+the project's own checks on each (244 minutes in run release_3 on 15
+cores with other runs beside it, up to 36 GB). `make views`, `make views-eco` and `make grade-1200-views` write the
 GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of each into
 build/views/revision_a, revision_b and speed_1200. `make eco` runs the ECO
 alone (doc/eco.rst), `make grade-1200` builds the speed grade alone

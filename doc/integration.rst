@@ -80,6 +80,18 @@ revision A's (1,072 or 1,073 flops on chains 0 to 13, 84 on chain 14, 173
 on chain 15, run grade_1200), but they link other flops, so generate its
 test patterns from its own netlist.
 
+Pins
+----
+
+The pin table is the LEF abstract of each build (``stonewall_epe.lef`` in
+its views folder). Each bus lies in one region of its edge, but its bits are
+not in bit order along the edge, because the pin placer chose each pin's
+track inside that region. For example, ``m_res_tdata[12]`` to ``[19]`` lie
+on the right edge between y = 120.4 and 123.3 um in mixed order. Take each
+pin's place from the LEF, not from its bit index. Release 1.0's outline
+keeps this order, and the speed grade and the low-power variant keep it
+with that outline. A later outline will put the bits of each bus in order.
+
 Clocks
 ------
 

@@ -26,6 +26,11 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_3
 # asynchronous, latch and scan cells stay out. Clock gates come from the RTL.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
 
+# a variant's own synthesis settings
+if {[info exists ::env(SYNTH_EXTRA_TCL)] && $::env(SYNTH_EXTRA_TCL) ne ""} {
+    source $::env(SYNTH_EXTRA_TCL)
+}
+
 # SLVT counts as more costly so that it goes only where time is short.
 set_layout_estimate -figures {leak_price 0.3}
 

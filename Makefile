@@ -23,6 +23,8 @@ help:
 	@echo "make views         hand-off views of revision A (views-eco: revision B)"
 	@echo "make eco-src       revision B sources, the frozen RTL and testbench with eco/ patches applied"
 	@echo "make grade-1200    the speed grade at 1.2 GHz to GDS (grade-1200-views: its views)"
+	@echo "make low-power     the low-power variant to GDS (low-power-views: its views)"
+	@echo "make low-power-bench  top-level testbench runs on the variant's RTL"
 	@echo "make signoff       everything to GDS, the whole sign-off run and the own checks"
 	@echo "make drc-seeds     sign-off DRC on window draws 2 to 5 (CONFIG=, DRC_OUT=)"
 
@@ -44,30 +46,42 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
-# the three sign-off configurations read without error
+# the four sign-off configurations read without error
 configs-check:
-	@set -e; for config in $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG); do \
+	@set -e; for config in $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(LOW_POWER_CONFIG); do \
 	    echo "configs-check: $$config"; $(SIGNOFF) validate $$config; done
 
 # sign-off's function checks, as CI runs them
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Both revisions and the speed grade at 1.2 GHz to GDS with their hand-off
-# views, one whole sign-off run of each, one after the other, then the
-# project's own checks on each. The own checks run even when sign-off
-# fails, and the target fails if any part does. SIGNOFF_FLAGS=--record
-# updates runs/signoff.csv.
+# Both revisions, the speed grade at 1.2 GHz and the low-power variant to
+# GDS with their hand-off views, then one whole sign-off run of each, two
+# side by side (revision A with the speed grade, then revision B with the
+# variant), then the project's own checks on each. Four runs one after the
+# other would not end within five hours. The memory in use is logged every
+# 15 s and its peak printed at the end. The own checks run even when
+# sign-off fails, and the target fails if any part does.
+# SIGNOFF_FLAGS=--record updates runs/signoff.csv.
 ECO_CONFIG    := signoff/stonewall_epe_eco.toml
 GRADE_CONFIG  := signoff/stonewall_epe_1200.toml
+LOW_POWER_CONFIG := signoff/stonewall_epe_low_power.toml
 SIGNOFF_FLAGS ?=
-signoff: final views routed-picture eco views-eco grade-1200 grade-1200-views
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS); revision_a=$$?; \
-	    $(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 4 $(SIGNOFF_FLAGS); revision_b=$$?; \
-	    $(SIGNOFF) run $(GRADE_CONFIG) --out $(BUILD)/signoff/grade_1200 -j 4 $(SIGNOFF_FLAGS); grade_1200=$$?; \
+signoff: final views routed-picture eco views-eco grade-1200 grade-1200-views low-power low-power-views
+	@mkdir -p $(BUILD)/signoff
+	( while sleep 15; do free -m | awk '/^Mem:/ {print $$3}'; done ) > $(BUILD)/signoff/memory_mb.log & monitor=$$!; \
+	    $(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/full.log 2>&1 & first=$$!; \
+	    $(SIGNOFF) run $(GRADE_CONFIG) --out $(BUILD)/signoff/grade_1200 -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/grade_1200.log 2>&1 & second=$$!; \
+	    wait $$first; revision_a=$$?; wait $$second; grade_1200=$$?; \
+	    $(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/eco.log 2>&1 & first=$$!; \
+	    $(SIGNOFF) run $(LOW_POWER_CONFIG) --out $(BUILD)/signoff/low_power -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/low_power.log 2>&1 & second=$$!; \
+	    wait $$first; revision_b=$$?; wait $$second; low_power=$$?; \
+	    kill $$monitor; \
+	    for run in full grade_1200 eco low_power; do echo "== $$run"; tail -n 4 $(BUILD)/signoff/$$run.log; done; \
+	    echo "memory in use at most $$(sort -n $(BUILD)/signoff/memory_mb.log | tail -n 1) MB during the sign-off runs"; \
 	    $(MAKE) --no-print-directory checks targets-check checks-eco targets-check-eco \
-	        checks-1200 targets-check-1200 || exit 1; \
-	    test $$revision_a -eq 0 && test $$revision_b -eq 0 && test $$grade_1200 -eq 0
+	        checks-1200 targets-check-1200 checks-low-power targets-check-low-power macro-gates-check || exit 1; \
+	    test $$revision_a -eq 0 && test $$revision_b -eq 0 && test $$grade_1200 -eq 0 && test $$low_power -eq 0
 
 # sign-off's early checks on the placed design
 early: $(PLACED_DEF)
@@ -77,6 +91,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+include low_power/low_power.mk
 include flow/grade_1200/grade.mk
 
 ci: model-test cases-check configs-check eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks

@@ -27,8 +27,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PROJECT=$(CURDIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=8 \
        DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-DESIGN_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SYNTH_INPUTS  := $(SYNTH_SCRIPT) $(DESIGN_FILES) design.json $(wildcard constraints/*.sdc) $(GRADE_SYNTH)
+# A variant with RTL of its own names its design file on make's command line.
+DESIGN_JSON   ?= design.json
+DESIGN_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+SYNTH_INPUTS  := $(SYNTH_SCRIPT) $(DESIGN_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) $(GRADE_SYNTH)
 FLOOR_INPUTS  := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(GRADE_FLOOR)
 PLACE_INPUTS  := flow/post_place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(GRADE_PLACE)
 CTS_INPUTS    := flow/cts.mk flow/cts.tcl flow/post_cts.tcl $(GRADE_CTS)
@@ -74,7 +76,7 @@ $(STAMPS)/views.sum: $(RESULTS)/6_final.gds
 synth: $(NETLIST)
 
 $(NETLIST): $(STAMPS)/synth.sum
-	SYNTH_DIR=$(SYNTH_BUILD) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+	SYNTH_DIR=$(SYNTH_BUILD) SYNTH_FILES="$(DESIGN_FILES)" $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 	@cat $(SYNTH_BUILD)/cell_counts.txt
 
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -6,7 +6,7 @@ PLACED_DEF ?= build/flow/stonewall_epe_placed.def
 -include tools/xcheck.mk
 -include tools/scan.mk
 
-.PHONY: xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks checks-eco checks-1200 drc-seeds
+.PHONY: xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks checks-eco checks-1200 checks-low-power drc-seeds
 
 xcheck: $(NETLIST)
 	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(NETLIST) --build build/checks/xcheck
@@ -40,6 +40,15 @@ checks-1200: grade-1200
 	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist build/synth_1200/stonewall_epe.v --build build/checks/xcheck_1200
 	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
 	    scripts/scan_shift --def $(GRADE_1200_RESULTS)/6_final.def --build build/checks/scan_1200
+
+# The low-power variant: the reset X check on its patched RTL and
+# synthesized netlist, and the scan shift through every chain of its final
+# layout, where the test enable opens every clock gate
+checks-low-power: low-power
+	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(LOW_POWER_SYNTH)/stonewall_epe.v --rtl "$(LOW_POWER_FILES)" \
+	    --build build/checks/xcheck_low_power
+	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
+	    scripts/scan_shift --def $(LOW_POWER_RESULTS)/6_final.def --build build/checks/scan_low_power
 
 # Sign-off's DRC reads a fifth of the 10 um windows in a run, drawn by its
 # seed. This runs the other draws of one configuration side by side, each

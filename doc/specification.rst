@@ -271,6 +271,44 @@ one write port and one read port, and the model used here honours the write
 mask bit for bit. No unit reads a register file word in the cycle in which it
 is written.
 
+Every unit takes a macro's read word at the clock edge right after the
+enabled edge that loaded it, and never after a later edge of that port,
+enabled or not. The design therefore relies on no macro holding its read
+data over a clock edge with its enable low. The project's macro models hold
+it, while the kit's behavioural model of ``fakeram_256x64`` makes it
+unknown, and both give the same results. The check in tests/memory_hold
+replaces the read data after every such edge and shows this for every
+testbench run.
+
+Low-power variant
+~~~~~~~~~~~~~~~~~
+
+The low-power variant has revision A's function, registers, ports and
+timing at the ports. Its RTL is revision A's with the changes below, kept in
+low_power/rtl.patch.
+
+* Each macro port's clock passes its own macro clock gate
+  (``macro_clock_gate``, an ``ICGx8DC``). The gate opens in the cycles in
+  which the port is enabled: its enable is the registered request that drives
+  the port's enable pin, and its test enable is ``scan_en``, so every gate is
+  open in shift.
+* A port whose clock is stopped changes neither its contents nor its read
+  data. This holds for any macro, and the variant needs no more than that,
+  since each unit still takes a read word at the edge after its read.
+* Accesses whose data reaches no point are left out, so that the gates stay
+  closed in those cycles: the transform's forward writes of rows 0 to 2 and
+  of the last lane's last word, its backward writes outside rows 3 to 28 and
+  its own-row reads of rows 0 to 2; the line buffers' reads and writes for
+  rows and column groups whose magnitudes reach no point; and the
+  rasterizer's fill read of a word whose eight bytes the fill replaces.
+* A read-data check (``macro_read_check``, for simulation only) beside each
+  macro fails a testbench run when a word is taken without an enabled read of
+  its port, after a write edge of a single-port bank, or after a disabled
+  edge.
+* Synthesis gives registers that share an enable a clock gate in place of
+  their hold multiplexers, except in the EPE unit and the register block,
+  where the label guard's ECO hangs its flops on existing clock leaves.
+
 Contour queue entries
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, and
 a second set of cases was worked through the plan afterwards. Rows T1 to T7
 come from the review of the skewed distance bank layout that made every EPE
 window one read, again worked from the requirements and the specification
-alone. Each row gives
+alone. Rows L1 to L5 come from the review of the low-power variant's plan;
+their runs are on the variant (runs/low_power.rst). Each row gives
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. A test named here
 is a run of the top-level testbench (``+test=NAME``) or a case folder in
@@ -222,4 +223,53 @@ synthesized and routed netlists in the whole sign-off of run release_2.
      - low
      - The throughput section gives both figures.
      - run ``workload`` (longest interval and map-to-summary times)
-
+   * - L1
+     - Revision A's tree steps take every macro clock pin off its net and
+       hang it on a copied leaf buffer, which would bypass the macro clock
+       gates and leave every macro clocked in every cycle.
+     - high
+     - The variant's tree steps take each gate's clock input off instead,
+       and hang the gate where its request register's leaf buffer stands,
+       on that buffer's parent net. The macro pin stays on the gate.
+     - ``make macro-gates-check``: all 20 macro clock pins driven by their
+       own gate after the tree and in the final layout, failing on revision
+       A's layout; ``make low-power-equivalence`` on the netlist after the
+       tree
+   * - L2
+     - An ICGx1 on a 25 fF macro pin gives about 385 ps of transition at SS
+       and clocks the macro 60 to 80 ps after its request registers at FF.
+     - high
+     - The macro clock gate is an ``ICGx8DC`` placed where a leaf buffer
+       stands.
+     - ``make low-power-clock-report``: each macro clock pin's transition
+       and its arrival against its request register at SS and FF, and the
+       hold buffer count
+   * - L3
+     - On a single-port bank every enabled edge loads the read data, so a
+       read removed from a read-modify-write returns the word as it was
+       before the write.
+     - high
+     - A read is removed only where no enabled edge of its port falls
+       between it and the use of its data. The specification states what
+       a stopped clock does to a port.
+     - ``macro_read_check`` in the variant's RTL, in every bench run of its
+       sign-off; ``make low-power-read-check-test`` fails on a copy that
+       drops the EPE unit's reads
+   * - L4
+     - The macros are black boxes to the equivalence check, and the variant
+       changes what drives their clock and enable pins, so it can't be
+       shown equal to revision A's RTL that way.
+     - medium
+     - The variant's netlists are checked against its own RTL, and its
+       function is judged by the locked testbench with the read-data check.
+     - sign-off's ``rtl`` and ``equiv`` checks and the bench on the
+       variant's RTL and netlists
+   * - L5
+     - Power trimming can use up the label guard's provisions: the
+       interpolator's first-stage bound, the EPE unit's density and a spare
+       sink on one ``core_clk`` and one ``axil_clk`` leaf.
+     - medium
+     - The EPE unit and the register block get no register clock gates, and
+       the layout constraints keep the bound and the density target.
+     - ``make low-power-clock-report`` (bound slack, the two leaves' sinks
+       and load) and ``make targets-check-low-power`` (EPE unit density)

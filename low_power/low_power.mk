@@ -78,7 +78,7 @@ targets-check-low-power: $(RESULTS)/6_final.gds
 .PHONY: low-power-equivalence macro-gates-check
 
 low-power-equivalence: $(LOW_POWER_STAMP)
-	$(LOW_POWER) equivalence EQUIV_DB=$(LOW_POWER_RESULTS)/4_cts.odb EQUIV_DIR=build/eqcheck_low_power
+	$(LOW_POWER) equivalence EQUIV_DB=$(LOW_POWER_RESULTS)/4_cts.odb EQUIV_DIR=build/equivalence_low_power
 
 # Every macro clock pin driven by its own gate, after the tree and in the
 # final layout, and the check failing on revision A's final layout, whose

@@ -243,8 +243,15 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {$synth_area == 0.0} { error "measure: no cells read from $netlist_file" }
 set start_utilization [expr {100.0 * $synth_area / $core_area}]
-verdict start_utilization [expr {abs($start_utilization - 52.0) <= 1.0}] \
-    [format "%.2f%% (52 within a point)" $start_utilization]
+# 52% sized revision A's die. A layout that keeps a reference outline can't
+# choose its die, so there it may only start no fuller than that.
+if {$reference_def eq ""} {
+    verdict start_utilization [expr {abs($start_utilization - 52.0) <= 1.0}] \
+        [format "%.2f%% (52 within a point)" $start_utilization]
+} else {
+    verdict start_utilization [expr {$start_utilization <= 53.0}] \
+        [format "%.2f%% (at most 53 in the reference outline)" $start_utilization]
+}
 
 # Final utilization counts every placed cell, taps and macros included,
 # but not fill or decap.

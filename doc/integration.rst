@@ -53,6 +53,30 @@ and timing models are its own. ``make grade-1200-views`` writes its GDS, LEF
 abstract, Liberty at the slow, typical and fast corners, netlist, SPEF at
 each corner and functional SDC into build/views/speed_1200.
 
+Low-power variant at 1.1 GHz
+----------------------------
+
+Revision A also comes as a low-power variant at 1.1 GHz. Its function,
+registers, cycle counts, ``ID``, ports and port timing are revision A's,
+and so are its die, every signal pin's place and order, its M8 and M9 straps
+and its bump array, so it takes the same place on your chip. Each macro
+port's clock passes its own clock gate, which opens only in the cycles in
+which that port is enabled; accesses whose data reach no point are left
+out, and synthesis gates the clocks of registers that share an enable. On
+the sign-off workload it takes 66.2 mW against revision A's 119.8 mW
+(run lp_record, estimates on the macros' typical-only views). Its netlist,
+scan chain contents, clock tree and timing models are its own, so take its
+views, which ``make low-power-views`` writes into build/views/low_power:
+GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist,
+SPEF at each corner and functional SDC. It has no label guard; the guard
+can go on later as an ECO, as on revision A.
+
+Every unit of the block takes a macro's read word at the clock edge right
+after the read, so the block relies on no macro holding its read data over
+a clock edge with its enable low, and on nothing but a stopped clock leaving
+a port's contents and read data as they are. A memory that replaces these
+macros needs to give no more than that.
+
 Which build to take:
 
 .. list-table::
@@ -67,6 +91,9 @@ Which build to take:
    * - 1.1 GHz, without the label guard
      - Revision A
      - build/views/revision_a
+   * - 1.1 GHz, without the label guard, at the least power
+     - The low-power variant (revision A's function)
+     - build/views/low_power
    * - 1.2 GHz
      - The speed grade (revision A's function)
      - build/views/speed_1200

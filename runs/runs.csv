@@ -35,3 +35,10 @@ grade_1200_1,0617459+worktree,routed,22.5,0.0,10.8,1,0,,,speed grade: synthesis 
 grade_1200_2,b8fc3fb,routed,26.5,0.0,11.2,1,0,20270,67268,speed grade: pins at revision A's places; whole sign-off g1200_full passed 28 checks and failed record (no row yet); ir 1.62% VDD 1.55% VSS; power 127.8 mW; record in speed_1200.rst
 grade_1200_record,e130ae5,routed,26.5,0.0,11.2,1,0,20270,67268,speed grade: fresh clone and empty build folder; signoff run --record SIGNOFF PASS (28 checks) wrote its runs/signoff.csv rows; DRC seeds 2 to 5 passed on the same build
 release_3,3e5e83f,routed (release 1.1),,,,,0,,,make signoff SIGNOFF_FLAGS=--release on a fresh clone: SIGNOFF PASS revision A (29 checks) revision B (30) speed grade (29); every recorded figure equal; own checks passed; record in release.rst
+lp_ref_a,40208ef,routed (sign-off power),,,,,,,,revision A rebuilt; 119.8 mW as its record; breakdown in low_power.rst
+lp_ref_1200,40208ef,routed (sign-off power),,,,,,,,speed grade rebuilt; 127.8 mW as its record; the 8.0 mW more follow the clock rate
+lp_1,40208ef+worktree,routed (sign-off power),,,,1,,20236,,low-power variant: macro clock gates; 77.6 mW; 25 checks of a whole sign-off passed before it was stopped
+lp_2,40208ef+worktree,routed (sign-off power),,,,1,,,,register clock gates ICGx1 in sets of 8; 70.1 mW; 2182 clock buffers behind the gates took 3.2 mW
+lp_3,40208ef+worktree,routed (sign-off power),,,,,,,,register gates ICGx4 and no fixed tree root; 67.7 mW; tree 6.2 mW
+lp_4,40208ef+worktree,routed (sign-off power slack clocks electrical),34.5,0.0,11.4,,,,,unused macro accesses left out; 66.2 mW
+lp_record,8094c9a,routed (clean signoff --record),34.5,0.0,11.4,2,0,19799,64988,low-power variant: SIGNOFF PASS (27 checks); 66.2 mW; drop 0.43% VDD 0.72% VSS; DRC seeds 2 to 5 passed; record in low_power.rst

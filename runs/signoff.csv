@@ -47,3 +47,19 @@ stonewall_epe_eco,setup_slack_ns,0.040547
 stonewall_epe_eco,synth_cells,55452
 stonewall_epe_eco,timed_endpoints,63741
 stonewall_epe_eco,wire_length_um,406226
+stonewall_epe_low_power,bench_dense_tile_cycles,3340
+stonewall_epe_low_power,bench_straddle_tile_cycles,2089
+stonewall_epe_low_power,bench_tile_cycles,2180
+stonewall_epe_low_power,cell_area_um2,10311.5
+stonewall_epe_low_power,core_area_um2,34490
+stonewall_epe_low_power,die_area_um2,36070.2
+stonewall_epe_low_power,excepted_endpoints,10372
+stonewall_epe_low_power,exceptions,14
+stonewall_epe_low_power,hold_slack_ns,0.011441
+stonewall_epe_low_power,max_delays_ns,3.977
+stonewall_epe_low_power,period_ns,0.909
+stonewall_epe_low_power,power_mw,66.2333
+stonewall_epe_low_power,setup_slack_ns,0.034464
+stonewall_epe_low_power,synth_cells,49513
+stonewall_epe_low_power,timed_endpoints,64781
+stonewall_epe_low_power,wire_length_um,391006

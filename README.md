@@ -19,7 +19,9 @@ The block ships in two revisions. Revision B adds the label guard
 (``CONTROL.GUARD``, off after reset) as an ECO on revision A's routed layout,
 with the same outline, pins, macros, power grid and clock tree. A speed
 grade lays out revision A's RTL again for ``core_clk`` at 1.2 GHz, in the
-same die with the same pins, straps and bump array.
+same die with the same pins, straps and bump array. The low-power variant
+has revision A's function at 1.1 GHz, in the same place on the chip, with
+each macro port clocked only when it is enabled (66.2 mW against 119.8 mW).
 doc/integration.rst says which to take.
 
 ## Targets and results
@@ -31,29 +33,33 @@ record in runs/release.rst) unless another run is named. Its record check
 compared them with runs/signoff.csv, written by run release_2 (release 1.0,
 tag `v1.0`, commit b6f20d7) for both revisions and by run grade_1200_record
 (commit e130ae5) for the speed grade, and every figure equalled its record.
+The low-power variant's column comes from run lp_record, a whole
+sign-off with `--record` in a fresh clone of commit 8094c9a with an empty
+build folder, which wrote its rows in runs/signoff.csv (runs/low_power.rst).
 How the speed grade was closed is in runs/speed_1200.rst. Paths and power
 that touch the macros rest on their typical-only views, so timing, power and
 drop figures are estimates.
 
-| Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Run |
-| --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (29 checks) | release_3 |
-| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | release_3 |
-| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | release_3 |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | release_3 |
-| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | release_3 |
-| `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | 4 |  |
-| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | release_3 |
-| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release_3 (target script) |
-| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | release_3 |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | release_3 |
-| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | release_3 |
-| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | release_3 |
-| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | release_3 |
-| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | release_3 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_3 |
-| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  | release_3 |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | release_3 (global placement) |
+| Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Low-power variant | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (27 checks) in lp_record | release_3 |
+| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | +34.5 ps (lp_record) | release_3 |
+| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | +11.4 ps (lp_record) | release_3 |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | 2,180 cycles (straddle case 2,089) (lp_record) | release_3 |
+| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | 49,513 cells; 64,988 placed (lp_record) | release_3 |
+| `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | 4 | 4 |  |
+| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | 49.88% in release 1.0's die, 57.4% at the end (lp_record) | release_3 |
+| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release 1.0's die, pins, straps and bumps (target script against revision A, lp_record) | release_3 (target script) |
+| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | 5.1% (lp_record) | release_3 |
+| Power, sign-off workload | at most 100 mW, variant only | 119.8 mW | 119.9 mW | 127.8 mW | 66.2 mW (lp_record) | release_3 |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW (lp_record) | release_3 |
+| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 (lp_record) | release_3 |
+| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside (lp_record) | release_3 |
+| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in five draws, LVS clean (lp_record) | release_3 |
+| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% (lp_record) | release_3 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (lp_record) | release_3 |
+| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_3 |
+| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | -45.2 ps (5.0%), TNS -78.7 ps (lp_record, global placement) | release_3 (global placement) |
 
 ## Status
 
@@ -63,6 +69,14 @@ SIGNOFF_FLAGS=--release` of run release_3 ended in SIGNOFF PASS for all
 three, with the release bars, and the project's own checks of all three
 passed (runs/release.rst). Release 1.0 (tag `v1.0`, commit b6f20d7, run
 release_2) signed off both revisions.
+
+The low-power variant (revision A's function at 1.1 GHz, in release 1.0's
+die with revision A's pins, straps and bumps) is signed off on its own: run
+lp_record ended in SIGNOFF PASS at 66.2 mW against the goal of 100 mW, and
+its own checks (macro clock gates, equivalence after the tree, reset X, scan
+shift, targets, DRC draws 2 to 5) passed. Release 1.2, one clean `make
+signoff` of all four configurations, is open until its run is recorded in
+runs/release.rst.
 
 Closed: the RTL (frozen, see below) and its testbench (12 runs, `BENCH PASS`
 on RTL and on the synthesized and routed netlists of both revisions and the
@@ -106,9 +120,20 @@ Open, and listed here because no check fails on them:
   scan_out is the inverse of revision A's.
 - The speed grade's worst setup path is the port path from `m_res_tready`
   into the result output (+26.5 ps at SS), where the 450 ps budget outside
-  the block leaves 353 ps of the 833 ps period inside it. Its power is 6.7%
-  above revision A's (127.8 against 119.8 mW); the split between cells and
-  macros was not analysed.
+  the block leaves 353 ps of the 833 ps period inside it. Its 8.0 mW more
+  than revision A follow the clock rate (runs/low_power.rst): its workload
+  takes 2.3% less energy in 8.4% less time.
+- The low-power variant's register clock gates raise the hold buffers from
+  6,794 to 11,564 and the skew at SS from 17.4 to 46.1 ps. The EPE unit's
+  reads of zero-weight window words (about 0.6 mW) are kept for the label
+  guard, and no down-sizing pass was run. Its removed macro accesses rest on
+  the point window of rows 4 to 27 and columns 4 to 123. It is not
+  equivalent to revision A by the equivalence check (the macros are black
+  boxes); its netlists are proved against its own RTL, and its function
+  rests on the locked testbench and its read-data check.
+- The read-data hold check (tests/memory_hold) sees what the 12 testbench
+  runs exercise, in two-state simulation; its signature comparison has not
+  been seen to fail on its own.
 
 signoff/pending is empty.
 
@@ -116,7 +141,10 @@ signoff/pending is empty.
 
 The RTL of revision A is frozen at commit dab8f7b, with `LANES` = 4 and
 the skewed distance banks. Revision B's RTL is eco/rtl.patch on top of it,
-and the speed grade uses revision A's RTL unchanged. A later change to rtl/ needs a reason from a report, a review or a failing
+the speed grade uses revision A's RTL unchanged, and the low-power variant's
+RTL is low_power/rtl.patch on top of it (macro clock gates, unused accesses
+left out, a read-data check), made for the power report of
+runs/low_power.rst. A later change to rtl/ needs a reason from a report, a review or a failing
 test, given in its commit message.
 
 ## Using the repository
@@ -138,14 +166,17 @@ equivalence of the placed netlist with the RTL, sign-off's early checks on
 the placed DEF, and the reset X and scan shift checks.
 
 `make signoff` builds revision A to GDS, makes revision B by the ECO on
-revision A's routed database, builds the speed grade at 1.2 GHz, writes the
-hand-off views of all three, runs a whole sign-off of each in turn and then
-the project's own checks on each (244 minutes in run release_3 on 15
-cores with other runs beside it, up to 36 GB). `make views`, `make views-eco` and `make grade-1200-views` write the
+revision A's routed database, builds the speed grade at 1.2 GHz and the
+low-power variant, writes the hand-off views of all four, runs a whole
+sign-off of each, two side by side, and then the project's own checks on
+each (three configurations one after the other took 244 minutes in run
+release_3 with other runs beside it, up to 36 GB). `make views`, `make views-eco` and `make grade-1200-views` write the
 GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of each into
 build/views/revision_a, revision_b and speed_1200. `make eco` runs the ECO
 alone (doc/eco.rst), `make grade-1200` builds the speed grade alone
-(doc/implementation.rst), and `make drc-seeds CONFIG=...` runs sign-off's
+(doc/implementation.rst), `make low-power` and `make low-power-views` the
+low-power variant and its views (build/views/low_power), `make memory-hold`
+runs the read-data hold check on every testbench run, and `make drc-seeds CONFIG=...` runs sign-off's
 DRC on four more window draws. `make help` lists the other targets.
 `build/` holds every generated file and is never committed.
 
@@ -158,6 +189,7 @@ DRC on four more window draws. `make help` lists the other targets.
 - doc/design_review.rst: review findings, fixes and covering tests
 - doc/integration.rst: notes for the chip team, both revisions
 - runs/: the run table and a record of each run that decided something;
-  runs/speed_1200.rst for the speed grade
-- signoff/: the sign-off configurations of both revisions and the speed
-  grade, the limits and the pending list
+  runs/speed_1200.rst for the speed grade, runs/low_power.rst for the
+  low-power variant
+- signoff/: the sign-off configurations of both revisions, the speed grade
+  and the low-power variant, the limits and the pending list

@@ -270,7 +270,9 @@ Its figures equal run lp_4's. Lines of the run::
 Items of the same run:
 
 * setup at SS +34.5 ps, ``u_epe.u_interpolator.scaled_q[2]`` to ``epe[7]``
-  (the chamfer loop +178.2 ps); hold at FF +11.4 ps,
+  (the chamfer loop's worst path +178.2 ps,
+  ``u_distance.lanes[2].u_lane.loop_magnitude[1]`` to
+  ``loop_label[0]``, from the target script); hold at FF +11.4 ps,
   ``u_extractor.u_writer.queue_word[54]`` to a scan input of
   ``u_distance.own_pending[10]``
 * drop 0.43% on VDD and 0.72% on VSS, both at the pixel line buffer

@@ -98,9 +98,10 @@ Which build to take:
      - The speed grade (revision A's function)
      - build/views/speed_1200
 
-All three builds come from release 1.1 (tag ``v1.1``), whose clean ``make
-signoff`` (run release_3) signed off each of them. Revisions A and B give
-the same sign-off figures as in release 1.0.
+All four builds come from release 1.2 (tag ``v1.2``), whose clean ``make
+signoff`` (run release_5) signed off each of them. Revisions A and B give
+the same sign-off figures as in release 1.0, and the speed grade the same
+as in release 1.1.
 
 The speed grade has no label guard. Its scan chains have the lengths of
 revision A's (1,072 or 1,073 flops on chains 0 to 13, 84 on chain 14, 173

@@ -295,6 +295,12 @@ a point, which sized revision A's die and can't be met in a die that is
 given. The target script now judges a layout in a reference outline by at
 most 53% at the start.
 
+Release 1.2's run release_5 (fresh clone of b9d6f43, ``--release``) built
+the variant again from its committed files and signed it off with 28
+checks (``record`` now among them): every recorded figure equal to lp_record's,
+its own checks passed, and four more DRC draws (seeds 2 to 5) passed on its
+layout (runs/release.rst).
+
 Macro clocks and the label guard's provisions
 ---------------------------------------------
 

@@ -1,6 +1,123 @@
 Release runs
 ============
 
+Release 1.2 (runs release_4 and release_5)
+------------------------------------------
+
+Release 1.2 adds the low-power variant at 1.1 GHz to both revisions and the
+speed grade. Each run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone with an empty build folder: revision A to GDS, revision B by the ECO,
+the speed grade's and the variant's own synthesis and layout, the hand-off
+views of all four, a whole sign-off of each with the release bars, two side
+by side (revision A with the speed grade, then revision B with the variant,
+``-j 4`` each), and then the own checks of all four.
+
+Run release_4 (commit f901a5d, started 16:27 UTC) ended in SIGNOFF PASS for
+all four configurations with the same figures as below, but the machine
+stopped while its own checks ran, so it did not end and is no release. Its
+build was lost with the machine.
+
+Run release_5 is the same call in a fresh clone of commit b9d6f43, which
+differs from f901a5d only in runs/low_power.rst, started at 19:04 UTC. It
+ended with ``make signoff exit 0 after 130 minutes``. The variant's rows in
+runs/signoff.csv were written by run lp_record (runs/low_power.rst); the
+other rows are release_2's and grade_1200_record's. ``lock`` is not
+applicable in a clone that stands without the locked set, so each
+configuration shows one check fewer than in release_3.
+
+Lines of the run::
+
+  SIGNOFF PASS stonewall_epe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_low_power: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s   (each of the four)
+  figures (variant): synth_cells=49513 cell_area_um2=10311 wire_length_um=3.9101e+05
+    power_mw=66.233 period_ns=0.909 setup_slack_ns=0.034464 hold_slack_ns=0.011441
+  ir (variant)  drop/VDD 0.42886 % (at most 3), drop/VSS 0.717 % (at most 3),
+                5.02 mV at u_extractor.u_pixel_lines.u_macro
+  coverage (variant) lines 99.064 % (1800 of 1817), branches 98.365 % (722 of 734)
+  mutants (variant)  29 of 30 caught; control 19 of 20 caught
+  memory in use at most 37013 MB during the sign-off runs
+  make signoff exit 0 after 130 minutes
+
+Every figure that the record check compared equals its recorded value in
+all four configurations. Figures, with timing, power and drop resting on
+the macros' typical-only views (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+     - Speed grade 1.2 GHz
+     - Low-power variant
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - Period, setup at SS, hold at FF
+     - 909 ps, +40.6 ps, +11.6 ps
+     - 909 ps, +40.5 ps, +9.3 ps
+     - 833 ps, +26.5 ps, +11.2 ps
+     - 909 ps, +34.5 ps, +11.4 ps
+   * - Cells at first synthesis, cell area
+     - 54,916; 10,717 um2
+     - 55,452; 10,732 um2
+     - 55,990; 10,783 um2
+     - 49,513; 10,311 um2
+   * - Power (workload, TT)
+     - 119.8 mW
+     - 119.9 mW
+     - 127.8 mW
+     - 66.2 mW
+   * - Wire length
+     - 404,710 um
+     - 406,226 um
+     - 410,551 um
+     - 391,006 um
+   * - Tile time, workload and straddle case
+     - 2,180 and 2,089 cycles
+     - 2,180 and 2,089 cycles
+     - 2,180 and 2,089 cycles
+     - 2,180 and 2,089 cycles
+
+Own checks after the four sign-off runs (``make checks targets-check
+checks-eco targets-check-eco checks-1200 targets-check-1200 checks-low-power
+targets-check-low-power macro-gates-check``), all passed:
+
+* reset X 24 of 24 on each synthesized netlist and its RTL (revision B and
+  the variant on their patched RTL);
+* scan shift 17 of 17 in each layout: chains 0 to 13 of 1,072 or 1,073
+  flops, 84 on chain 14 and 173 on chain 15 (revision B: chains 9 and 14
+  one flop longer, their ``scan_out`` inverted);
+* the target script: revision A 52.10% at the start, SLVT 4.9%, EPE unit
+  density 59.1%, chamfer loop +177.1 ps; revision B 52.19%, SLVT 4.9%,
+  density 59.5%; the speed grade and the variant each with die, 326 of 326
+  pins, pin order (324 edge pins) and 58 M8 and 76 M9 stripes with 2,204 V8
+  vias identical to revision A's final DEF, the speed grade 52.22% at the
+  start, SLVT 4.6%, density 54.7%, chamfer loop +140.1 ps, the variant
+  49.88% at the start, SLVT 5.1%, density 58.0%, chamfer loop +178.2 ps;
+  keep-out clean in all four;
+* macro clock gates: 20 of 20 macro clock pins of the variant driven by
+  their own gate (``ICGx8DC``) after the tree and in the final layout, and
+  revision A's layout failed with 20 of 20, as it must.
+
+The bad-input tests of the reset X, scan shift and target checks failed as
+they must. The routed pictures that the run drew are pixel for pixel the
+committed ones.
+
+Four more DRC draws of the variant's layout ran on release_5's build after
+its sign-off runs, beside its own checks (``make drc-seeds
+CONFIG=signoff/stonewall_epe_low_power.toml DRC_JOBS=3``): seeds 2 to 5
+each passed with 0 violations on 75 of 374 windows, in 978, 1,006, 973 and
+990 s. Run lp_record's build had passed the same four draws on the same
+layout. Windows outside the five draws, and seed 1, stay unchecked.
+
+Release 1.2 is tag ``v1.2`` on commit b9d6f43.
+
 Release 1.1 (run release_3)
 ---------------------------
 

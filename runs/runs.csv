@@ -42,3 +42,5 @@ lp_2,40208ef+worktree,routed (sign-off power),,,,1,,,,register clock gates ICGx1
 lp_3,40208ef+worktree,routed (sign-off power),,,,,,,,register gates ICGx4 and no fixed tree root; 67.7 mW; tree 6.2 mW
 lp_4,40208ef+worktree,routed (sign-off power slack clocks electrical),34.5,0.0,11.4,,,,,unused macro accesses left out; 66.2 mW
 lp_record,8094c9a,routed (clean signoff --record),34.5,0.0,11.4,2,0,19799,64988,low-power variant: SIGNOFF PASS (27 checks); 66.2 mW; drop 0.43% VDD 0.72% VSS; DRC seeds 2 to 5 passed; record in low_power.rst
+release_4,f901a5d,routed (release 1.2),,,,,0,,,make signoff SIGNOFF_FLAGS=--release on a fresh clone: SIGNOFF PASS for all four configurations; the machine stopped during the own checks so the run did not end; record in release.rst
+release_5,b9d6f43,routed (release 1.2),,,,,0,,,make signoff SIGNOFF_FLAGS=--release on a fresh clone: SIGNOFF PASS revision A (28 checks) revision B (29) speed grade (28) low-power variant (28); every recorded figure equal; own checks passed; exit 0 after 130 minutes; memory peak 37013 MB; variant DRC seeds 2 to 5 passed; record in release.rst

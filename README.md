@@ -26,66 +26,60 @@ doc/integration.rst says which to take.
 
 ## Targets and results
 
-Release 1.1 is tag `v1.1`, commit 3e5e83f. The figures of all three
+Release 1.2 is tag `v1.2`, commit b9d6f43. The figures of all four
 columns come from one clean run of `make signoff SIGNOFF_FLAGS=--release` on
-a fresh clone of that commit with an empty build folder (run release_3,
+a fresh clone of that commit with an empty build folder (run release_5,
 record in runs/release.rst) unless another run is named. Its record check
 compared them with runs/signoff.csv, written by run release_2 (release 1.0,
-tag `v1.0`, commit b6f20d7) for both revisions and by run grade_1200_record
-(commit e130ae5) for the speed grade, and every figure equalled its record.
-The low-power variant's column comes from run lp_record, a whole
-sign-off with `--record` in a fresh clone of commit 8094c9a with an empty
-build folder, which wrote its rows in runs/signoff.csv (runs/low_power.rst).
-How the speed grade was closed is in runs/speed_1200.rst. Paths and power
-that touch the macros rest on their typical-only views, so timing, power and
-drop figures are estimates.
+tag `v1.0`, commit b6f20d7) for both revisions, by run grade_1200_record
+(commit e130ae5) for the speed grade and by run lp_record (commit 8094c9a)
+for the low-power variant, and every figure equalled its record. How the
+speed grade was closed is in runs/speed_1200.rst, the low-power variant in
+runs/low_power.rst. Paths and power that touch the macros rest on their
+typical-only views, so timing, power and drop figures are estimates.
 
 | Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Low-power variant | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (27 checks) in lp_record | release_3 |
-| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | +34.5 ps (lp_record) | release_3 |
-| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | +11.4 ps (lp_record) | release_3 |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | 2,180 cycles (straddle case 2,089) (lp_record) | release_3 |
-| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | 49,513 cells; 64,988 placed (lp_record) | release_3 |
+| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | release_5 |
+| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | +34.5 ps | release_5 |
+| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | +11.4 ps | release_5 |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | 2,180 cycles (straddle case 2,089) | release_5 |
+| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | 49,513 cells; 64,988 placed | release_5 |
 | `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | 4 | 4 |  |
-| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | 49.88% in release 1.0's die, 57.4% at the end (lp_record) | release_3 |
-| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release 1.0's die, pins, straps and bumps (target script against revision A, lp_record) | release_3 (target script) |
-| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | 5.1% (lp_record) | release_3 |
-| Power, sign-off workload | at most 100 mW, variant only | 119.8 mW | 119.9 mW | 127.8 mW | 66.2 mW (lp_record) | release_3 |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW (lp_record) | release_3 |
-| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 (lp_record) | release_3 |
-| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside (lp_record) | release_3 |
-| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in five draws, LVS clean (lp_record) | release_3 |
-| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% (lp_record) | release_3 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (lp_record) | release_3 |
-| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_3 |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | -45.2 ps (5.0%), TNS -78.7 ps (lp_record, global placement) | release_3 (global placement) |
+| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | 49.88% in release 1.0's die, 57.4% at the end | release_5 |
+| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release 1.0's die, pins, straps and bumps (target script against revision A) | release_5 (target script) |
+| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | 5.1% | release_5 |
+| Power, sign-off workload | at most 100 mW, variant only | 119.8 mW | 119.9 mW | 127.8 mW | 66.2 mW | release_5 |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW | release_5 |
+| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 | release_5 |
+| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside | release_5 |
+| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in five draws, LVS clean | release_5 |
+| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% | release_5 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_5 |
+| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_5 |
+| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | -45.2 ps (5.0%), TNS -78.7 ps (global placement) | release_5 (global placement) |
 
 ## Status
 
-Release 1.1 (tag `v1.1`, commit 3e5e83f) signs off revision A and revision B
-at 1.1 GHz and the speed grade at 1.2 GHz: the clean `make signoff
-SIGNOFF_FLAGS=--release` of run release_3 ended in SIGNOFF PASS for all
-three, with the release bars, and the project's own checks of all three
-passed (runs/release.rst). Release 1.0 (tag `v1.0`, commit b6f20d7, run
-release_2) signed off both revisions.
-
-The low-power variant (revision A's function at 1.1 GHz, in release 1.0's
-die with revision A's pins, straps and bumps) is signed off on its own: run
-lp_record ended in SIGNOFF PASS at 66.2 mW against the goal of 100 mW, and
-its own checks (macro clock gates, equivalence after the tree, reset X, scan
-shift, targets, DRC draws 2 to 5) passed. Release 1.2, one clean `make
-signoff` of all four configurations, is open until its run is recorded in
-runs/release.rst.
+Release 1.2 (tag `v1.2`, commit b9d6f43) signs off revision A and revision
+B at 1.1 GHz, the speed grade at 1.2 GHz and the low-power variant at
+1.1 GHz: the clean `make signoff SIGNOFF_FLAGS=--release` of run release_5
+ended in SIGNOFF PASS for all four, with the release bars, and the
+project's own checks of all four passed (runs/release.rst). The variant
+takes 66.2 mW on the sign-off workload against the goal of 100 mW, in
+release 1.0's die with revision A's pins, straps and bumps. Release 1.1
+(tag `v1.1`, commit 3e5e83f, run release_3) signed off the first three, and
+release 1.0 (tag `v1.0`, commit b6f20d7, run release_2) both revisions.
 
 Closed: the RTL (frozen, see below) and its testbench (12 runs, `BENCH PASS`
-on RTL and on the synthesized and routed netlists of both revisions and the
-speed grade),
+on RTL and on the synthesized and routed netlists of both revisions, the
+speed grade and the low-power variant),
 coverage and mutants, equivalence of the placed, routed and ECO netlists with
 their RTL, clock-domain crossings, timing in both modes at the slow, typical
 and fast corners, placement, routing, DRC and LVS, the ECO's frozen checks,
 and the project's own scan shift, reset X and target checks for both
-revisions and the speed grade.
+revisions, the speed grade and the low-power variant, with the variant's
+macro clock gate check.
 
 Open, and listed here because no check fails on them:
 
@@ -94,19 +88,19 @@ Open, and listed here because no check fails on them:
   3.1 mW, above the requirements' 2 mW assumption, and the drop is met with
   that figure.
 - Sign-off's DRC deck runs on a sample of the die's windows of 10 um (a
-  fifth of them in each run). Four more draws of each of the three layouts
+  fifth of them in each run). Four more draws of each of the four layouts
   (seeds 2 to 5, `make drc-seeds`) passed as well. Windows outside the five
   draws are unchecked, and seed 1 was never drawn (runs/release.rst). No
   current-density limit was judged, because the kit has none.
 - Hold is met at the fast corner by +11.6 ps (revision A), +9.3 ps
   (revision B) and +11.2 ps (speed grade), with no margin kept for a level
   above the block.
-- Mutants that survive: a lane reset held at 1 in the feeder's clock-gate enable (`rtl/chamfer_feeder.sv`) and `item_gate` held at 1 in the classifier (`rtl/classifier.sv`), in both revisions. Each changes only when a clock
+- Mutants that survive: a lane reset held at 1 in the feeder's clock-gate enable (`rtl/chamfer_feeder.sv`) and `item_gate` held at 1 in the classifier (`rtl/classifier.sv`), in both revisions, the speed grade and the low-power variant. Each changes only when a clock
   gate opens or a register clear that the interface allows, by reasoning
   and not by a proof.
 - Setup after global placement, the layout's own estimate with ideal
   clocks and before the repair that follows placement, is -46.3 ps in run
-  release_3, as in release_2. That is 0.8 ps beyond 5% of the period
+  release_5, as in release_2 and release_3. That is 0.8 ps beyond 5% of the period
   (45.5 ps), on a path
   through a divider of the extractor
   (`u_extractor.g_divide[2].u_divider.remainder_first[11]`). Repair after
@@ -114,7 +108,8 @@ Open, and listed here because no check fails on them:
   +40.6 ps.
 - Global routing leaves one track of overflow on one gcell edge, in
   revision A on M4 at the top of the south bank row and in the speed grade
-  too; the detailed router clears it.
+  too, and two tracks in the low-power variant; the detailed router clears
+  them.
 - LVS traces metal and vias to the cell pins; the kit has no device deck.
 - In revision B, scan chains 9 and 14 each carry one more flop and their
   scan_out is the inverse of revision A's.
@@ -169,8 +164,8 @@ the placed DEF, and the reset X and scan shift checks.
 revision A's routed database, builds the speed grade at 1.2 GHz and the
 low-power variant, writes the hand-off views of all four, runs a whole
 sign-off of each, two side by side, and then the project's own checks on
-each (three configurations one after the other took 244 minutes in run
-release_3 with other runs beside it, up to 36 GB). `make views`, `make views-eco` and `make grade-1200-views` write the
+each (the four configurations took 130 minutes in run release_5, with up
+to 37 GB in use). `make views`, `make views-eco` and `make grade-1200-views` write the
 GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of each into
 build/views/revision_a, revision_b and speed_1200. `make eco` runs the ECO
 alone (doc/eco.rst), `make grade-1200` builds the speed grade alone

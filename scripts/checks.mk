@@ -6,7 +6,7 @@ PLACED_DEF ?= build/flow/stonewall_epe_placed.def
 -include tools/xcheck.mk
 -include tools/scan.mk
 
-.PHONY: memory-hold memory-hold-bad-input xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks checks-eco checks-1200 checks-low-power drc-seeds
+.PHONY: memory-hold memory-hold-bad-input memory-hold-compare-test xcheck xcheck-bad-input scan-shift scan-shift-bad-input checks checks-eco checks-1200 checks-low-power drc-seeds
 
 # Every bench entry with each macro's read data replaced after a clock edge
 # with its enable low, and the same on a design that relies on the hold
@@ -15,6 +15,10 @@ memory-hold:
 
 memory-hold-bad-input:
 	bash tests/memory_hold/bad_input.sh
+
+# The comparison with the reference pass alone, on logs that the test writes
+memory-hold-compare-test:
+	bash tests/memory_hold/compare_bad_input.sh
 
 xcheck: $(NETLIST)
 	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(NETLIST) --build build/checks/xcheck

@@ -127,8 +127,9 @@ Open, and listed here because no check fails on them:
   boxes); its netlists are proved against its own RTL, and its function
   rests on the locked testbench and its read-data check.
 - The read-data hold check (tests/memory_hold) sees what the 12 testbench
-  runs exercise, in two-state simulation; its signature comparison has not
-  been seen to fail on its own.
+  runs exercise, in two-state simulation. Its comparison of signatures and
+  access counts is seen to fail on its own only on logs that its test
+  writes, not on a design whose changed outputs the bench accepts.
 
 signoff/pending is empty.
 
@@ -154,8 +155,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-test, the case check, the revision B
-patches, the unit testbenches, sign-off's lock, design, bench, coverage and
+It runs the reference model's self-test, the case check, the test of the
+read-data hold check's comparison, the revision B patches, the unit testbenches, sign-off's lock, design, bench, coverage and
 mutant checks, the flow through global placement with its floorplan check,
 equivalence of the placed netlist with the RTL, sign-off's early checks on
 the placed DEF, and the reset X and scan shift checks.

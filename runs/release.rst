@@ -114,7 +114,24 @@ its sign-off runs, beside its own checks (``make drc-seeds
 CONFIG=signoff/stonewall_epe_low_power.toml DRC_JOBS=3``): seeds 2 to 5
 each passed with 0 violations on 75 of 374 windows, in 978, 1,006, 973 and
 990 s. Run lp_record's build had passed the same four draws on the same
-layout. Windows outside the five draws, and seed 1, stay unchecked.
+layout.
+
+Seed 1, which no earlier run drew, then ran on all four layouts of
+release_5's build, side by side with ``DRC_JOBS=2`` while CI ran on the same
+machine (``make drc-seeds CONFIG=... DRC_SEEDS=1``)::
+
+  seed 1 revision A            PASS  drc  3 of 3 items passed, 1416 s
+  seed 1 revision B            PASS  drc  3 of 3 items passed, 1393 s
+  seed 1 speed grade 1.2 GHz   PASS  drc  3 of 3 items passed, 1428 s
+  seed 1 low-power variant     PASS  drc  3 of 3 items passed, 1349 s
+          note: the deck ran on 75 of the die's 374 windows; --seed draws others
+
+Each layout of release 1.2 has now passed six draws (seeds 0 to 5) of 75
+windows. Seeds 2 to 5 of revision A and B ran on release_3's build and
+those of the speed grade on grade_1200_record's, layouts built from the
+same layout files as release_5's and with equal recorded figures; their
+DEFs were not compared with release_5's file by file. Draws may overlap,
+and windows outside them stay unchecked.
 
 Release 1.2 is tag ``v1.2`` on commit b9d6f43.
 
@@ -418,13 +435,15 @@ Every draw also counted 138,163 to 142,417 markers in the 14 or 15 rules
 that stock blocks break too, which sign-off does not judge. The report names
 no window, and draws may overlap, so the number of distinct windows that
 the five draws cover was not computed. Windows outside these five draws are
-unchecked in all three layouts, and so is seed 1, which no run drew.
+unchecked in all three layouts. Seed 1 was drawn later, in release 1.2
+(above).
 
 Not checked
 -----------
 
 * DRC ran on five draws of 75 of the die's 374 windows in each layout
-  (seeds 0, 2, 3, 4 and 5), and windows outside them are unchecked.
+  (seeds 0, 2, 3, 4 and 5), and windows outside them are unchecked. Release
+  1.2 added seed 1 on all four layouts.
 * Two mutants survive in both revisions. Mutant 25 holds a lane reset at 1 in
   the feeder's clock-gate enable, which only keeps the gate open. Mutant 109
   holds ``item_gate`` at 1 in the classifier, so it would take the next

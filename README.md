@@ -53,7 +53,7 @@ typical-only views, so timing, power and drop figures are estimates.
 | Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW | release_5 |
 | Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 | release_5 |
 | Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside | release_5 |
-| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in five draws, LVS clean | release_5 |
+| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in six draws, LVS clean | release_5 |
 | Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% | release_5 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_5 |
 | ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_5 |
@@ -88,9 +88,9 @@ Open, and listed here because no check fails on them:
   3.1 mW, above the requirements' 2 mW assumption, and the drop is met with
   that figure.
 - Sign-off's DRC deck runs on a sample of the die's windows of 10 um (a
-  fifth of them in each run). Four more draws of each of the four layouts
-  (seeds 2 to 5, `make drc-seeds`) passed as well. Windows outside the five
-  draws are unchecked, and seed 1 was never drawn (runs/release.rst). No
+  fifth of them in each run). Five more draws of each of the four layouts
+  (seeds 1 to 5, `make drc-seeds`) passed as well. Draws may overlap, and
+  windows outside the six draws are unchecked (runs/release.rst). No
   current-density limit was judged, because the kit has none.
 - Hold is met at the fast corner by +11.6 ps (revision A), +9.3 ps
   (revision B) and +11.2 ps (speed grade), with no margin kept for a level

@@ -44,3 +44,4 @@ lp_4,40208ef+worktree,routed (sign-off power slack clocks electrical),34.5,0.0,1
 lp_record,8094c9a,routed (clean signoff --record),34.5,0.0,11.4,2,0,19799,64988,low-power variant: SIGNOFF PASS (27 checks); 66.2 mW; drop 0.43% VDD 0.72% VSS; DRC seeds 2 to 5 passed; record in low_power.rst
 release_4,f901a5d,routed (release 1.2),,,,,0,,,make signoff SIGNOFF_FLAGS=--release on a fresh clone: SIGNOFF PASS for all four configurations; the machine stopped during the own checks so the run did not end; record in release.rst
 release_5,b9d6f43,routed (release 1.2),,,,,0,,,make signoff SIGNOFF_FLAGS=--release on a fresh clone: SIGNOFF PASS revision A (28 checks) revision B (29) speed grade (28) low-power variant (28); every recorded figure equal; own checks passed; exit 0 after 130 minutes; memory peak 37013 MB; variant DRC seeds 2 to 5 passed; record in release.rst
+drc_seed1,b9d6f43,routed (sign-off DRC seed 1),,,,,0,,,sign-off DRC with --seed 1 on all four layouts of release_5 build: each PASS with 0 violations on 75 of 374 windows; record in release.rst

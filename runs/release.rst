@@ -113,8 +113,8 @@ Four more DRC draws of the variant's layout ran on release_5's build after
 its sign-off runs, beside its own checks (``make drc-seeds
 CONFIG=signoff/stonewall_epe_low_power.toml DRC_JOBS=3``): seeds 2 to 5
 each passed with 0 violations on 75 of 374 windows, in 978, 1,006, 973 and
-990 s. Run lp_record's build had passed the same four draws on the same
-layout.
+990 s. Run lp_record's build, laid out from the same layout files with
+equal recorded figures, had passed the same four draws.
 
 Seed 1, which no earlier run drew, then ran on all four layouts of
 release_5's build, side by side with ``DRC_JOBS=2`` while CI ran on the same

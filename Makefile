@@ -94,4 +94,4 @@ include flow/flow.mk
 include low_power/low_power.mk
 include flow/grade_1200/grade.mk
 
-ci: model-test cases-check configs-check memory-hold-compare-test eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks
+ci: model-test cases-check configs-check memory-hold-compare-test low-power-source-tree-test eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks

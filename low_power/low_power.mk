@@ -11,13 +11,21 @@ LOW_POWER_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 low-power-src: $(LOW_POWER_STAMP)
 
 # Copy the frozen RTL and apply the variant's patch. A patch that needs
-# fuzz or finds a hunk already applied fails the target.
-$(LOW_POWER_STAMP): $(LOW_POWER_INPUTS)
+# fuzz or finds a hunk already applied fails the target, and so does a
+# patched tree that holds a file neither in rtl/ nor named in the variant's
+# file list (a backup or reject file).
+$(LOW_POWER_STAMP): $(LOW_POWER_INPUTS) scripts/check_source_tree.py low_power/design.json
 	rm -rf $(LOW_POWER_SRC) $@
 	mkdir -p $(LOW_POWER_SRC)
 	cp -r rtl $(LOW_POWER_SRC)/
 	patch -p1 --no-backup-if-mismatch --forward --fuzz=0 -d $(LOW_POWER_SRC) < low_power/rtl.patch
+	$(PYTHON) scripts/check_source_tree.py $(LOW_POWER_SRC) low_power/design.json
 	touch $@
+
+# The source-tree check on a bad input: a backup file in a copy of the tree
+.PHONY: low-power-source-tree-test
+low-power-source-tree-test: $(LOW_POWER_STAMP)
+	TEST_DIR=$(LOW_POWER_BUILD)/source_tree_bad tests/low_power/source_tree_bad_input.sh
 
 # The locked testbench on the variant's RTL, with the strong clock gate's model
 low-power-bench: $(LOW_POWER_STAMP)

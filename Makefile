@@ -92,6 +92,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 include low_power/low_power.mk
+include compact/compact.mk
 include flow/grade_1200/grade.mk
 
 ci: model-test cases-check configs-check memory-hold-compare-test low-power-source-tree-test eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks

@@ -75,8 +75,13 @@ $(STAMPS)/views.sum: $(RESULTS)/6_final.gds
 
 synth: $(NETLIST)
 
+# A variant may edit the synthesized netlist in place (SYNTH_POST), with
+# its own inputs among GRADE_SYNTH.
+SYNTH_POST ?=
+
 $(NETLIST): $(STAMPS)/synth.sum
 	SYNTH_DIR=$(SYNTH_BUILD) SYNTH_FILES="$(DESIGN_FILES)" $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+	$(SYNTH_POST)
 	@cat $(SYNTH_BUILD)/cell_counts.txt
 
 floorplan: $(RESULTS)/2_floorplan.odb

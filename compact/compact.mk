@@ -1,0 +1,43 @@
+# Compact derivative: the low-power variant's function in a die of its own
+
+COMPACT_FLOW     ?= build/flow_compact
+COMPACT_SYNTH    ?= build/synth_compact
+COMPACT_RESULTS  := $(COMPACT_FLOW)/results/asap7/stonewall_epe/base
+COMPACT_VIEWS    := build/views/compact
+COMPACT_INVERTED := compact/inverted_registers.txt
+
+# Each target runs the revision A flow's target of the same stage with the
+# derivative's sources, settings and folders.
+COMPACT = $(MAKE) --no-print-directory DESIGN_JSON=low_power/design.json \
+          FLOW_BUILD=$(COMPACT_FLOW) SYNTH_BUILD=$(COMPACT_SYNTH) \
+          COMPACT_SYNTH=$(COMPACT_SYNTH) SYNTH_EXTRA_TCL=tools/low_power_synth.tcl \
+          SYNTH_POST="sh compact/synth_post.sh $(COMPACT_SYNTH) $(COMPACT_INVERTED)" \
+          GRADE_SYNTH="tools/low_power_synth.tcl $(COMPACT_INVERTED) compact/synth_post.sh scripts/invert_registers.py scripts/netlist.py scripts/area_by_cause.py" \
+          FLOW_CONFIG=flow/compact/config.mk VIEWS=$(COMPACT_VIEWS) \
+          PLACE_PICTURE=doc/images/placed_compact.png ROUTED_PICTURE=doc/images/routed_compact.png \
+          GRADE_FLOOR="flow/compact/config.mk flow/compact/pins.tcl flow/compact/floorplan.tcl flow/low_power/scan_swap.tcl" \
+          GRADE_PLACE="flow/compact/post_place.tcl" \
+          GRADE_CTS="flow/low_power/cts.tcl flow/low_power/post_cts.tcl"
+
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-global-route compact compact-views
+
+compact-synth: $(LOW_POWER_STAMP)
+	$(COMPACT) synth
+
+compact-floorplan: $(LOW_POWER_STAMP)
+	$(COMPACT) floorplan
+
+compact-place: $(LOW_POWER_STAMP)
+	$(COMPACT) place
+
+compact-cts: $(LOW_POWER_STAMP)
+	$(COMPACT) cts
+
+compact-global-route: $(LOW_POWER_STAMP)
+	$(COMPACT) global-route
+
+compact: $(LOW_POWER_STAMP)
+	$(COMPACT) final
+
+compact-views: $(LOW_POWER_STAMP)
+	$(COMPACT) views routed-picture

@@ -1,0 +1,29 @@
+# Compact derivative: layout settings
+
+# Revision A's settings are the base, and with them its rule for the die:
+# CORE_UTILIZATION 52, the core 1.3 times as wide as tall, a 2 um margin.
+# The die follows from the derivative's own cells. The lines below
+# override the rest.
+include $(PROJECT)/flow/config.mk
+
+COMPACT_SYNTH ?= build/synth_compact
+export SYNTH_NETLIST_FILES = $(PROJECT)/$(COMPACT_SYNTH)/stonewall_epe.v
+
+# pins in bit order on the free stretches of their edges
+export FOOTPRINT_TCL = $(PROJECT)/flow/compact/pins.tcl
+
+# revision A's bands and banks, derived from the core, with soft placement
+# blockages over the bank channels' mouths
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/compact/floorplan.tcl
+
+# the low-power variant's clock gates join scan_en
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/low_power/scan_swap.tcl
+
+# spare cells to their places, then the scan chains and the placement report
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/compact/post_place.tcl
+
+# the low-power variant's tree steps: each macro clock gate on its macro pin
+export PRE_CTS_TCL  = $(PROJECT)/flow/low_power/cts.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/low_power/post_cts.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+                  -max_slew 60 -max_skew 30

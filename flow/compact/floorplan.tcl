@@ -1,0 +1,41 @@
+# Compact derivative: macro placement, keep-out and channel mouths
+
+# Revision A's floorplan script places every bank, line buffer, queue and
+# FIFO from the core's size and finds them by query.
+source $::env(PROJECT)/flow/floorplan.tcl
+
+# Soft placement blockages over the mouth of each bank channel, where the
+# twelve banks' buses leave their channel for the centre band. Revision A
+# left one track of global-route overflow on M4 at the middle south mouth.
+# Each covers the channel's width and reaches mouth_depth into the centre
+# band and mouth_depth back into the channel. The global placer keeps
+# cells out of them and legalization may still use them.
+set mouth_depth 4.0
+set mouths {}
+foreach inst [$macro_block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    # the west bank of each pair is mirrored; its channel lies east of it
+    if {[$inst getOrient] ne "MY"} continue
+    set box [$inst getBBox]
+    set x0 [$box xMax]
+    set x1 [expr {$x0 + round($channel * $macro_dbu)}]
+    if {[$box yMin] <= [$core_box yMin]} {
+        set edge [$box yMax]
+        set y0 [expr {$edge - round($mouth_depth * $macro_dbu)}]
+        set y1 [expr {$edge + round($mouth_depth * $macro_dbu)}]
+        set side south
+    } else {
+        set edge [$box yMin]
+        set y0 [expr {$edge - round($mouth_depth * $macro_dbu)}]
+        set y1 [expr {$edge + round($mouth_depth * $macro_dbu)}]
+        set side north
+    }
+    set blockage [odb::dbBlockage_create $macro_block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    lappend mouths [format "%s (%.2f %.2f) (%.2f %.2f)" $side [expr {double($x0) / $macro_dbu}] \
+        [expr {double($y0) / $macro_dbu}] [expr {double($x1) / $macro_dbu}] [expr {double($y1) / $macro_dbu}]]
+}
+if {[llength $mouths] != 6} {
+    error "floorplan: found [llength $mouths] bank channel mouths, expected 6"
+}
+foreach mouth $mouths { puts "floorplan: soft blockage over the $mouth channel mouth" }

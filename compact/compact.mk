@@ -41,3 +41,9 @@ compact: $(LOW_POWER_STAMP)
 
 compact-views: $(LOW_POWER_STAMP)
 	$(COMPACT) views routed-picture
+
+# The placed netlist against the variant's RTL, registers stored inverted
+# and all
+.PHONY: compact-equivalence
+compact-equivalence: $(LOW_POWER_STAMP)
+	$(COMPACT) equivalence EQUIV_DB=$(COMPACT_RESULTS)/3_3_place_gp.odb EQUIV_DIR=build/equivalence_compact

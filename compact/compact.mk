@@ -47,3 +47,15 @@ compact-views: $(LOW_POWER_STAMP)
 .PHONY: compact-equivalence
 compact-equivalence: $(LOW_POWER_STAMP)
 	$(COMPACT) equivalence EQUIV_DB=$(COMPACT_RESULTS)/3_3_place_gp.odb EQUIV_DIR=build/equivalence_compact
+
+# The reset X check on the variant's RTL and the derivative's netlist, whose
+# listed registers start from the complement of their reset value, and the
+# scan shift through every chain. COMPACT_SCAN_DEF picks the layout: the
+# final one by default, the placed one for a trial.
+COMPACT_SCAN_DEF ?= $(COMPACT_RESULTS)/6_final.def
+.PHONY: checks-compact
+checks-compact: $(LOW_POWER_STAMP)
+	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck --netlist $(COMPACT_SYNTH)/stonewall_epe.v --rtl "$(LOW_POWER_FILES)" \
+	    --build build/checks/xcheck_compact
+	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
+	    scripts/scan_shift --def $(COMPACT_SCAN_DEF) --build build/checks/scan_compact

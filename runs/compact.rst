@@ -1,0 +1,296 @@
+Compact derivative
+==================
+
+The compact derivative lays out the low-power variant's function once more,
+for the chip's next spin, in a die of its own. The die follows from the
+cells by revision A's rule: 52% utilization at the start, a core 1.3 times
+as wide as tall and a 2 um margin. Its limits are the variant's, with the
+die at most 34,300 um2 and at most 70 mW on the sign-off workload
+(signoff/stonewall_epe_compact.limits.toml). The RTL is revision A's frozen
+RTL with low_power/rtl.patch, unchanged. The flow is revision A's with the
+variant's synthesis and tree steps and the settings in flow/compact. Every
+power, timing and drop figure rests on the macros' typical-only views and is
+an estimate.
+
+This page first gives the evidence and the plan, committed before the first
+clock tree or routing run of the derivative. Two runs came before it: the
+rebuild of the variant (lp_rebuild, the same netlist and layout as
+lp_record, for the hold slack below) and a trial placement of the first
+inverted netlist (compact_trial), which the plan asks for before the die is
+fixed. Each later run's record cites this plan.
+
+Evidence
+--------
+
+Start area by cause
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/area_by_cause.py`` sorts the variant's synthesized netlist (run
+lp_rebuild, equal to lp_record's) by cause, with cell sizes from the kit's
+LEF. Every register is a flip-flop with only an inverted output
+(DFFHQNx1 at synthesis, a scan flop of the same output after the floorplan),
+so a register read true gets an inverter.
+
+.. list-table:: The low-power variant's start area
+   :header-rows: 1
+
+   * - Cause
+     - Cells
+     - Area, um2
+   * - Flip-flops
+     - 15,317
+     - 4,467.2
+   * - Inverters on flip-flop outputs, to flip-flops only
+     - 4,127
+     - 180.5
+   * - Inverters on flip-flop outputs, to macro pins
+     - 1,153
+     - 50.4
+   * - Inverters on flip-flop outputs, to ports
+     - 13
+     - 0.7
+   * - Inverters on flip-flop outputs, to other logic
+     - 4,430
+     - 195.4
+   * - Other inverters
+     - 2,717
+     - 121.1
+   * - Clock gates (512 ICGx4 of synthesis, 12 of the RTL, 20 macro gates)
+     - 544
+     - 173.9
+   * - Buffers
+     - 78
+     - 14.3
+   * - Ties
+     - 2
+     - 0.1
+   * - Other logic
+     - 21,132
+     - 2,675.4
+   * - Standard cells
+     - 49,513
+     - 7,879.0
+   * - Macros (twelve 256x64 banks, four register files)
+     - 16
+     - 9,324.9
+   * - All
+     - 49,529
+     - 17,203.9
+
+Of the 9,723 inverters on flip-flop outputs, 6,500 are their flip-flop's
+only load (4,050 to flip-flops only, 1,149 to macro pins, 1,301 to other
+logic); the other 3,223 sit beside logic that reads the flip-flop's output
+directly. Of the 6,500, 3,752 flip-flops also take their data from an
+inverter that serves them alone. Storing such a register's complement takes
+both inverters out (0.087 um2). Of the other logic, 3,242 AO32 and 1,439
+OAI22 gates drive flip-flop data pins alone: the hold and reset terms of
+registers with an enable that no clock gate took.
+
+Hold slack of the candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/register_hold_slack.tcl`` reads the variant's routed layout (run
+lp_rebuild) with its extracted parasitics at FF, one corner in the session
+and scan held off, and gives each register the worst hold slack of the paths
+into its data pin and of the paths through its functional loads. For the
+3,752 candidates both sit mostly between 20 and 30 ps:
+
+.. list-table:: Hold slack at FF of the 3,752 candidates, in 5 ps bins
+   :header-rows: 1
+
+   * - Slack, ps
+     - 10
+     - 15
+     - 20
+     - 25
+     - 30
+     - 35
+     - 40 and more
+   * - Into the data pin
+     - 4
+     - 58
+     - 1,045
+     - 1,832
+     - 566
+     - 79
+     - 154 (14 untimed)
+   * - Through the output's loads
+     - 0
+     - 81
+     - 1,397
+     - 1,762
+     - 335
+     - 67
+     - 110
+
+Hold repair stopped at its 20 ps margin on most of them, and an inverter
+takes 4 to 9 ps at FF there (median 7 ps at the data pin). The rule of the
+plan, more hold slack than the repair margin plus one inverter's delay on
+both sides (DR-22), leaves 173 registers (346 inverters, 15.1 um2). The
+plan's 5,500 inverters are not there to take without adding hold buffers.
+
+Die arithmetic
+~~~~~~~~~~~~~~
+
+With the 173 registers inverted, the floorplan counts 17,134 um2 of design
+area (the flow's figure, 55 um2 below the LEF sum) and makes a core of
+207.20 x 159.03 um (32,951 um2, 52.0%) and a die of 211.296 x 163.458 um,
+34,538 um2 (trial run compact_trial). Each um2 of cells moves the die by
+about 1.95 um2. The goal of 34,300 um2 needs a core of about 206.2 x
+158.6 um and a design area of about 17,013 um2. The spare cells (about 70
+um2) count in the 52%, so about 190 um2 must be given back against this
+trial, 120 um2 without the spares.
+
+.. list-table:: Expected change of the design area and the die
+   :header-rows: 1
+
+   * - Step
+     - Design area, um2
+     - Die, um2
+   * - Variant's netlist (floorplan figure, before inversion)
+     - about 17,149
+     - about 34,570
+   * - Registers stored inverted under DR-22 (173)
+     - -15
+     - -30
+   * - Spare cells (about 1.2% of cells)
+     - +70
+     - +135
+   * - Further recovery needed for 34,300 um2
+     - -190
+     - -370
+
+Three further attempts are planned for the rest, each judged at the
+floorplan, where the die is known: the inversion extended to registers
+whose output keeps an inverter for other readers (the data inverter alone
+goes) and to the measured inverter delays in place of a 10 ps floor; then
+the other area that the netlist shows by cause. If they miss, the best
+stands and the miss is listed with its figure.
+
+Floorplan
+~~~~~~~~~
+
+Revision A's floorplan script places every macro from the core size
+(flow/floorplan.tcl); flow/compact/floorplan.tcl adds the mouths. On the
+trial core of 207.20 x 159.03 um:
+
+* North band: two seed pairs and distance bank 0, 42 um deep, flush with
+  the north edge, from x = 32.44 to 174.76 um; the trapezoid FIFO at the
+  north edge west of them (x = 12.36 um).
+* South band: distance banks 1 to 3, flush with the south edge, from
+  x = 32.44 um, east of the monitor's keep-out (17.05 x 17.16 um from the die
+  corner).
+* Centre band: 75.03 um tall (revision A 79.0 um). The line buffers stand on
+  its west edge, the contour queue at 0.66 of the core's width.
+* Bank channels: 14.0 um between the two banks of each pair, six in all.
+  The twelve banks' buses (138 M4 pins a bank) leave them at the mouths, at
+  y = 42.0 um (south) and y = 117.03 um (north).
+* Soft placement blockages over each mouth, 14 um wide, 4 um into the
+  channel and 4 um into the centre band (DR-21). A trial global route with
+  no overflow, and the spare M4 capacity at each mouth stated here, freezes
+  the floorplan. If it overflows, the channels widen from the free ends of
+  the bands, the middle south one first.
+
+Pins
+~~~~
+
+Every bus in bit order along its edge, grouped by interface and placed
+opposite the unit that takes it, on the free stretch of its edge beside
+the macros and never above a bank (DR-20). Revision A's edges stay: pixels
+on the west, trapezoids and the register port on the north (the trapezoids
+beside the FIFO west of the bank band, the register port east of it, a
+pitch of about 0.29 um from its span), results on the east, ``core_clk``
+and ``core_rst_n`` on the south through the middle channel, scan pins as
+revision A places them. A script writes the pin table from the port list;
+the target script checks the order and each functional input's distance to
+its capturing register (about 20 um).
+
+Spare cells
+~~~~~~~~~~~
+
+About 1.2% of the cells (about 600 cells, about 70 um2), added to the
+synthesized netlist so that the 52% counts them, and moved to their places
+after global placement, before the scan chains are stitched. Inputs go to
+tie cells and outputs stay open; gates are dont_touch; flops are scan flops
+on ``core_clk`` or ``axil_clk``, left free for the tree builder and
+stitched into the chains.
+
+* The label guard's cluster between the EPE unit's window register and the
+  interpolator's first-stage inputs: at least twice revision B's added cells
+  by type, one drive step above revision B's and at its threshold voltage
+  (DR-24), and four ``core_clk`` flops; two ``axil_clk`` flops beside the
+  control register.
+* Islands at a pitch of about 25 um over the core outside the macros and the
+  keep-out: two-input NAND and NOR, inverters, buffers of two strengths,
+  AOI22, OAI22, XOR2, AO22 with an inverter as the multiplexer (the kit's
+  multiplexers are barred) and one scan flop.
+
+A script assigns revision B's added cells to the nearest spares of their
+type and reports each guard path's estimated delay at SS against its
+slack in revision B.
+
+Clock tree
+~~~~~~~~~~
+
+``scripts/clock_branches.tcl`` on the variant's routed layout (lp_rebuild,
+extracted at SS, one corner in the session) groups the ``core_clk`` sinks by
+the gates above them:
+
+.. list-table:: ``core_clk`` arrivals at SS in the variant's layout
+   :header-rows: 1
+
+   * - Branch
+     - Sinks
+     - Mean, ps
+     - Range, ps
+     - Buffers above
+   * - Registers on free branches
+     - 3,902
+     - 386.6
+     - 377.9 to 421.8
+     - 7.0
+   * - Registers behind a synthesis clock gate
+     - 6,435
+     - 384.8
+     - 372.4 to 411.0
+     - 6.0
+   * - Registers behind an RTL clock gate
+     - 3,529
+     - 386.0
+     - 380.2 to 393.6
+     - 5.7
+   * - Registers behind both
+     - 1,172
+     - 384.1
+     - 370.9 to 402.8
+     - 4.3
+   * - Macro clock pins behind their gates
+     - 19
+     - 410.0
+     - 394.9 to 420.9
+     - 6.0
+
+The groups' means lie within 2.5 ps of each other: the tree builder balanced
+gated against free branches on the mean. The skew is in the tails. Late:
+102 registers of ``u_rasterizer.u_counts`` on free branches seven buffers
+deep (up to 421.8 ps) and 96 transform lane registers behind both gates
+(about 402 ps). Early: 19 Sobel registers behind both gates with four
+buffers (370.9 ps). The tree was built with a skew limit of 30 ps that
+included its reserve for routing and let skew be spent on data paths; the
+routed tree then spread by 46.1 ps (target script), and hold repair paid for
+the short paths between early and late leaves with 11,564 buffers.
+
+The derivative's tree: a skew limit of 15 ps and no skew spent on data
+paths, so that every leaf is held to the mean; the macro clock gates as in
+the variant; then the tails are read again by branch. The aim is at most 25
+ps of ``core_clk`` skew at SS, a bounded skew at FF, at most 6,794 hold
+buffers, and each macro clock pin within about 10 ps of its request
+registers at SS and FF.
+
+Sizes and timing
+~~~~~~~~~~~~~~~~
+
+A down-sizing pass after repair that keeps setup, hold and the 20 ps hold
+margin; SLVT at most 28% of cells. Timing at SS and FF as the variant's,
+power at most 70 mW, the chamfer loop's worst path, and the label guard's
+provisions recorded.

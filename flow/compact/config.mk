@@ -22,8 +22,6 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/low_power/scan_swap.tcl
 # spare cells to their places, then the scan chains and the placement report
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/compact/post_place.tcl
 
-# the low-power variant's tree steps: each macro clock gate on its macro pin
-export PRE_CTS_TCL  = $(PROJECT)/flow/low_power/cts.tcl
-export POST_CTS_TCL = $(PROJECT)/flow/low_power/post_cts.tcl
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-                  -max_slew 60 -max_skew 30
+# Tree settings live in a file of their own, so that a change there
+# restarts the flow at the tree.
+include $(PROJECT)/flow/compact/cts.mk

@@ -17,7 +17,7 @@ COMPACT = $(MAKE) --no-print-directory DESIGN_JSON=low_power/design.json \
           PLACE_PICTURE=doc/images/placed_compact.png ROUTED_PICTURE=doc/images/routed_compact.png \
           GRADE_FLOOR="flow/compact/config.mk flow/compact/pins.tcl flow/compact/floorplan.tcl flow/low_power/scan_swap.tcl" \
           GRADE_PLACE="flow/compact/post_place.tcl" \
-          GRADE_CTS="flow/compact/cts.mk flow/low_power/cts.tcl flow/low_power/post_cts.tcl"
+          GRADE_CTS="flow/compact/cts.mk flow/compact/post_cts.tcl flow/compact/scan_restitch.tcl flow/low_power/cts.tcl flow/low_power/post_cts.tcl"
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-global-route compact compact-views
 

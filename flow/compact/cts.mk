@@ -1,8 +1,9 @@
 # Compact derivative: clock tree settings
 
-# The low-power variant's tree steps: each macro clock gate on its macro pin.
+# The low-power variant's tree steps: each macro clock gate on its macro
+# pin. After the tree the scan chains are stitched again in leaf order.
 export PRE_CTS_TCL  = $(PROJECT)/flow/low_power/cts.tcl
-export POST_CTS_TCL = $(PROJECT)/flow/low_power/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/compact/post_cts.tcl
 
 # Hold every leaf to the tree's mean: a 15 ps limit that includes the
 # reserve for routing, and no skew spent on data paths. With 30 ps and

@@ -39,3 +39,4 @@ if {[llength $mouths] != 6} {
     error "floorplan: found [llength $mouths] bank channel mouths, expected 6"
 }
 foreach mouth $mouths { puts "floorplan: soft blockage over the $mouth channel mouth" }
+source $::env(PROJECT)/flow/compact/pins.tcl

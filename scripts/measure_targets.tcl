@@ -2,9 +2,14 @@
 
 set def_file $::env(FINAL_DEF)
 set netlist_file $::env(SYNTH_NETLIST)
-set spef_dir $::env(SPEF_DIR)
+# A placed layout is measured before its clock trees and extraction, so
+# the items on them wait for the final layout.
+set stage [expr {[info exists ::env(MEASURE_STAGE)] ? $::env(MEASURE_STAGE) : "final"}]
+if {$stage ni {final placed}} { error "measure: unknown stage $stage" }
+set spef_dir [expr {$stage eq "final" ? $::env(SPEF_DIR) : ""}]
 set sdc_file [expr {[info exists ::env(MEASURE_SDC)] ? $::env(MEASURE_SDC) : "constraints/func.sdc"}]
 set reference_def [expr {[info exists ::env(REFERENCE_DEF)] ? $::env(REFERENCE_DEF) : ""}]
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : ""}]
 set failures 0
 
 proc verdict {name ok detail} {
@@ -13,8 +18,20 @@ proc verdict {name ok detail} {
     if {!$ok} { incr failures }
 }
 
-set inputs [list $def_file $netlist_file $sdc_file $spef_dir/stonewall_epe_slow.spef $spef_dir/stonewall_epe_fast.spef]
+proc finish {} {
+    global failures
+    if {$failures} {
+        puts "measure: $failures targets missed"
+        exit 1
+    }
+    puts "measure: all targets met"
+    exit 0
+}
+
+set inputs [list $def_file $netlist_file $sdc_file]
+if {$stage eq "final"} { lappend inputs $spef_dir/stonewall_epe_slow.spef $spef_dir/stonewall_epe_fast.spef }
 if {$reference_def ne ""} { lappend inputs $reference_def }
+if {$pin_table ne ""} { lappend inputs $pin_table }
 foreach file $inputs {
     if {![file readable $file]} { error "measure: $file is missing" }
 }
@@ -354,6 +371,202 @@ set epe_density [expr {100.0 * $epe_cell_area / (double($x1 - $x0) * ($y1 - $y0)
 verdict epe_density [expr {$epe_density <= 60.0}] [format "%.1f%% in %.1f x %.1f um around %d cells of u_epe (at most 60%%)" \
     $epe_density [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] $epe_count]
 
+# The pin table's items: each edge's pins in the table's order, and each
+# functional input captured near its pin
+if {$pin_table ne ""} {
+    set table_rows {}
+    set table_channel [open $pin_table]
+    while {[gets $table_channel line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[llength $line] != 6 || [lindex $line 0] ni {north east south west} || ![string is integer -strict [lindex $line 1]]} {
+            error "measure: can't read the pin table line '$line' in $pin_table"
+        }
+        lappend table_rows $line
+    }
+    close $table_channel
+    if {![llength $table_rows]} { error "measure: no pins in $pin_table" }
+    puts [format "info  %-22s %s, %d pins" pin_table $pin_table [llength $table_rows]]
+
+    # The table itself: places 1, 2, 3 on each edge, and within a group each
+    # bus from its lowest bit upwards, one bit at a time. A stream's
+    # handshake may stand between two bits.
+    set table_faults {}
+    set last_bit [dict create]
+    set table_order [dict create north {} east {} south {} west {}]
+    foreach row $table_rows {
+        lassign $row side place group use direction name
+        dict lappend table_order $side $name
+        if {$place != [llength [dict get $table_order $side]]} {
+            lappend table_faults "$name is place $place on the $side edge, expected [llength [dict get $table_order $side]]"
+        }
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+            if {[dict exists $last_bit $group $bus]} {
+                lassign [dict get $last_bit $group $bus] last_side last_place last
+                if {$last_side ne $side || $place <= $last_place || $bit != $last + 1} {
+                    lappend table_faults "$name follows $bus\[$last\] out of bit order"
+                }
+            }
+            dict set last_bit $group $bus [list $side $place $bit]
+        }
+    }
+
+    # the layout's signal pins on each edge, west to east and south to north
+    set layout_order [dict create north {} east {} south {} west {}]
+    set pin_centres [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        set bpins [$bterm getBPins]
+        if {[llength $bpins] != 1 || ![llength [[lindex $bpins 0] getBoxes]]} {
+            lappend table_faults "[$bterm getName] has [llength $bpins] placed pins"
+            continue
+        }
+        set box [[lindex $bpins 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict set pin_centres [$bterm getName] [list $x $y]
+        if {[$box yMax] >= [$die yMax]} {
+            dict lappend layout_order north [list $x [$bterm getName]]
+        } elseif {[$box xMax] >= [$die xMax]} {
+            dict lappend layout_order east [list $y [$bterm getName]]
+        } elseif {[$box yMin] <= [$die yMin]} {
+            dict lappend layout_order south [list $x [$bterm getName]]
+        } elseif {[$box xMin] <= [$die xMin]} {
+            dict lappend layout_order west [list $y [$bterm getName]]
+        } else {
+            lappend table_faults "[$bterm getName] is off the die edge"
+        }
+    }
+    set order_counts {}
+    foreach side {north east south west} {
+        set pins [lsort -integer -index 0 [dict get $layout_order $side]]
+        for {set index 1} {$index < [llength $pins]} {incr index} {
+            if {[lindex $pins $index 0] == [lindex $pins [expr {$index - 1}] 0]} {
+                lappend table_faults "[lindex $pins $index 1] shares its place with [lindex $pins [expr {$index - 1}] 1]"
+            }
+        }
+        set layout_names [lmap pin $pins { lindex $pin 1 }]
+        set table_names [dict get $table_order $side]
+        lappend order_counts "$side [llength $layout_names]"
+        if {$layout_names eq $table_names} continue
+        for {set index 0} {[lindex $layout_names $index] eq [lindex $table_names $index]} {incr index} {}
+        set layout_name [lindex $layout_names $index]
+        set table_name [lindex $table_names $index]
+        lappend table_faults [format "%s edge differs from place %d: %s, table %s" $side [expr {$index + 1}] \
+            [expr {$layout_name eq "" ? "no pin" : $layout_name}] [expr {$table_name eq "" ? "no pin" : $table_name}]]
+    }
+    set order_detail "[dict size $pin_centres] signal pins ([join $order_counts {, }])"
+    if {[llength $table_faults]} {
+        append order_detail ": [join [lrange $table_faults 0 2] {, }]"
+    } else {
+        append order_detail " in the table's order, each bus in bit order"
+    }
+    verdict pin_table_order [expr {![llength $table_faults]}] $order_detail
+
+    # A functional input is captured by the registers, clock gates and
+    # macros that it reaches through combinational cells in functional mode.
+    # The test controls are held at 0 for the search, so that the scan
+    # bypass of each reset synchronizer does not count. An input's distance
+    # is the Manhattan distance from its pin's centre to the farthest of
+    # these capture pins.
+    set capture_bound 20.0
+    set register_masters [dict create]
+    foreach register [all_registers] { dict set register_masters [get_property $register ref_name] 1 }
+    if {![dict size $register_masters]} { error "measure: no registers found in $def_file" }
+    set test_controls [get_ports {scan_en scan_mode}]
+    if {[llength $test_controls] != 2} { error "measure: scan_en or scan_mode missing from $def_file" }
+    set_case_analysis 0 $test_controls
+    proc capture_pins {net_name} {
+        set captures {}
+        set queue [get_nets -quiet $net_name]
+        if {[llength $queue] != 1} { error "measure: no single net $net_name in the timing graph" }
+        set seen [dict create [get_full_name $queue] 1]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[[sta::sta_to_db_inst $cell] getMaster] eq "NULL"} { error "measure: no master for [get_full_name $cell]" }
+                if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [dict exists $::register_masters [get_property $cell ref_name]]} {
+                    lappend captures [sta::sta_to_db_pin $pin]
+                    continue
+                }
+                foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                    set passes 0
+                    foreach edge [join [get_timing_edges -from $pin -to $output]] {
+                        if {![$edge is_disabled_constant]} { set passes 1; break }
+                    }
+                    if {!$passes} continue
+                    set next [get_nets -quiet -of_objects $output]
+                    if {$next eq "" || [dict exists $seen [get_full_name $next]]} continue
+                    dict set seen [get_full_name $next] 1
+                    lappend queue $next
+                }
+            }
+        }
+        return $captures
+    }
+    set far {}
+    set unreached {}
+    set unused {}
+    set worst_by_group [dict create]
+    set group_inputs [dict create]
+    set group_far [dict create]
+    set measured 0
+    foreach row $table_rows {
+        lassign $row side place group use direction name
+        if {$use ne "function" || $direction ne "input"} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || ![dict exists $pin_centres $name]} { lappend unreached "$name not placed"; continue }
+        lassign [dict get $pin_centres $name] pin_x pin_y
+        if {![llength [[$bterm getNet] getITerms]]} { lappend unused $name; continue }
+        set captures [capture_pins [[$bterm getNet] getName]]
+        if {![llength $captures]} { lappend unreached "$name reaches no register"; continue }
+        set worst ""
+        foreach iterm $captures {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { error "measure: no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$worst eq "" || $distance > [lindex $worst 0]} {
+                set worst [list $distance "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [llength $captures]]
+            }
+        }
+        incr measured
+        lassign $worst distance capture count
+        dict incr group_inputs $group
+        dict incr group_far $group 0
+        if {$distance > $capture_bound} {
+            lappend far [format "%s %.1f um to %s" $name $distance $capture]
+            dict incr group_far $group
+        }
+        if {![dict exists $worst_by_group $group] || $distance > [lindex [dict get $worst_by_group $group] 0]} {
+            dict set worst_by_group $group [list $distance $name $capture $count]
+        }
+    }
+    dict for {group worst} $worst_by_group {
+        lassign $worst distance name capture count
+        puts [format "info  %-22s %d of %d inputs farther than %.0f um, worst %.1f um from %s to %s (of %d capture pins)" \
+            "capture_$group" [dict get $group_far $group] [dict get $group_inputs $group] $capture_bound $distance $name $capture $count]
+    }
+    if {[llength $unused]} {
+        puts [format "info  %-22s %d functional inputs drive no cell: %s" unused_inputs [llength $unused] [join $unused { }]]
+    }
+    set capture_detail [format "%d functional inputs" $measured]
+    if {[llength $unreached]} {
+        append capture_detail ", [llength $unreached] not measured: [join [lrange $unreached 0 2] {, }]"
+    }
+    if {[llength $far]} {
+        append capture_detail ", [llength $far] farther than [format %.0f $capture_bound] um: [join [lrange $far 0 2] {, }]"
+    } else {
+        append capture_detail [format ", every capture within %.0f um" $capture_bound]
+    }
+    verdict capture_distance [expr {$measured > 0 && ![llength $far] && ![llength $unreached]}] $capture_detail
+    unset_case_analysis $test_controls
+}
+
+if {$stage eq "placed"} {
+    puts "info  stage placed: clock trees, chamfer loop and register clock balance are measured on the final layout"
+    finish
+}
+
 # Clock trees on extracted wires: insertion delay is the mean arrival at
 # the registers, skew the spread of their arrivals.
 read_sdc $sdc_file
@@ -393,8 +606,4 @@ foreach corner {slow fast} {
     verdict "axil_balance_$corner" [expr {abs($gap) <= 30.0}] [format "axil_clk %+.1f ps from core_clk (within 30)" $gap]
 }
 
-if {$failures} {
-    puts "measure: $failures targets missed"
-    exit 1
-}
-puts "measure: all targets met"
+finish

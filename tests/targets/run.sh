@@ -60,6 +60,130 @@ fi
 grep "^FAIL" "$work/packed.log"
 echo "targets test: pass, the packed EPE unit was caught"
 
+echo "targets test: adding a bank to a copy of the netlist"
+awk '!done && /^ *fakeram_256x64 [^ ]+ *\(/ { print "  fakeram_256x64 extra_bank ();"; done = 1 } { print }' \
+    "$netlist" > "$work/extra_bank.v"
+if cmp -s "$netlist" "$work/extra_bank.v"; then
+    echo "targets test: no bank instance found in $netlist"
+    exit 1
+fi
+
+# Without a reference the start is held to 52% within a point, and in a
+# reference outline to at most 53%. The layout serves as its own reference.
+for outline in own reference; do
+    if [ "$outline" = own ]; then given=""; bound="52 within a point"; else given="$final"; bound="at most 53"; fi
+    echo "targets test: running the measurement on the extra bank ($outline outline), which must fail"
+    if FINAL_DEF="$final" REFERENCE_DEF="$given" SYNTH_NETLIST="$work/extra_bank.v" SPEF_DIR="$spef_dir" \
+           ${OPENROAD:-openroad} -exit -no_init scripts/measure_targets.tcl > "$work/extra_bank_$outline.log" 2>&1; then
+        echo "targets test: FAIL, the measurement passed a netlist with an extra bank"
+        exit 1
+    fi
+    if ! grep "^FAIL  start_utilization" "$work/extra_bank_$outline.log" | grep -qF "($bound"; then
+        echo "targets test: FAIL, the measurement failed for another reason"
+        tail -5 "$work/extra_bank_$outline.log"
+        exit 1
+    fi
+    grep "^FAIL" "$work/extra_bank_$outline.log"
+    echo "targets test: pass, the extra bank was caught ($bound)"
+done
+
+table=${PIN_TABLE:-}
+if [ -z "$table" ]; then
+    echo "targets test: no PIN_TABLE given, the pin table cases are not run"
+else
+    echo "targets test: exchanging two bits of the first bus in a copy of the pin table"
+    awk '!/^#/ && !done && $6 ~ /\[[0-9]+\]$/ {
+             if (held == "") { held = $0; next }
+             first = held; split(first, a, " "); name = $6; sub(/[^ ]+$/, a[6]); sub(/[^ ]+$/, name, first)
+             print first; done = 1
+         } { print }' "$table" > "$work/swapped_table.txt"
+    if cmp -s "$table" "$work/swapped_table.txt" || [ "$(wc -l < "$table")" != "$(wc -l < "$work/swapped_table.txt")" ]; then
+        echo "targets test: no two bus bits found to exchange in $table"
+        exit 1
+    fi
+    diff "$table" "$work/swapped_table.txt" | grep '^[<>]' || true
+
+    echo "targets test: running the measurement with that table, which must fail"
+    if FINAL_DEF="$final" PIN_TABLE="$work/swapped_table.txt" SYNTH_NETLIST="$netlist" SPEF_DIR="$spef_dir" \
+           ${OPENROAD:-openroad} -exit -no_init scripts/measure_targets.tcl > "$work/swapped_table.log" 2>&1; then
+        echo "targets test: FAIL, the measurement passed a table out of bit order"
+        exit 1
+    fi
+    if ! grep "^FAIL  pin_table_order" "$work/swapped_table.log" | grep -q "out of bit order"; then
+        echo "targets test: FAIL, the measurement failed for another reason"
+        tail -5 "$work/swapped_table.log"
+        exit 1
+    fi
+    grep "^FAIL" "$work/swapped_table.log"
+    echo "targets test: pass, the table out of bit order was caught"
+
+    # the first two pins of the west edge, as the table lists them
+    first=$(awk '!/^#/ && $1 == "west" && $2 == 1 { print $6 }' "$table")
+    second=$(awk '!/^#/ && $1 == "west" && $2 == 2 { print $6 }' "$table")
+    echo "targets test: exchanging the places of $first and $second in the layout"
+    awk -v first="$first" -v second="$second" '
+        FNR == NR && /^PINS / { pins = 1 }
+        FNR == NR && /^END PINS/ { pins = 0 }
+        FNR == NR && pins && /^ *- / { name = $2 }
+        FNR == NR && pins && /(PLACED|FIXED) \( -?[0-9]+ -?[0-9]+ \)/ {
+            for (i = 1; i < NF; i++) if ($i == "PLACED" || $i == "FIXED") place[name] = $(i + 2) " " $(i + 3)
+        }
+        FNR == NR { next }
+        /^PINS / { pins = 1 }
+        /^END PINS/ { pins = 0 }
+        pins && /^ *- / { name = $2 }
+        pins && /(PLACED|FIXED) \( -?[0-9]+ -?[0-9]+ \)/ && (name == first || name == second) {
+            other = name == first ? second : first
+            sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " place[other] " )"); swapped++
+        }
+        { print }
+        END { if (swapped != 2) exit 1 }
+    ' "$final" "$final" > "$work/swapped_pins.def" || { echo "targets test: $first or $second not found in $final"; exit 1; }
+
+    echo "targets test: running the measurement on the swapped pins, which must fail"
+    if FINAL_DEF="$work/swapped_pins.def" SYNTH_NETLIST="$netlist" SPEF_DIR="$spef_dir" \
+           ${OPENROAD:-openroad} -exit -no_init scripts/measure_targets.tcl > "$work/swapped_pins.log" 2>&1; then
+        echo "targets test: FAIL, the measurement passed two swapped pins"
+        exit 1
+    fi
+    if ! grep "^FAIL  pin_table_order" "$work/swapped_pins.log" | grep -qF "west edge differs from place 1: $second, table $first"; then
+        echo "targets test: FAIL, the measurement failed for another reason"
+        tail -5 "$work/swapped_pins.log"
+        exit 1
+    fi
+    grep "^FAIL" "$work/swapped_pins.log"
+    echo "targets test: pass, the swapped pins were caught"
+
+    echo "targets test: moving the pixel input stage to the east edge"
+    awk '/^ *- u_extractor\.u_input\..* \+ (PLACED|FIXED) \( [0-9]+ [0-9]+ \)/ {
+             y = 60000 + (moved % 40) * 270; moved++
+             sub(/\( [0-9]+ [0-9]+ \)/, "( 190000 " y " )")
+         } { print }' "$final" > "$work/far_capture.def"
+    if cmp -s "$final" "$work/far_capture.def"; then
+        echo "targets test: no cell of the pixel input stage found to move"
+        exit 1
+    fi
+
+    echo "targets test: running the measurement, which must fail"
+    if FINAL_DEF="$work/far_capture.def" SYNTH_NETLIST="$netlist" SPEF_DIR="$spef_dir" \
+           ${OPENROAD:-openroad} -exit -no_init scripts/measure_targets.tcl > "$work/far_capture.log" 2>&1; then
+        echo "targets test: FAIL, the measurement passed a far pixel capture"
+        exit 1
+    fi
+    pixel_line=$(grep "^info  capture_pixel " "$work/far_capture.log" || true)
+    far_count=$(echo "$pixel_line" | awk '{ print $3 }')
+    input_count=$(echo "$pixel_line" | awk '{ print $5 }')
+    if ! grep -q "^FAIL  capture_distance" "$work/far_capture.log" || [ -z "$far_count" ] \
+           || [ "$far_count" != "$input_count" ] || [ "$far_count" -eq 0 ]; then
+        echo "targets test: FAIL, the measurement failed for another reason or kept a pixel input near"
+        echo "$pixel_line"
+        tail -5 "$work/far_capture.log"
+        exit 1
+    fi
+    echo "$pixel_line"
+    echo "targets test: pass, the far pixel captures were caught"
+fi
+
 reference=${REFERENCE_DEF:-}
 if [ -z "$reference" ]; then
     echo "targets test: no REFERENCE_DEF given, the reference cases are not run"

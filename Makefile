@@ -46,9 +46,9 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
-# the four sign-off configurations read without error
+# the five sign-off configurations read without error
 configs-check:
-	@set -e; for config in $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(LOW_POWER_CONFIG); do \
+	@set -e; for config in $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(LOW_POWER_CONFIG) $(COMPACT_CONFIG); do \
 	    echo "configs-check: $$config"; $(SIGNOFF) validate $$config; done
 
 # sign-off's function checks, as CI runs them
@@ -66,6 +66,7 @@ signoff-ci:
 ECO_CONFIG    := signoff/stonewall_epe_eco.toml
 GRADE_CONFIG  := signoff/stonewall_epe_1200.toml
 LOW_POWER_CONFIG := signoff/stonewall_epe_low_power.toml
+COMPACT_CONFIG := signoff/stonewall_epe_compact.toml
 SIGNOFF_FLAGS ?=
 signoff: final views routed-picture eco views-eco grade-1200 grade-1200-views low-power low-power-views
 	@mkdir -p $(BUILD)/signoff
@@ -93,6 +94,7 @@ include flow/flow.mk
 -include eco/eco.mk
 include low_power/low_power.mk
 include compact/compact.mk
+include compact/pins.mk
 include flow/grade_1200/grade.mk
 
-ci: model-test cases-check configs-check memory-hold-compare-test low-power-source-tree-test eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks
+ci: model-test cases-check configs-check memory-hold-compare-test low-power-source-tree-test compact-pin-table-check eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks

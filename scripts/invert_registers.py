@@ -28,6 +28,7 @@ apply   NETLIST LIST OUT
 import argparse
 import os
 import re
+import shutil
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -192,7 +193,10 @@ def apply(args):
     editor = Editor(netlist, library)
     names = read_list(args.list)
     if not names:
-        sys.exit(f"invert_registers: {args.list} lists no registers")
+        # an empty list passes the netlist on byte for byte
+        shutil.copyfile(args.netlist, args.out)
+        print(f"invert_registers: {args.list} lists no registers; {args.out} is the netlist as synthesized")
+        return
     failures = []
     for name in names:
         found, reason = editor.candidate(name)

@@ -15,7 +15,7 @@ COMPACT = $(MAKE) --no-print-directory DESIGN_JSON=low_power/design.json \
           GRADE_SYNTH="tools/low_power_synth.tcl $(COMPACT_INVERTED) compact/synth_post.sh scripts/invert_registers.py scripts/netlist.py scripts/area_by_cause.py" \
           FLOW_CONFIG=flow/compact/config.mk VIEWS=$(COMPACT_VIEWS) \
           PLACE_PICTURE=doc/images/placed_compact.png ROUTED_PICTURE=doc/images/routed_compact.png \
-          GRADE_FLOOR="flow/compact/config.mk flow/compact/pins.tcl compact/pin_table.txt flow/compact/floorplan.tcl flow/low_power/scan_swap.tcl" \
+          GRADE_FLOOR="flow/compact/config.mk flow/compact/pins.tcl compact/pin_table.txt flow/compact/floorplan.tcl flow/compact/regions.tcl flow/low_power/scan_swap.tcl" \
           GRADE_PLACE="flow/compact/post_place.tcl" \
           GRADE_CTS="flow/compact/cts.mk flow/compact/post_cts.tcl flow/compact/scan_restitch.tcl flow/low_power/cts.tcl flow/low_power/post_cts.tcl"
 

@@ -40,3 +40,4 @@ if {[llength $mouths] != 6} {
 }
 foreach mouth $mouths { puts "floorplan: soft blockage over the $mouth channel mouth" }
 source $::env(PROJECT)/flow/compact/pins.tcl
+source $::env(PROJECT)/flow/compact/regions.tcl

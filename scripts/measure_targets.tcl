@@ -467,7 +467,10 @@ if {$pin_table ne ""} {
     # The test controls are held at 0 for the search, so that the scan
     # bypass of each reset synchronizer does not count. An input's distance
     # is the Manhattan distance from its pin's centre to the farthest of
-    # these capture pins.
+    # these capture pins. An input counts as captured at the nearest of
+    # them: a handshake, reset or address bit enables registers across its
+    # whole interface, so its farthest capture pin is reported beside it
+    # and not judged.
     set capture_bound 20.0
     set register_masters [dict create]
     foreach register [all_registers] { dict set register_masters [get_property $register ref_name] 1 }
@@ -508,6 +511,7 @@ if {$pin_table ne ""} {
     set unreached {}
     set unused {}
     set worst_by_group [dict create]
+    set spread_by_group [dict create]
     set group_inputs [dict create]
     set group_far [dict create]
     set measured 0
@@ -521,13 +525,15 @@ if {$pin_table ne ""} {
         set captures [capture_pins [[$bterm getNet] getName]]
         if {![llength $captures]} { lappend unreached "$name reaches no register"; continue }
         set worst ""
+        set spread ""
         foreach iterm $captures {
             lassign [$iterm getAvgXY] found x y
             if {!$found} { error "measure: no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            if {$worst eq "" || $distance > [lindex $worst 0]} {
+            if {$worst eq "" || $distance < [lindex $worst 0]} {
                 set worst [list $distance "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [llength $captures]]
             }
+            if {$spread eq "" || $distance > $spread} { set spread $distance }
         }
         incr measured
         lassign $worst distance capture count
@@ -540,11 +546,16 @@ if {$pin_table ne ""} {
         if {![dict exists $worst_by_group $group] || $distance > [lindex [dict get $worst_by_group $group] 0]} {
             dict set worst_by_group $group [list $distance $name $capture $count]
         }
+        if {![dict exists $spread_by_group $group] || $spread > [lindex [dict get $spread_by_group $group] 0]} {
+            dict set spread_by_group $group [list $spread $name]
+        }
     }
     dict for {group worst} $worst_by_group {
         lassign $worst distance name capture count
-        puts [format "info  %-22s %d of %d inputs farther than %.0f um, worst %.1f um from %s to %s (of %d capture pins)" \
-            "capture_$group" [dict get $group_far $group] [dict get $group_inputs $group] $capture_bound $distance $name $capture $count]
+        lassign [dict get $spread_by_group $group] spread spread_name
+        puts [format "info  %-22s %d of %d inputs captured farther than %.0f um, worst %.1f um from %s to %s (nearest of %d capture pins); farthest capture pin %.1f um (%s)" \
+            "capture_$group" [dict get $group_far $group] [dict get $group_inputs $group] $capture_bound $distance $name $capture $count \
+            $spread $spread_name]
     }
     if {[llength $unused]} {
         puts [format "info  %-22s %d functional inputs drive no cell: %s" unused_inputs [llength $unused] [join $unused { }]]

@@ -54,9 +54,16 @@ set depth [expr {round(16.0 * $region_dbu)}]
 make_region register_port [tcl::mathfunc::min {*}$port_x] [expr {[$region_core yMax] - $depth}] \
     [tcl::mathfunc::max {*}$port_x] [$region_core yMax] {u_registers.* u_reset.u_axil_sync.*}
 
-# an 8 um square at each other reset pin
+# an 8 um square inside the core at each other reset pin, on the north or
+# south edge
 set half [expr {round(4.0 * $region_dbu)}]
+set side [expr {round(8.0 * $region_dbu)}]
 foreach {pin unit} {mask_rst_n u_reset.u_mask_sync.* core_rst_n u_reset.u_core_sync.*} {
     lassign [pin_centre $pin] x y
-    make_region ${pin}_sync [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] [list $unit]
+    if {$y > ([$region_core yMin] + [$region_core yMax]) / 2} {
+        set y0 [expr {[$region_core yMax] - $side}]
+    } else {
+        set y0 [$region_core yMin]
+    }
+    make_region ${pin}_sync [expr {$x - $half}] $y0 [expr {$x + $half}] [expr {$y0 + $side}] [list $unit]
 }

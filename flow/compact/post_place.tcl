@@ -64,23 +64,39 @@ proc spread {insts x y density obstacles} {
     set x0 [expr {$x - $side / 2}]
     set y0 [expr {$y - $height / 2.0}]
 
-    # push the square off each obstacle it overlaps, the shortest way
-    for {set pass 0} {$pass < 8} {incr pass} {
-        set x0 [expr {min(max($x0, [$core xMin]), [$core xMax] - $side)}]
-        set y0 [expr {min(max($y0, [$core yMin]), [$core yMax] - $height)}]
-        set moved 0
-        foreach box $obstacles {
-            lassign $box x_min y_min x_max y_max
-            if {$x0 >= $x_max || $x0 + $side <= $x_min || $y0 >= $y_max || $y0 + $height <= $y_min} continue
-            set shifts [list [list [expr {$x_min - $x0 - $side}] 0] [list [expr {$x_max - $x0}] 0] \
-                [list 0 [expr {$y_min - $y0 - $height}]] [list 0 [expr {$y_max - $y0}]]]
-            set best [lindex [lsort -command shift_length $shifts] 0]
-            set x0 [expr {$x0 + [lindex $best 0]}]
-            set y0 [expr {$y0 + [lindex $best 1]}]
-            set moved 1
-        }
-        if {!$moved} break
+    # Move the square by the shortest step that clears every obstacle: to
+    # each side of each obstacle, and where two meet, to both at once.
+    set x0 [expr {min(max($x0, [$core xMin]), [$core xMax] - $side)}]
+    set y0 [expr {min(max($y0, [$core yMin]), [$core yMax] - $height)}]
+    set xs [list $x0]
+    set ys [list $y0]
+    foreach box $obstacles {
+        lassign $box x_min y_min x_max y_max
+        lappend xs [expr {$x_min - $side}] $x_max
+        lappend ys [expr {$y_min - $height}] $y_max
     }
+    set best ""
+    foreach candidate_x $xs {
+        foreach candidate_y $ys {
+            if {$candidate_x < [$core xMin] || $candidate_x + $side > [$core xMax]} continue
+            if {$candidate_y < [$core yMin] || $candidate_y + $height > [$core yMax]} continue
+            set step [expr {abs($candidate_x - $x0) + abs($candidate_y - $y0)}]
+            if {$best ne "" && $step >= [lindex $best 2]} continue
+            set clear_of_all 1
+            foreach box $obstacles {
+                lassign $box x_min y_min x_max y_max
+                if {$candidate_x < $x_max && $candidate_x + $side > $x_min && $candidate_y < $y_max && $candidate_y + $height > $y_min} {
+                    set clear_of_all 0
+                    break
+                }
+            }
+            if {$clear_of_all} { set best [list $candidate_x $candidate_y $step] }
+        }
+    }
+    if {$best eq ""} {
+        error "spares: no place near ([um $x] [um $y]) um clear of the macros and blockages"
+    }
+    lassign $best x0 y0
     dict for {row cells} $row_cells {
         set step [expr {$side / [llength $cells]}]
         set position 0
@@ -93,12 +109,6 @@ proc spread {insts x y density obstacles} {
         }
     }
     return [list $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $height}]]
-}
-
-proc shift_length {first second} {
-    set first_length [expr {abs([lindex $first 0]) + abs([lindex $first 1])}]
-    set second_length [expr {abs([lindex $second 0]) + abs([lindex $second 1])}]
-    return [expr {$first_length < $second_length ? -1 : ($first_length > $second_length)}]
 }
 
 proc by_width {first second} {
@@ -118,6 +128,16 @@ foreach blockage [$spare_block getBlockages] {
     set box [$blockage getBBox]
     lappend obstacles [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
         [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+}
+
+# Islands and the cluster also keep out of the regions, whose members the
+# legalizer keeps to themselves.
+set spread_obstacles $obstacles
+foreach region [$spare_block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend spread_obstacles [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+            [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+    }
 }
 
 # Label guard cluster: halfway between the window register and the cells
@@ -144,7 +164,7 @@ lassign [centre_of $first_stage] stage_x stage_y
 set guard_x [expr {($window_x + $stage_x) / 2}]
 set guard_y [expr {($window_y + $stage_y) / 2}]
 set guard_cells [concat {*}[dict values [copies_of [dict get $spare_groups guard]]]]
-set guard_box [spread $guard_cells $guard_x $guard_y 0.2 $obstacles]
+set guard_box [spread $guard_cells $guard_x $guard_y 0.2 $spread_obstacles]
 puts "spares: label guard cluster of [llength $guard_cells] cells from ([um [lindex $guard_box 0]] [um [lindex $guard_box 1]])\
     to ([um [lindex $guard_box 2]] [um [lindex $guard_box 3]]) um, between [llength $window_flops] window register flops\
     at ([um $window_x] [um $window_y]) and [llength $first_stage] readers at ([um $stage_x] [um $stage_y])"
@@ -164,7 +184,13 @@ if {[llength $control_flops] != 3} {
 lassign [centre_of $control_flops] control_x control_y
 set register_cells [concat {*}[dict values [copies_of [dict get $spare_groups registers]]]]
 spread $register_cells $control_x $control_y 0.2 $obstacles
-puts "spares: [llength $register_cells] cells beside the control register at ([um $control_x] [um $control_y]) um"
+
+# join the control register's region, if it has one
+set control_group [[lindex $control_flops 0] getGroup]
+if {$control_group ne "NULL"} {
+    foreach inst $register_cells { $control_group addInst $inst }
+}
+puts "spares: [llength $register_cells] cells beside the control register at ([um $control_x] [um $control_y]) um[expr {$control_group ne "NULL" ? ", in region [[$control_group getRegion] getName]" : ""}]"
 
 # Island spots lie on a square grid over the core, off the macros, their
 # halo and the blockages. The pitch nearest 25 um that gives exactly one
@@ -202,7 +228,7 @@ proc island_spots {pitch obstacles clear} {
 set island_pitch ""
 for {set offset 0} {$offset <= 40} {incr offset} {
     foreach pitch [list [expr {25.0 + 0.1 * $offset}] [expr {25.0 - 0.1 * $offset}]] {
-        if {[llength [island_spots $pitch $obstacles $clear]] == $island_count} {
+        if {[llength [island_spots $pitch $spread_obstacles $clear]] == $island_count} {
             set island_pitch $pitch
             break
         }
@@ -210,13 +236,13 @@ for {set offset 0} {$offset <= 40} {incr offset} {
     if {$island_pitch ne ""} break
 }
 if {$island_pitch eq ""} {
-    error "spares: no pitch from 21 to 29 um gives $island_count island spots (25 um gives [llength [island_spots 25.0 $obstacles $clear]])"
+    error "spares: no pitch from 21 to 29 um gives $island_count island spots (25 um gives [llength [island_spots 25.0 $spread_obstacles $clear]])"
 }
 set spot_index 0
-set spots [island_spots $island_pitch $obstacles $clear]
+set spots [island_spots $island_pitch $spread_obstacles $clear]
 dict for {copy cells} $island_copies {
     lassign [lindex $spots $spot_index] x y
-    spread $cells $x $y 0.3 $obstacles
+    spread $cells $x $y 0.3 $spread_obstacles
     incr spot_index
 }
 puts "spares: $island_count islands at a pitch of [format %.1f $island_pitch] um"

@@ -133,9 +133,10 @@ foreach {label test} {early {$time < $mean_all - 12.0} late {$time > $mean_all +
     foreach entry $flat {
         set time [lindex $entry 0]
         if {![expr $test]} continue
-        set unit [join [lrange [split [lindex $entry 2] .] 0 1] .]
+        regsub {\\?\[.*$} [lindex $entry 2] {} unit
+        set unit [join [lrange [split $unit .] 0 1] .]
         dict incr units "$unit ([lindex $entry 3], [lindex $entry 1] buffers)"
     }
     puts "$label tail:"
-    foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $units] { puts [format "  %5d  %s" $count $unit] }
+    foreach {unit count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $units] 0 15] { puts [format "  %5d  %s" $count $unit] }
 }

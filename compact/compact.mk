@@ -12,10 +12,10 @@ COMPACT = $(MAKE) --no-print-directory DESIGN_JSON=low_power/design.json \
           FLOW_BUILD=$(COMPACT_FLOW) SYNTH_BUILD=$(COMPACT_SYNTH) \
           COMPACT_SYNTH=$(COMPACT_SYNTH) SYNTH_EXTRA_TCL=tools/low_power_synth.tcl \
           SYNTH_POST="sh compact/synth_post.sh $(COMPACT_SYNTH) $(COMPACT_INVERTED)" \
-          GRADE_SYNTH="tools/low_power_synth.tcl $(COMPACT_INVERTED) compact/synth_post.sh scripts/invert_registers.py scripts/netlist.py scripts/area_by_cause.py" \
+          GRADE_SYNTH="tools/low_power_synth.tcl $(COMPACT_INVERTED) compact/synth_post.sh scripts/invert_registers.py scripts/netlist.py scripts/area_by_cause.py compact/spares.txt scripts/spare_cells.py" \
           FLOW_CONFIG=flow/compact/config.mk VIEWS=$(COMPACT_VIEWS) \
           PLACE_PICTURE=doc/images/placed_compact.png ROUTED_PICTURE=doc/images/routed_compact.png \
-          GRADE_FLOOR="flow/compact/config.mk flow/compact/pins.tcl compact/pin_table.txt flow/compact/floorplan.tcl flow/compact/regions.tcl flow/low_power/scan_swap.tcl" \
+          GRADE_FLOOR="flow/compact/spare_keep.tcl flow/compact/config.mk flow/compact/pins.tcl compact/pin_table.txt flow/compact/floorplan.tcl flow/compact/regions.tcl flow/low_power/scan_swap.tcl" \
           GRADE_PLACE="flow/compact/post_place.tcl" \
           GRADE_CTS="flow/compact/cts.mk flow/compact/post_cts.tcl flow/compact/scan_restitch.tcl flow/low_power/cts.tcl flow/low_power/post_cts.tcl"
 
@@ -39,8 +39,17 @@ compact-global-route: $(LOW_POWER_STAMP)
 compact: $(LOW_POWER_STAMP)
 	$(COMPACT) final
 
+# The hand-off views, the spare list beside them and the picture of the
+# spares
 compact-views: $(LOW_POWER_STAMP)
 	$(COMPACT) views routed-picture
+	FINAL_DB=$(COMPACT_RESULTS)/6_final.odb SPARE_LIST=$(COMPACT_VIEWS)/stonewall_epe_spares.txt \
+	    $(LAYOUT_EXE) -exit -no_init flow/compact/spare_list.tcl
+	cp $(COMPACT_INVERTED) $(COMPACT_VIEWS)/stonewall_epe_inverted_registers.txt
+	mkdir -p $(COMPACT_FLOW)/pictures
+	QT_QPA_PLATFORM=offscreen SPARE_DEF=$(COMPACT_RESULTS)/6_final.def PICTURE=$(COMPACT_FLOW)/pictures/spares_full.png \
+	    $(OPENROAD) -gui -no_init flow/compact/spare_picture.tcl
+	$(IMAGE_SCALE) $(COMPACT_FLOW)/pictures/spares_full.png -resize 800x doc/images/spares_compact.png
 
 # The placed netlist against the variant's RTL, registers stored inverted
 # and all
@@ -59,3 +68,20 @@ checks-compact: $(LOW_POWER_STAMP)
 	    --build build/checks/xcheck_compact
 	SCAN_NETLIST_TOOL="$(SCAN_NETLIST_TOOL)" SCAN_SIM="$(SCAN_SIM)" \
 	    scripts/scan_shift --def $(COMPACT_SCAN_DEF) --build build/checks/scan_compact
+
+# Revision B's added cells on the derivative's spares, with each guard
+# path's estimate at SS against revision B's slack (DR-24), and the spare
+# checks on bad inputs. They read revision A's and revision B's final
+# layouts and the derivative's.
+COMPACT_SPARE_INPUTS = START_V=$(RESULTS)/6_final.v REVISED_V=$(ECO_RESULTS)/6_final.v \
+    START_DEF=$(RESULTS)/6_final.def REVISED_DEF=$(ECO_RESULTS)/6_final.def \
+    SPARE_LIST=$(COMPACT_VIEWS)/stonewall_epe_spares.txt LAYOUT_DEF=$(COMPACT_RESULTS)/6_final.def \
+    SYNTH_NETLIST=$(COMPACT_SYNTH)/stonewall_epe_synthesized.v
+.PHONY: compact-spare-assignment compact-spare-test
+compact-spare-assignment: $(ECO_RESULTS)/6_final.gds
+	$(PYTHON) scripts/spare_assignment.py assign $(RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v \
+	    $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(COMPACT_VIEWS)/stonewall_epe_spares.txt \
+	    $(COMPACT_RESULTS)/6_final.def --report compact/label_guard_spares.txt --work build/compact/spare_assignment
+
+compact-spare-test: $(ECO_RESULTS)/6_final.gds
+	$(COMPACT_SPARE_INPUTS) SPARE_TEST_DIR=build/compact/spare_test sh tests/spares/run.sh

@@ -16,6 +16,9 @@ export FOOTPRINT_TCL = $(PROJECT)/flow/compact/pins.tcl
 # blockages over the bank channels' mouths
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/compact/floorplan.tcl
 
+# spare cells survive the floorplan's sweep of logic that drives nothing
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/compact/spare_keep.tcl
+
 # the low-power variant's clock gates join scan_en
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/low_power/scan_swap.tcl
 

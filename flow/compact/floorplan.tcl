@@ -4,6 +4,33 @@
 # FIFO from the core's size and finds them by query.
 source $::env(PROJECT)/flow/floorplan.tcl
 
+# Move the contour queue by a few sites, so that its pin edge lies midway
+# between two M5 tracks as the banks' pin edges do. With the edge on a track
+# the router left 316 corner spacing faults between the pins' wires and the
+# macro's own M4 supply pins (run compact_full_1).
+set queue_inst [lindex $queue 0]
+set m5_pitch 0
+set m5_origin 0
+foreach grid [$macro_block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] ne "M5"} continue
+    lassign [$grid getGridPatternX 0] m5_origin count m5_pitch
+}
+if {$m5_pitch == 0} { error "floorplan: no M5 track grid" }
+set site_width [[[lindex [$macro_block getRows] 0] getSite] getWidth]
+set best ""
+for {set step -4} {$step <= 4} {incr step} {
+    set edge [expr {[[$queue_inst getBBox] xMax] + $step * $site_width}]
+    set off [expr {abs((($edge - $m5_origin) % $m5_pitch) - $m5_pitch / 2.0)}]
+    if {$best eq "" || $off < [lindex $best 1]} { set best [list $step $off] }
+}
+set queue_box [$queue_inst getBBox]
+set queue_x [expr {([$queue_box xMin] + [lindex $best 0] * $site_width - [$core_box xMin]) / double($macro_dbu)}]
+set queue_y [expr {([$queue_box yMin] - [$core_box yMin]) / double($macro_dbu)}]
+$queue_inst setPlacementStatus PLACED
+put_macro $queue_inst $queue_x $queue_y MY
+puts [format "floorplan: contour queue moved %d sites, pin edge %.3f um from the middle between M5 tracks" \
+    [lindex $best 0] [expr {[lindex $best 1] / double($macro_dbu)}]]
+
 # Soft placement blockages over the mouth of each bank channel, where the
 # twelve banks' buses leave their channel for the centre band. Revision A
 # left one track of global-route overflow on M4 at the middle south mouth.

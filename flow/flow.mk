@@ -35,7 +35,7 @@ FLOOR_INPUTS  := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl fl
 PLACE_INPUTS  := flow/post_place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(GRADE_PLACE)
 CTS_INPUTS    := flow/cts.mk flow/cts.tcl flow/post_cts.tcl $(GRADE_CTS)
 GRT_INPUTS    := flow/route.mk flow/global_route.tcl flow/post_global_route.tcl $(GRADE_GRT)
-ROUTE_INPUTS  := flow/route.mk
+ROUTE_INPUTS  := flow/route.mk $(GRADE_ROUTE)
 FINAL_INPUTS  := flow/layer_rc.tcl
 VIEW_INPUTS   := flow/views.tcl constraints/func.sdc constraints/clocks_func.sdc constraints/interfaces.sdc
 VIEWS         ?= build/views/revision_a
@@ -76,8 +76,11 @@ $(STAMPS)/views.sum: $(RESULTS)/6_final.gds
 synth: $(NETLIST)
 
 # A variant may edit the synthesized netlist in place (SYNTH_POST), with
-# its own inputs among GRADE_SYNTH.
+# its own inputs among GRADE_SYNTH, and the routed database (ROUTE_POST),
+# with its own inputs among GRADE_ROUTE.
 SYNTH_POST ?=
+ROUTE_POST ?=
+GRADE_ROUTE ?=
 
 $(NETLIST): $(STAMPS)/synth.sum
 	SYNTH_DIR=$(SYNTH_BUILD) SYNTH_FILES="$(DESIGN_FILES)" $(SYNTH_TOOL) $(SYNTH_SCRIPT)
@@ -125,6 +128,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	rm -f $(call later_stamps,final views)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_POST)
 
 # filler report, final database, DEF, netlist and the merged GDS
 final: $(RESULTS)/6_final.gds

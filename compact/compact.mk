@@ -87,3 +87,24 @@ compact-spare-assignment: $(ECO_RESULTS)/6_final.gds
 
 compact-spare-test: $(ECO_RESULTS)/6_final.gds
 	$(COMPACT_SPARE_INPUTS) SPARE_TEST_DIR=build/compact/spare_test sh tests/spares/run.sh
+
+# The targets that sign-off leaves to the project, in the derivative's own
+# outline (52% within a point at the start) with its pin table, and the
+# macro gate check of the low-power variant on its layout
+.PHONY: targets-check-compact compact-macro-gates-check compact-clock-report
+targets-check-compact: $(LOW_POWER_STAMP)
+	$(COMPACT) targets-check PIN_TABLE=$(COMPACT_PIN_TABLE)
+
+compact-macro-gates-check: $(LOW_POWER_STAMP)
+	$(COMPACT) final
+	CHECK_DEF=$(COMPACT_RESULTS)/6_final.def $(OPENROAD) -exit -no_init scripts/check_macro_gates.tcl
+
+# Macro clock arrivals against their request registers, the label guard's
+# provisions and the clock arrivals by branch, one corner a session
+compact-clock-report: $(LOW_POWER_STAMP)
+	for corner in slow fast; do \
+	    FINAL_DEF=$(COMPACT_RESULTS)/6_final.def SPEF_DIR=$(COMPACT_VIEWS) REPORT_CORNER=$$corner \
+	        $(OPENROAD) -exit -no_init scripts/macro_clock_report.tcl || exit 1; \
+	    FINAL_DEF=$(COMPACT_RESULTS)/6_final.def SPEF_FILE=$(COMPACT_VIEWS)/stonewall_epe_$$corner.spef REPORT_CORNER=$$corner \
+	        $(OPENROAD) -exit -no_init scripts/clock_branches.tcl || exit 1; \
+	done

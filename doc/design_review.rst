@@ -6,7 +6,9 @@ a second set of cases was worked through the plan afterwards. Rows T1 to T7
 come from the review of the skewed distance bank layout that made every EPE
 window one read, again worked from the requirements and the specification
 alone. Rows L1 to L5 come from the review of the low-power variant's plan;
-their runs are on the variant (runs/low_power.rst). Each row gives
+their runs are on the variant (runs/low_power.rst). Rows C1 to C5 come from
+the review of the compact derivative's plan; their runs are on the
+derivative (runs/compact.rst). Each row gives
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. A test named here
 is a run of the top-level testbench (``+test=NAME``) or a case folder in
@@ -273,3 +275,51 @@ synthesized and routed netlists in the whole sign-off of run release_2.
        the layout constraints keep the bound and the density target.
      - ``make low-power-clock-report`` (bound slack, the two leaves' sinks
        and load) and ``make targets-check-low-power`` (EPE unit density)
+   * - C1
+     - Pins in bit order at a pitch set by the whole edge put about 130 north
+       pins above the banks, 44 um or more from the registers that capture
+       them.
+     - high
+     - Each group sits on the free stretch of its edge beside the macros, at a
+       pitch from that span; the pin table is written from the port list. The
+       register port's registers and each reset synchronizer are held in
+       regions at their pins.
+     - ``make compact-pin-table-check`` and the target script's
+       ``pin_table_order`` and ``capture_distance`` items, each seen to fail
+       on its bad input (tests/targets/run.sh)
+   * - C2
+     - Revision A left one track of global-route overflow at the middle
+       south channel's mouth, and the centre band shrinks from 79.0 to about
+       75 um while the cells fill 52%.
+     - high
+     - Soft placement blockages over the six channel mouths.
+     - trial global route with no overflow and the M4 demand at each mouth
+       (``scripts/mouth_capacity.py``), and no overflow at global routing in
+       the record run
+   * - C3
+     - Storing registers inverted takes the only delay off hold-critical
+       paths, so hold buffers take the area back.
+     - high
+     - A register is chosen only where its paths at FF in the variant's
+       layout have more hold slack than the repair margin and the inverter's
+       delay (``scripts/invert_registers.py select``).
+     - the chosen set (173 of 3,752 candidates) and its area in
+       runs/compact.rst
+   * - C4
+     - The die goal rests on a proof that matches inverted registers.
+     - high
+     - A trial netlist with the chosen set was proved before the die was
+       fixed. Sign-off's rtl check and the equivalence job matched none of
+       them, so every register keeps its polarity and the list is empty;
+       the die goal stays missed and is listed.
+     - trial run compact_trial (sign-off rtl and equiv, equivalence job,
+       reset X and scan shift)
+   * - C5
+     - The label guard's spares, at revision B's types and drives up to
+       20 um away, can't meet the guard's 80.3 ps of setup slack in metal
+       alone.
+     - medium
+     - One cluster between the window register and the interpolator's
+       first stage, each spare one drive step up at its threshold voltage.
+     - ``make compact-spare-assignment`` (each guard path's estimate at SS
+       against revision B's slack) and ``make compact-spare-test``

@@ -16,7 +16,8 @@ PORT = re.compile(r"^\s*(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*
 # pattern names one bit (scan_in[15]), or else ports by name, where * stands
 # for any text and a bus stands for all its bits. A stream's clock,
 # reset and handshake go in the middle of its group, because each of them
-# reaches the registers of every bit.
+# reaches the registers of every bit; so do the register port's, whose
+# handshakes all reach its one state machine.
 TEST = "test"
 CLOCK = "clock"
 FUNCTION = "function"
@@ -29,7 +30,8 @@ def scan_group(chain):
 EDGES = {
     "north": [("trapezoid", ["s_trap_tdata"], ["mask_clk", "mask_rst_n", "s_trap_tlast", "s_trap_tvalid", "s_trap_tready"]),
               scan_group(15),
-              ("register_port", ["axil_clk", "axil_rst_n", "s_axil_*"], []),
+              ("register_port", ["axil_clk", "axil_rst_n", "s_axil_*"],
+               ["axil_clk", "axil_rst_n", "s_axil_*valid", "s_axil_*ready"]),
               scan_group(14)],
     "east": [("result", ["m_res_tdata"], ["m_res_tlast", "m_res_tvalid", "m_res_tready"])],
     "south": [scan_group(chain) for chain in range(7)]

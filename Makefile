@@ -25,6 +25,8 @@ help:
 	@echo "make grade-1200    the speed grade at 1.2 GHz to GDS (grade-1200-views: its views)"
 	@echo "make low-power     the low-power variant to GDS (low-power-views: its views)"
 	@echo "make low-power-bench  top-level testbench runs on the variant's RTL"
+	@echo "make compact       the compact derivative to GDS (compact-views: its views, spare list and pictures)"
+	@echo "make checks-all-compact  the derivative's own checks: reset X, scan shift, targets, macro gates, spares"
 	@echo "make signoff       everything to GDS, the whole sign-off run and the own checks"
 	@echo "make drc-seeds     sign-off DRC on window draws 2 to 5 (CONFIG=, DRC_OUT=)"
 
@@ -55,20 +57,20 @@ configs-check:
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Both revisions, the speed grade at 1.2 GHz and the low-power variant to
-# GDS with their hand-off views, then one whole sign-off run of each, two
-# side by side (revision A with the speed grade, then revision B with the
-# variant), then the project's own checks on each. Four runs one after the
-# other would not end within five hours. The memory in use is logged every
-# 15 s and its peak printed at the end. The own checks run even when
-# sign-off fails, and the target fails if any part does.
-# SIGNOFF_FLAGS=--record updates runs/signoff.csv.
+# Both revisions, the speed grade at 1.2 GHz, the low-power variant and the
+# compact derivative to GDS with their hand-off views, then one whole
+# sign-off run of each, two side by side (revision A with the speed grade,
+# revision B with the variant, then the derivative), then the project's own
+# checks on each. Five runs one after the other would not end within five
+# hours. The memory in use is logged every 15 s and its peak printed at the
+# end. The own checks run even when sign-off fails, and the target fails if
+# any part does. SIGNOFF_FLAGS=--record updates runs/signoff.csv.
 ECO_CONFIG    := signoff/stonewall_epe_eco.toml
 GRADE_CONFIG  := signoff/stonewall_epe_1200.toml
 LOW_POWER_CONFIG := signoff/stonewall_epe_low_power.toml
 COMPACT_CONFIG := signoff/stonewall_epe_compact.toml
 SIGNOFF_FLAGS ?=
-signoff: final views routed-picture eco views-eco grade-1200 grade-1200-views low-power low-power-views
+signoff: final views routed-picture eco views-eco grade-1200 grade-1200-views low-power low-power-views compact-views
 	@mkdir -p $(BUILD)/signoff
 	( while sleep 15; do free -m | awk '/^Mem:/ {print $$3}'; done ) > $(BUILD)/signoff/memory_mb.log & monitor=$$!; \
 	    $(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/full.log 2>&1 & first=$$!; \
@@ -77,12 +79,13 @@ signoff: final views routed-picture eco views-eco grade-1200 grade-1200-views lo
 	    $(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/eco.log 2>&1 & first=$$!; \
 	    $(SIGNOFF) run $(LOW_POWER_CONFIG) --out $(BUILD)/signoff/low_power -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/low_power.log 2>&1 & second=$$!; \
 	    wait $$first; revision_b=$$?; wait $$second; low_power=$$?; \
+	    $(SIGNOFF) run $(COMPACT_CONFIG) --out $(BUILD)/signoff/compact -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/compact.log 2>&1; compact=$$?; \
 	    kill $$monitor; \
-	    for run in full grade_1200 eco low_power; do echo "== $$run"; tail -n 4 $(BUILD)/signoff/$$run.log; done; \
+	    for run in full grade_1200 eco low_power compact; do echo "== $$run"; tail -n 4 $(BUILD)/signoff/$$run.log; done; \
 	    echo "memory in use at most $$(sort -n $(BUILD)/signoff/memory_mb.log | tail -n 1) MB during the sign-off runs"; \
 	    $(MAKE) --no-print-directory checks targets-check checks-eco targets-check-eco \
-	        checks-1200 targets-check-1200 checks-low-power targets-check-low-power macro-gates-check || exit 1; \
-	    test $$revision_a -eq 0 && test $$revision_b -eq 0 && test $$grade_1200 -eq 0 && test $$low_power -eq 0
+	        checks-1200 targets-check-1200 checks-low-power targets-check-low-power macro-gates-check checks-all-compact || exit 1; \
+	    test $$revision_a -eq 0 && test $$revision_b -eq 0 && test $$grade_1200 -eq 0 && test $$low_power -eq 0 && test $$compact -eq 0
 
 # sign-off's early checks on the placed design
 early: $(PLACED_DEF)

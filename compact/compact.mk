@@ -80,10 +80,11 @@ COMPACT_SPARE_INPUTS = START_V=$(RESULTS)/6_final.v REVISED_V=$(ECO_RESULTS)/6_f
     SPARE_LIST=$(COMPACT_VIEWS)/stonewall_epe_spares.txt LAYOUT_DEF=$(COMPACT_RESULTS)/6_final.def \
     SYNTH_NETLIST=$(COMPACT_SYNTH)/stonewall_epe_synthesized.v
 .PHONY: compact-spare-assignment compact-spare-test
+COMPACT_GUARD_REPORT ?= compact/label_guard_spares.txt
 compact-spare-assignment: $(ECO_RESULTS)/6_final.gds
 	$(PYTHON) scripts/spare_assignment.py assign $(RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v \
 	    $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(COMPACT_VIEWS)/stonewall_epe_spares.txt \
-	    $(COMPACT_RESULTS)/6_final.def --report compact/label_guard_spares.txt --work build/compact/spare_assignment
+	    $(COMPACT_RESULTS)/6_final.def --report $(COMPACT_GUARD_REPORT) --work build/compact/spare_assignment
 
 compact-spare-test: $(ECO_RESULTS)/6_final.gds
 	$(COMPACT_SPARE_INPUTS) SPARE_TEST_DIR=build/compact/spare_test sh tests/spares/run.sh
@@ -108,3 +109,8 @@ compact-clock-report: $(LOW_POWER_STAMP)
 	    FINAL_DEF=$(COMPACT_RESULTS)/6_final.def SPEF_FILE=$(COMPACT_VIEWS)/stonewall_epe_$$corner.spef REPORT_CORNER=$$corner \
 	        $(OPENROAD) -exit -no_init scripts/clock_branches.tcl || exit 1; \
 	done
+
+# The derivative's own checks, as make signoff runs them
+.PHONY: checks-all-compact
+checks-all-compact: checks-compact targets-check-compact compact-macro-gates-check compact-spare-test
+	$(MAKE) --no-print-directory compact-spare-assignment COMPACT_GUARD_REPORT=build/compact/label_guard_spares.txt

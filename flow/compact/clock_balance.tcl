@@ -2,7 +2,7 @@
 
 # The tree builder balances the core clock's leaves on estimated wires to
 # about 20 ps, and routing spread them to 34 to 60 ps at SS (runs
-# compact_cts_2 and compact_full_2). This stage works on the routed and
+# compact_cts_2 and compact_full_1). This stage works on the routed and
 # extracted design. A leaf that arrives late gets a stronger driver (or,
 # at the largest size, a stronger buffer above it), and a lone buffer
 # between a clock gate and its registers goes; a leaf that arrives early

@@ -12,7 +12,7 @@ export POST_CTS_TCL = $(PROJECT)/flow/compact/post_cts.tcl
 # a 15 ps limit alone the derivative's spread by 46.3 ps (run
 # compact_cts_1). A BUFx24 root with the rules gave 33.6 ps before the
 # spare cells and 44.9 ps with them, and 7,011 hold buffers (compact_cts_2,
-# compact_full_3); without that root 49.4 ps and 6,414 (compact_cts_3).
+# compact_full_2); without that root 49.4 ps and 6,414 (compact_cts_3).
 # flow/compact/clock_balance.tcl evens the leaves out after routing.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
                   -max_slew 60 -max_skew 15 -useful_skew 0 -apply_ndr full

@@ -77,6 +77,49 @@ a clock edge with its enable low, and on nothing but a stopped clock leaving
 a port's contents and read data as they are. A memory that replaces these
 macros needs to give no more than that.
 
+Compact derivative for the next chip spin
+-----------------------------------------
+
+The compact derivative has the low-power variant's function, registers,
+cycle counts, ``ID``, ports and port timing, in a die of its own for the
+next spin of the chip: 212.040 x 164.031 um (34,781 um2), sized from its
+cells by revision A's rule (52% at the start, core 1.3 times as wide as
+tall, 2 um margin). Its edges carry the same interfaces as revision A's
+(pixels west, trapezoids and the register port north, results east,
+``core_clk`` and ``core_rst_n`` south through the middle bank channel), but
+every bus now lies in bit order along its edge, on the free stretch beside
+the macros. compact/pin_table.txt is the pin table in order, written from
+the port list, and the LEF abstract holds the places. The bump array (50 um
+a rail, centred on the die) is generated for this die and stands in
+signoff/stonewall_epe_compact.toml. ``make compact-views`` writes its GDS,
+LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF
+at each corner, functional SDC, the spare list and the list of inverted
+registers into build/views/compact.
+
+Spare cells (934 with their ties, 1.9% of the cells) are placed for a later
+change in the metal layers alone. Islands about 25 um apart each hold
+two-input NAND and NOR gates, inverters, buffers of two strengths, AOI22,
+OAI22, XOR2, AO22 with an inverter as a multiplexer and one scan flop. One
+cluster between the EPE unit's window register and the interpolator's first
+stage holds twice revision B's added cells by type, each one drive step
+above revision B's and at its threshold voltage, and four ``core_clk``
+flops; two ``axil_clk`` flops stand beside the control register. Their
+inputs are tied and their outputs open. The spare flops are scan flops on
+clock leaves and in the scan chains, so a test pattern must load them too.
+For a metal-only change, take the nearest spares of each type from the
+spare list (name, type, place, clock leaf, scan chain), cut their input
+ties and wire them in on the upper layers; ``make compact-spare-assignment``
+shows the label guard done that way (compact/label_guard_spares.txt).
+
+No register is stored inverted: the trial that would have stored 173 of
+them inverted failed the proofs, so compact/inverted_registers.txt is
+empty. If a later list is not empty, a listed register holds the complement
+of its value (its reset and scan values too), test patterns must load and
+expect the complement, and any ECO synthesis must apply the same list.
+
+The derivative misses its die goal of 34,300 um2 by 1.4% (listed as
+pending).
+
 Which build to take:
 
 .. list-table::
@@ -97,6 +140,9 @@ Which build to take:
    * - 1.2 GHz
      - The speed grade (revision A's function)
      - build/views/speed_1200
+   * - 1.1 GHz, the next chip spin, in its own smaller die
+     - The compact derivative (the low-power variant's function)
+     - build/views/compact
 
 All four builds come from release 1.2 (tag ``v1.2``), whose clean ``make
 signoff`` (run release_5) signed off each of them. Revisions A and B give
@@ -114,7 +160,7 @@ Pins
 The pin table is the LEF abstract of each build (``stonewall_epe.lef`` in
 its views folder). Each bus lies in one region of its edge, but its bits are
 not in bit order along the edge, because the pin placer chose each pin's
-track inside that region. For example, ``m_res_tdata[12]`` to ``[19]`` lie
+track inside that region (the compact derivative has them in order). For example, ``m_res_tdata[12]`` to ``[19]`` lie
 on the right edge between y = 120.4 and 123.3 um in mixed order. Take each
 pin's place from the LEF, not from its bit index. Release 1.0's outline
 keeps this order, and the speed grade and the low-power variant keep it

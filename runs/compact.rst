@@ -294,3 +294,185 @@ A down-sizing pass after repair that keeps setup, hold and the 20 ps hold
 margin; SLVT at most 28% of cells. Timing at SS and FF as the variant's,
 power at most 70 mW, the chamfer loop's worst path, and the label guard's
 provisions recorded.
+
+Runs
+----
+
+Each run below follows the plan above. The numbered runs were made from
+committed files in a worktree of their own; the trials with settings on
+make's command line say so.
+
+Trial proofs before the die was fixed (run compact_trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/invert_registers.py select`` took the 173 registers that the hold
+rule allows, and a trial placement of the netlist with them stored
+inverted (173 registers, 346 inverters, 15.1 um2 out) went through the
+proofs that the plan asks for:
+
+* sign-off's ``equiv`` (final against synthesized netlist): PASS, 6 of 6;
+* sign-off's ``rtl`` (``--only rtl,equiv -D layout=`` the placed DEF):
+  FAIL, "1135 of 13906 registers' next states differ from the RTL", the
+  inverted registers and the registers that read them, since the check pairs
+  registers by name and value alone;
+* the project's equivalence job: no answer, "no relation between the
+  registers was found"; a copy of the job with paired registers and either
+  polarity refused the golden's unknown values and then found no partner
+  for 21,372 registers;
+* reset X 24 of 24 and scan shift 17 of 17 passed on the same netlist.
+
+No proof matched a register stored inverted, so by the plan every register
+keeps its polarity: compact/inverted_registers.txt lists none, and
+``compact/synth_post.sh`` passes the netlist on byte for byte. The
+mechanism stays for a later ECO synthesis, which must apply the same list.
+
+Clock tree and scan chains (runs compact_cts_1 to compact_cts_3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first tree (15 ps skew limit, no skew spent on data paths) needed
+10,554 hold buffers. Sorted by what each drives, 4,627 fed a scan input
+alone and 1,572 a scan input and logic: neighbours in a chain, stitched by
+place before the tree existed, hung on different leaves (one behind a
+clock gate, one not), and a shift path has no logic to cover the gap. The
+variant's layout shows the same (5,537 and 1,406 of its 11,564).
+``flow/compact/scan_restitch.tcl`` stitches every chain again after the
+tree, leaf by leaf, keeping its flops and its ends: 8,800 scan inputs moved,
+and hold repair then added 6,368 buffers (run compact_cts_1). Its routed
+tree spread by 46.3 ps at SS over the registers.
+
+Run compact_cts_2 added a BUFx24 root and double width and spacing on the
+tree's levels above the registers (33.6 ps at SS, 24.2 ps at FF, 6,180 hold
+buffers, before the spare cells). With the spare cells, pins and regions
+(run compact_full_2) the same settings gave 44.9 ps and 7,011 hold buffers:
+the root put a BUFx24 behind each register clock gate. Without that root
+(run compact_cts_3) the tree spread by 49.4 ps with 6,414 hold buffers.
+
+Clock balance after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder reports about 20 ps of skew on its estimated wires
+whatever its limit (8 ps gave the same tree as 15 ps); routing adds the
+rest, in whole subtrees that arrive 15 to 20 ps late. ``flow/compact/
+clock_balance.tcl`` works on the routed and extracted design at SS: a late
+leaf gets a stronger driver (or the buffer above it, at the largest size),
+a lone buffer between a clock gate and its registers goes, an early leaf
+gets one delay buffer; touched nets are routed again, for up to eight
+rounds. ``flow/compact/hold_repair.tcl`` then repairs hold at both corners
+with a 4 ps margin on extracted wires. On run compact_cts_3's layout the
+register spread fell from 49.4 to 40.1 ps with 696 drivers sized up, 124
+buffers added and 22 removed; hold repair added 220 buffers.
+
+Two more forms were tried on the same layout and not kept. Moving late
+leaves to earlier clock nets nearby spread the tree further (each move
+slows the leaves already there: 44.9 to 76.5 ps). Moving the macro clock
+gates that stand far from their macros beside them, and holding the
+leaves that share a parent with a macro gate, kept each macro clock pin
+within 13.4 ps of its request registers at SS but left those leaves late
+(51.9 and 47.5 ps).
+
+Floorplan and routing (runs compact_full_1 and compact_full_2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial global route of the compact outline had no overflow, and the
+mouths' M4 guides (``scripts/mouth_capacity.py``, run compact_cts_1):
+
+.. list-table:: M4 at the bank channel mouths, trial global route
+   :header-rows: 1
+
+   * - Mouth
+     - Gcells
+     - Demand
+     - Capacity
+     - Fullest gcell
+     - Spare
+   * - North, x 51.2 to 65.2 um
+     - 336
+     - 637
+     - 2,992
+     - 7
+     - 78.7%
+   * - North, x 98.7 to 112.7 um
+     - 336
+     - 509
+     - 2,992
+     - 7
+     - 83.0%
+   * - North, x 146.1 to 160.1 um
+     - 336
+     - 516
+     - 2,992
+     - 5
+     - 82.8%
+   * - South, x 51.2 to 65.2 um
+     - 336
+     - 479
+     - 2,992
+     - 5
+     - 84.0%
+   * - South, x 98.7 to 112.7 um
+     - 336
+     - 1,356
+     - 2,992
+     - 9
+     - 54.7%
+   * - South, x 146.1 to 160.1 um
+     - 336
+     - 371
+     - 2,992
+     - 7
+     - 87.6%
+
+A gcell has 8.9 usable M4 tracks; two gcells of the middle south mouth
+(``core_clk`` and ``core_rst_n`` enter there) reach 9 nets, and the global
+router resolved them without overflow, so the channels kept their 14 um and
+the floorplan was frozen.
+
+With the pins, regions and spare cells in place (run compact_full_1) the
+router left 316 corner spacing faults on M4 along the contour queue's pin
+edge, between the pins' wires and the macro's own M4 supply pins: the pin
+edge stood on an M5 track. The queue now moves by a few sites so that its
+pin edge lies midway between two M5 tracks, as the banks' edges do, and the
+router ends with none (run compact_full_2).
+
+Pins and capture
+~~~~~~~~~~~~~~~~
+
+The register block's decode took every AXI4-Lite input into registers that
+the placer drew 25 to 45 um below the pins, towards the units that read
+their fields. ``flow/compact/regions.tcl`` holds the block's registers in a
+region under the register port's pins and each reset synchronizer beside
+its pin, and the register port's handshakes, clock and reset stand in the
+middle of its group. The target script judges each functional input at the
+register nearest its pin and reports the farthest beside it.
+
+Die goal: attempts
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Attempts at the die goal of 34,300 um2
+   :header-rows: 1
+
+   * - Attempt
+     - Area given back
+     - Die
+     - Kept
+   * - Registers stored inverted under the hold rule (173)
+     - 15.1 um2
+     - about 34,750 um2 with the spares
+     - no: no proof matched them (run compact_trial)
+   * - Register clock gates in the EPE unit and the register block too
+       (synthesis only, the gate count rose from 512 to 552)
+     - 68.7 um2
+     - about 34,650 um2 (estimate, 1.95 um2 of die per um2)
+     - no: the label guard's flops hang on these units' leaves (row L5)
+   * - Spare islands at about 37 um so that the spares make 1.2% of cells
+     - about 40 um2 (estimate)
+     - about 34,700 um2 (estimate)
+     - no: the plan sets islands at about 25 um
+   * - Variant's cells and the planned spares (934 cells, 108 um2)
+     -
+     - 34,781 um2 (212.040 x 164.031 um)
+     - yes
+
+Even the three together would leave the die at about 34,540 um2. The goal
+assumed about 5,500 inverters out, which the hold rule and the proofs do
+not allow; the miss stands in signoff/pending.

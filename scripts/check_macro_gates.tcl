@@ -24,10 +24,12 @@ proc driver_of {net} {
 }
 
 # Follow a net back through buffers and inverters to the register or port
-# that drives it; an odd count of inverters on the way is named.
+# that drives it; an odd count of inverters on the way is named. Repair can
+# build a chain of a dozen inverters and buffers on the scan enable, as in
+# the compact derivative's layout, so the walk goes up to 40 cells deep.
 proc source_of {net} {
     set inversions 0
-    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
         set driver [driver_of $net]
         set suffix [expr {$inversions % 2 ? " inverted" : ""}]
         if {$driver eq ""} {

@@ -118,7 +118,9 @@ of its value (its reset and scan values too), test patterns must load and
 expect the complement, and any ECO synthesis must apply the same list.
 
 The derivative misses its die goal of 34,300 um2 by 1.4% (listed as
-pending).
+pending). Its figures come from its own clean sign-off (run compact_record,
+commit 2a54ecf: setup +38.3 ps at SS, hold +12.1 ps at FF, 66.4 mW); it is
+not yet part of a release.
 
 Which build to take:
 

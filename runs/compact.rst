@@ -476,3 +476,162 @@ Die goal: attempts
 Even the three together would leave the die at about 34,540 um2. The goal
 assumed about 5,500 inverters out, which the hold rule and the proofs do
 not allow; the miss stands in signoff/pending.
+
+Global route at the contour queue (run compact_record_1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first clean record run (fresh clone of 9a6da61) ended in SIGNOFF OPEN
+with the die goal pending, but its global route left 5 tracks of overflow
+at (144.8, 80.9) um, on the contour queue's pin edge beside the EPE unit and
+the spare cluster; detailed routing cleared them. A soft placement blockage
+3 um wide along the queue's pin edge took the overflow to 0 in a trial
+global route, and the record was run again (compact_record). Its rows
+replaced compact_record_1's in runs/signoff.csv.
+
+Record run (compact_record)
+---------------------------
+
+A fresh clone of 2a54ecf with an empty build folder ran ``make
+compact-views`` and ``signoff run signoff/stonewall_epe_compact.toml
+--record``: SIGNOFF OPEN, 27 checks passed, the die goal open under its
+pending row, and sign-off wrote the derivative's rows in runs/signoff.csv.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  goals        2 of 3 items passed
+    SIGNOFF OPEN stonewall_epe_compact (not signed off): 27 passed; open: goals
+
+The project's own checks on that build: ``make checks-compact`` (reset X 24
+of 24, scan shift 17 of 17 with the 54 spare flops in the chains), ``make
+compact-macro-gates-check`` (20 of 20), ``make compact-spare-assignment``
+(PASS: every guard path keeps at least 62.2 ps of revision B's 80.3 ps;
+compact/label_guard_spares.txt), ``make compact-spare-test`` (three bad
+inputs caught) and ``make targets-check-compact``, which fails on one item:
+
+::
+
+    pass  start_utilization      52.08% (52 within a point)
+    pass  slvt_share             5.4% of 61248 cells SLVT, 6.7% LVT (at most 28% SLVT)
+    pass  epe_density            58.5% in 53.4 x 27.3 um around 967 cells of u_epe (at most 60%)
+    pass  pin_table_order        324 signal pins (north 181, east 67, south 32, west 44) in the table's order, each bus in bit order
+    FAIL  capture_distance       133 functional inputs, 6 farther than 20 um: s_axil_awvalid 24.1 um ...
+    info  core_clk_slow          insertion 328.5 ps, skew 32.8 ps over 15090 registers
+    info  core_clk_fast          insertion 171.2 ps, skew 23.4 ps over 15090 registers
+    info  chamfer_loop_slow      slack 185.8 ps
+
+The six far inputs are the register port's valid and ready inputs and
+``s_pix_tvalid`` (24.1 to 28.1 um), each of which reaches its interface's
+state registers; every data bit is captured within 20 um.
+
+``make compact-clock-report`` (one corner a session): the window register's
+bound keeps 391.1 ps at SS; its ten leaves carry 48 to 57 sinks and 27.4 to
+31.5 fF at SS, the control register's leaf 10 sinks and 4.3 fF, so each can
+take one more sink. Macro clock pins arrive up to 37.2 ps after their
+request registers at SS (two distance banks whose gates stand far from
+their clock pins, with 97 ps of transition; twelve others 11 to 20 ps) and
+28.1 ps at FF. Hold buffers: 6,719 (6,641 from the tree step's repair and 78
+after the clock balance).
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (release_2)
+     - Low-power variant (lp_record)
+     - Compact derivative (compact_record)
+   * - Die
+     - 215.9 x 167.0 um, 36,070 um2
+     - 36,070 um2 (release 1.0's)
+     - 212.040 x 164.031 um, 34,781 um2
+   * - Start area: flip-flops, inverters on their outputs, clock gates,
+       other logic, macros (um2)
+     -
+     - 4,467, 427, 174, 2,811, 9,325
+     - 4,487, 427, 174, 2,899, 9,325 (spares included)
+   * - Cells at synthesis, placed
+     - 54,916; 65,782
+     - 49,513; 64,988
+     - 50,447 (934 spares); 61,248
+   * - Cell area, placed
+     - 10,717 um2
+     - 10,311 um2
+     - 10,077 um2
+   * - Utilization at the start and the end
+     - 52.10%, 58.58%
+     - 49.88%, 57.40%
+     - 52.08%, 58.84%
+   * - Power: total; macros (views, allowances); tree; registers; other
+     - 119.8 mW
+     - 66.2 mW; 17.4, 28.0; 6.4; 11.2; 3.2
+     - 66.4 mW: 17.4 and 28.0, 6.6 (684 buffers), 11.3, 3.2 (macro and register gates 0.7, logic 2.5)
+   * - Setup at SS (WNS, TNS), hold at FF
+     - +40.6 ps, 0; +11.6 ps
+     - +34.5 ps, 0; +11.4 ps
+     - +38.3 ps, 0; +12.1 ps
+   * - ``core_clk`` skew at SS and FF, insertion at SS
+     - 17.4 ps, -, 322.3 ps
+     - 46.1 ps, -, 359.5 ps
+     - 32.8 and 23.4 ps, 328.5 ps
+   * - Hold buffers
+     - 6,794
+     - 11,564
+     - 6,719
+   * - SLVT share
+     - 4.9%
+     - 5.1%
+     - 5.4%
+   * - Static drop, VDD and VSS
+     - 1.55%, 1.46%
+     - 0.43%, 0.72%
+     - 0.53%, 0.68%
+   * - Wire length
+     - 404,710 um
+     - 391,006 um
+     - 399,622 um
+   * - Global-route overflow
+     - 1 track
+     - 2 tracks
+     - none
+   * - Spare cells
+     -
+     -
+     - 934: 48 islands and the guard cluster (48 of each island type, 144 INVx1, 54 scan flops, the cluster's 2x drives)
+
+.. image:: ../doc/images/routed_compact.png
+
+.. image:: ../doc/images/spares_compact.png
+
+The pictures show the routed derivative and its spare cells (48 islands
+about 25 um apart, the guard cluster below the contour queue, the two
+``axil_clk`` flops in the register port's region).
+
+What was not met or not checked
+-------------------------------
+
+* The die goal: 34,781 against 34,300 um2 (pending, attempts above).
+* ``core_clk`` skew 32.8 ps at SS against 25 ps (23.4 ps at FF); the tree
+  step, a stronger root, double-width rules and the clock balance after
+  routing were tried in turn.
+* Macro clock pins up to 37.2 ps after their request registers at SS
+  against about 10 ps; holding the macros' leaves and moving their gates
+  kept them within 13.4 ps but left the tree at 47 to 52 ps.
+* Six handshake inputs captured 24 to 28 um from their pins against about
+  20 um (the target script's capture item fails on them).
+* Spare cells are 1.9% of the cells, against about 1.2% planned, since the
+  guard cluster (twice revision B's cells) and 48 islands at 25 um do not
+  fit in 1.2%.
+* Setup at global placement with ideal clocks is -401.8 ps, on the scan
+  enable's paths to the scan flops' enables before the enable tree is
+  repaired; repair closes them (+38.3 ps at sign-off).
+* No down-sizing pass was run after repair beyond the clock balance, which
+  sized 326 clock drivers up.
+* The metal-only change of the label guard itself is a later job; the
+  assignment estimates its paths with half-perimeter wires.
+* Every timing, power and drop figure rests on the macros' typical-only
+  views and is an estimate. DRC ran on 75 of 374 windows; LVS is a
+  connectivity trace.

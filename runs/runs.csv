@@ -45,3 +45,13 @@ lp_record,8094c9a,routed (clean signoff --record),34.5,0.0,11.4,2,0,19799,64988,
 release_4,f901a5d,routed (release 1.2),,,,,0,,,make signoff SIGNOFF_FLAGS=--release on a fresh clone: SIGNOFF PASS for all four configurations; the machine stopped during the own checks so the run did not end; record in release.rst
 release_5,b9d6f43,routed (release 1.2),,,,,0,,,make signoff SIGNOFF_FLAGS=--release on a fresh clone: SIGNOFF PASS revision A (28 checks) revision B (29) speed grade (28) low-power variant (28); every recorded figure equal; own checks passed; exit 0 after 130 minutes; memory peak 37013 MB; variant DRC seeds 2 to 5 passed; record in release.rst
 drc_seed1,b9d6f43,routed (sign-off DRC seed 1),,,,,0,,,sign-off DRC with --seed 1 on all four layouts of release_5 build: each PASS with 0 violations on 75 of 374 windows; record in release.rst
+lp_rebuild,ad2807d,routed (rebuild),,,,,,,,low-power variant rebuilt for the register hold table at FF; same netlist and layout as lp_record; record in compact.rst
+compact_trial,7ad298d,global placement (trial proofs),,,,,,17188.8,,173 registers stored inverted: sign-off equiv PASS; rtl FAIL (1135 registers differ); equivalence job no answer; reset X 24/24 and scan shift 17/17; inversion dropped; record in compact.rst
+compact_cts_1,eec8c53,global route,,,,0,,,,tree at 15 ps skew limit; 10554 hold buffers before the scan chains were stitched again by leaf and 6368 after; routed skew 46.3 ps at SS; mouths' M4 in compact.rst
+compact_cts_2,eec8c53+CTS_ARGS,routed,,,,,,,,BUFx24 root and double-width rules: skew 33.6 ps SS 24.2 ps FF; 6180 hold buffers; no spare cells
+compact_full_1,1f3ef76,routed,,,,,316,,,pins regions and spare cells: 316 corner spacing faults at the contour queue's pin edge; 6892 hold buffers; skew 59.9 ps SS
+compact_full_2,7fd3227,routed,,,,,0,,,queue pin edge between M5 tracks: 0 router faults; 7011 hold buffers; skew 44.9 ps SS
+compact_cts_3,7fd3227+CTS_ARGS,routed,,,,,0,,,no fixed root: skew 49.4 ps SS; 6414 hold buffers; clock balance trials on its layout (40.1 ps)
+compact_full_3,526b24c,routed (sign-off),32.1,0.0,11.8,,0,,61384,clock balance and hold repair after routing: skew 36.9 ps SS 24.7 ps FF (target script); 6634 hold buffers; 67.2 mW; sign-off failed only the die goal and the missing record
+compact_record_1,9a6da61,routed (clean signoff --record),29.6,0.0,14.4,5,0,10090.2,61275,fresh clone: SIGNOFF OPEN (27 passed; die goal pending); 66.5 mW; global route left 5 tracks at the contour queue's pin edge; superseded by compact_record
+compact_record,2a54ecf,routed (clean signoff --record),38.3,0.0,12.1,0,0,10077.0,61248,fresh clone: SIGNOFF OPEN (27 passed; die goal 34781 um2 pending); 66.4 mW; drop 0.53% VDD 0.68% VSS; skew 32.8 ps SS 23.4 ps FF; 6719 hold buffers; own checks passed but the capture item (6 handshake inputs 24 to 28 um); record in compact.rst

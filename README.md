@@ -22,7 +22,10 @@ grade lays out revision A's RTL again for ``core_clk`` at 1.2 GHz, in the
 same die with the same pins, straps and bump array. The low-power variant
 has revision A's function at 1.1 GHz, in the same place on the chip, with
 each macro port clocked only when it is enabled (66.2 mW against 119.8 mW).
-doc/integration.rst says which to take.
+The compact derivative, for the chip's next spin, has the low-power
+variant's function in a die of its own sized from its cells, with every bus
+in bit order and spare cells for changes in the metal layers alone; it is
+not yet part of a release. doc/integration.rst says which to take.
 
 ## Targets and results
 
@@ -35,29 +38,39 @@ tag `v1.0`, commit b6f20d7) for both revisions, by run grade_1200_record
 (commit e130ae5) for the speed grade and by run lp_record (commit 8094c9a)
 for the low-power variant, and every figure equalled its record. How the
 speed grade was closed is in runs/speed_1200.rst, the low-power variant in
-runs/low_power.rst. Paths and power that touch the macros rest on their
-typical-only views, so timing, power and drop figures are estimates.
+runs/low_power.rst. The compact derivative's column comes from its own
+clean sign-off with `--record` (run compact_record, fresh clone of commit
+2a54ecf, runs/compact.rst), which is not yet part of a release. Paths and
+power that touch the macros rest on their typical-only views, so timing,
+power and drop figures are estimates.
 
-| Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Low-power variant | Run |
-| --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | release_5 |
-| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | +34.5 ps | release_5 |
-| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | +11.4 ps | release_5 |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | 2,180 cycles (straddle case 2,089) | release_5 |
-| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | 49,513 cells; 64,988 placed | release_5 |
-| `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | 4 | 4 |  |
-| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | 49.88% in release 1.0's die, 57.4% at the end | release_5 |
-| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release 1.0's die, pins, straps and bumps (target script against revision A) | release_5 (target script) |
-| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | 5.1% | release_5 |
-| Power, sign-off workload | at most 100 mW, variant only | 119.8 mW | 119.9 mW | 127.8 mW | 66.2 mW | release_5 |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW | release_5 |
-| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 | release_5 |
-| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside | release_5 |
-| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in six draws, LVS clean | release_5 |
-| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% | release_5 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_5 |
-| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_5 |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | -45.2 ps (5.0%), TNS -78.7 ps (global placement) | release_5 (global placement) |
+| Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Low-power variant | Run | Compact derivative (run compact_record) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | release_5 | SIGNOFF OPEN: 27 checks passed, the die goal pending |
+| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | +34.5 ps | release_5 | +38.3 ps |
+| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | +11.4 ps | release_5 | +12.1 ps |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | 2,180 cycles (straddle case 2,089) | release_5 | 2,180 cycles (straddle case 2,089) |
+| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | 49,513 cells; 64,988 placed | release_5 | 50,447 cells with 934 spares; 61,248 placed |
+| `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | 4 | 4 |  | 4 |
+| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | 49.88% in release 1.0's die, 57.4% at the end | release_5 | 52.08% in its own die, 58.8% at the end |
+| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release 1.0's die, pins, straps and bumps (target script against revision A) | release_5 (target script) | 1.3010:1, die 212.040 x 164.031 um (34,781 um2), over its own goal of 34,300 um2 (pending) |
+| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | 5.1% | release_5 | 5.4% |
+| Power, sign-off workload | at most 100 mW, variant only | 119.8 mW | 119.9 mW | 127.8 mW | 66.2 mW | release_5 | 66.4 mW (at most 70) |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW | release_5 | 0.53% VDD, 0.68% VSS at 66.4 mW |
+| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 | release_5 | no net above M7 |
+| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside | release_5 | none inside |
+| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in six draws, LVS clean | release_5 | 0 DRC violations, LVS clean |
+| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% | release_5 | 99.06% and 98.37% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_5 | 29 of 30, 19 of 20 |
+| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_5 |  |
+| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | -45.2 ps (5.0%), TNS -78.7 ps (global placement) | release_5 (global placement) | -401.8 ps on the scan enable's paths before its tree is repaired (global placement) |
+| Derivative: die | its own, at most 34,300 um2 | | | | | | 34,781 um2, 1.4% over (pending) |
+| Derivative: `core_clk` skew | at most 25 ps at SS, bounded at FF | 17.4 ps | | | 46.1 ps | | 32.8 ps at SS, 23.4 ps at FF (missed) |
+| Derivative: hold buffers | at most revision A's 6,794 | 6,794 | | | 11,564 | | 6,719 |
+| Derivative: macro clock pins | within about 10 ps of their request registers | | | | 9.4 ps at SS, 11.3 ps at FF | | up to 37.2 ps at SS, 28.1 ps at FF (missed) |
+| Derivative: pins | each bus in bit order, captured within about 20 um | | | | | | 324 pins in table order; 6 handshake inputs 24 to 28 um (missed) |
+| Derivative: spare cells | about 1.2% of cells | | | | | | 934 (1.9%); label guard paths keep at least 62.2 of 80.3 ps |
+| Derivative: global-route overflow | none | 1 track | | 1 track | 2 tracks | | none |
 
 ## Status
 
@@ -81,7 +94,32 @@ and the project's own scan shift, reset X and target checks for both
 revisions, the speed grade and the low-power variant, with the variant's
 macro clock gate check.
 
-Open, and listed here because no check fails on them:
+The compact derivative (runs/compact.rst) has the low-power variant's
+function in its own die of 212.040 x 164.031 um with every bus in bit
+order, 934 spare cells and a clock balance stage after routing. Its clean
+sign-off with `--record` (run compact_record, commit 2a54ecf) ended in
+SIGNOFF OPEN: 27 checks passed, and the die goal (34,781 against 34,300
+um2) is open under its row in signoff/pending. Its own checks passed but
+for the target script's capture item. Release 1.3, which is to sign off
+all five builds from one clean `make signoff`, has not been run.
+
+Open for the compact derivative:
+
+- The die goal, 1.4% over (signoff/pending): no register could be stored
+  inverted, because sign-off's rtl check and the equivalence job matched
+  none of the trial's 173, and the other attempts each conflict with a plan
+  item (runs/compact.rst).
+- `core_clk` skew 32.8 ps at SS against 25 ps; macro clock pins up to 37.2
+  ps after their request registers against about 10 ps.
+- Six handshake inputs are captured 24 to 28 um from their pins against
+  about 20 um; `make targets-check-compact` fails on them.
+- The spare cells are 1.9% of the cells against about 1.2%, and no
+  down-sizing pass was run after repair.
+- Release 1.3 (all five builds from one clean `make signoff`, DRC seeds 1
+  to 5 on the derivative, tag `v1.3`) is still to run.
+
+Open for the released builds, and listed here because no check fails on
+them:
 
 - Timing, power and drop figures rest on the macros' typical-only views and
   are estimates. Sign-off's power report charges each 256x64 macro about
@@ -131,7 +169,7 @@ Open, and listed here because no check fails on them:
   access counts is seen to fail on its own only on logs that its test
   writes, not on a design whose changed outputs the bench accepts.
 
-signoff/pending is empty.
+signoff/pending holds one row: the compact derivative's die goal.
 
 ## RTL freeze
 
@@ -156,17 +194,22 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's self-test, the case check, the test of the
-read-data hold check's comparison, the revision B patches, the unit testbenches, sign-off's lock, design, bench, coverage and
+read-data hold check's comparison, the low-power variant's source-tree
+check, the compact derivative's pin table check, the revision B patches, the unit testbenches, sign-off's lock, design, bench, coverage and
 mutant checks, the flow through global placement with its floorplan check,
 equivalence of the placed netlist with the RTL, sign-off's early checks on
 the placed DEF, and the reset X and scan shift checks.
 
 `make signoff` builds revision A to GDS, makes revision B by the ECO on
-revision A's routed database, builds the speed grade at 1.2 GHz and the
-low-power variant, writes the hand-off views of all four, runs a whole
-sign-off of each, two side by side, and then the project's own checks on
-each (the four configurations took 130 minutes in run release_5, with up
-to 37 GB in use). `make views`, `make views-eco` and `make grade-1200-views` write the
+revision A's routed database, builds the speed grade at 1.2 GHz, the
+low-power variant and the compact derivative, writes the hand-off views of
+all five, runs a whole sign-off of each, two side by side and the
+derivative in a third round, and then the project's own checks on each
+(the four released configurations took 130 minutes in run release_5, with
+up to 37 GB in use; the derivative's own sign-off took about 40 minutes).
+`make compact-views` builds the derivative and writes its views, spare list
+and pictures into build/views/compact, and `make checks-all-compact` runs
+its own checks. `make views`, `make views-eco` and `make grade-1200-views` write the
 GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of each into
 build/views/revision_a, revision_b and speed_1200. `make eco` runs the ECO
 alone (doc/eco.rst), `make grade-1200` builds the speed grade alone
@@ -186,6 +229,7 @@ DRC on four more window draws. `make help` lists the other targets.
 - doc/integration.rst: notes for the chip team, both revisions
 - runs/: the run table and a record of each run that decided something;
   runs/speed_1200.rst for the speed grade, runs/low_power.rst for the
-  low-power variant
-- signoff/: the sign-off configurations of both revisions, the speed grade
-  and the low-power variant, the limits and the pending list
+  low-power variant, runs/compact.rst for the compact derivative
+- signoff/: the sign-off configurations of both revisions, the speed grade,
+  the low-power variant and the compact derivative, the limits and the
+  pending list

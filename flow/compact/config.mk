@@ -28,3 +28,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/compact/post_place.tcl
 # Tree settings live in a file of their own, so that a change there
 # restarts the flow at the tree.
 include $(PROJECT)/flow/compact/cts.mk
+
+# Global placement packs cells to 60% locally, against revision A's 62%:
+# with the handshake regions, trial placements at 62% left 1 to 3 tracks of
+# global-route overflow at the contour queue's pin edge and at a north bank
+# channel, and one at 60% none (runs/compact.rst, "Capture and global
+# route").
+export PLACE_DENSITY = 0.60

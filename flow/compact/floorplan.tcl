@@ -31,11 +31,13 @@ put_macro $queue_inst $queue_x $queue_y MY
 puts [format "floorplan: contour queue moved %d sites, pin edge %.3f um from the middle between M5 tracks" \
     [lindex $best 0] [expr {[lindex $best 1] / double($macro_dbu)}]]
 
-# A soft placement blockage along the contour queue's pin edge, 3 um wide:
-# the record run's global route left 5 tracks of overflow there, among the
-# queue's 128 M4 pins, the EPE unit and the spare cluster (run compact_record).
+# A soft placement blockage along the contour queue's pin edge, 5 um wide:
+# the first record run's global route left 5 tracks of overflow there, among
+# the queue's 128 M4 pins, the EPE unit and the spare cluster, which a 3 um
+# strip cleared (run compact_record); with the handshake regions a trial
+# placement left 3 tracks there again, and a 5 um strip took them away.
 set queue_box [$queue_inst getBBox]
-set strip [expr {round(3.0 * $macro_dbu)}]
+set strip [expr {round(5.0 * $macro_dbu)}]
 set pin_blockage [odb::dbBlockage_create $macro_block [$queue_box xMax] [$queue_box yMin] \
     [expr {[$queue_box xMax] + $strip}] [$queue_box yMax]]
 $pin_blockage setSoft

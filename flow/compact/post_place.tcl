@@ -132,11 +132,21 @@ foreach blockage [$spare_block getBlockages] {
 
 # Islands and the cluster also keep out of the regions, whose members the
 # legalizer keeps to themselves.
+# Island spots keep out of the regions too, except the small handshake
+# regions at the pins, which an island steps aside from (below).
 set spread_obstacles $obstacles
+set island_obstacles $obstacles
+set ::spare_region_boxes {}
 foreach region [$spare_block getRegions] {
     foreach box [$region getBoundaries] {
-        lappend spread_obstacles [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+        set cleared [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
             [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+        lappend spread_obstacles $cleared
+        if {[string match *_handshake [$region getName]]} {
+            lappend ::spare_region_boxes $cleared
+        } else {
+            lappend island_obstacles $cleared
+        }
     }
 }
 
@@ -193,10 +203,37 @@ if {$control_group ne "NULL"} {
 puts "spares: [llength $register_cells] cells beside the control register at ([um $control_x] [um $control_y]) um[expr {$control_group ne "NULL" ? ", in region [[$control_group getRegion] getName]" : ""}]"
 
 # Island spots lie on a square grid over the core, off the macros, their
-# halo and the blockages. The pitch nearest 25 um that gives exactly one
-# spot for each island is taken.
+# halo, the blockages and the regions. A spot that falls in a handshake
+# region moves out past the region's nearest side, if that place is free. The pitch nearest 25 um that
+# gives exactly one spot for each island is taken.
 set island_copies [copies_of [dict get $spare_groups island]]
 set island_count [dict size $island_copies]
+proc point_free {x y boxes} {
+    foreach box $boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} { return 0 }
+    }
+    return 1
+}
+proc out_of_regions {x y obstacles regions} {
+    set core [core_box]
+    foreach box $regions {
+        lassign $box x_min y_min x_max y_max
+        if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} continue
+        set best ""
+        foreach {distance nx ny} [list [expr {$x - $x_min}] [expr {$x_min - 1}] $y \
+                                       [expr {$x_max - $x}] [expr {$x_max + 1}] $y \
+                                       [expr {$y - $y_min}] $x [expr {$y_min - 1}] \
+                                       [expr {$y_max - $y}] $x [expr {$y_max + 1}]] {
+            if {$nx <= [$core xMin] || $nx >= [$core xMax] || $ny <= [$core yMin] || $ny >= [$core yMax]} continue
+            if {![point_free $nx $ny $obstacles]} continue
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $nx $ny] }
+        }
+        if {$best eq ""} { return "" }
+        return [lrange $best 1 2]
+    }
+    return [list $x $y]
+}
 proc island_spots {pitch obstacles clear} {
     set core [core_box]
     set step [expr {round($pitch * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -211,15 +248,10 @@ proc island_spots {pitch obstacles clear} {
         for {set column 0} {$column < $columns} {incr column} {
             set x [expr {$x0 + $column * $step}]
             set y [expr {$y0 + $row * $step}]
-            set free 1
-            foreach box $obstacles {
-                lassign $box x_min y_min x_max y_max
-                if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
-                    set free 0
-                    break
-                }
-            }
-            if {$free} { lappend spots [list $x $y] }
+            set moved [out_of_regions $x $y $obstacles $::spare_region_boxes]
+            if {$moved eq ""} continue
+            lassign $moved x y
+            if {[point_free $x $y $obstacles]} { lappend spots [list $x $y] }
         }
     }
     return $spots
@@ -228,7 +260,7 @@ proc island_spots {pitch obstacles clear} {
 set island_pitch ""
 for {set offset 0} {$offset <= 40} {incr offset} {
     foreach pitch [list [expr {25.0 + 0.1 * $offset}] [expr {25.0 - 0.1 * $offset}]] {
-        if {[llength [island_spots $pitch $spread_obstacles $clear]] == $island_count} {
+        if {[llength [island_spots $pitch $island_obstacles $clear]] == $island_count} {
             set island_pitch $pitch
             break
         }
@@ -236,10 +268,10 @@ for {set offset 0} {$offset <= 40} {incr offset} {
     if {$island_pitch ne ""} break
 }
 if {$island_pitch eq ""} {
-    error "spares: no pitch from 21 to 29 um gives $island_count island spots (25 um gives [llength [island_spots 25.0 $spread_obstacles $clear]])"
+    error "spares: no pitch from 21 to 29 um gives $island_count island spots (25 um gives [llength [island_spots 25.0 $island_obstacles $clear]])"
 }
 set spot_index 0
-set spots [island_spots $island_pitch $spread_obstacles $clear]
+set spots [island_spots $island_pitch $island_obstacles $clear]
 dict for {copy cells} $island_copies {
     lassign [lindex $spots $spot_index] x y
     spread $cells $x $y 0.3 $spread_obstacles
@@ -267,6 +299,10 @@ dict for {group entries} $spare_groups {
     }
 }
 puts "spares: $held spare gates and ties dont_touch, $freed spare flops free"
+
+# each functional input's nearest capture register within about 14 um of
+# its pin
+source $::env(PROJECT)/flow/compact/capture_pull.tcl
 
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/report_place.tcl

@@ -4,3 +4,11 @@
 # repair
 source $::env(PROJECT)/flow/compact/scan_restitch.tcl
 source $::env(PROJECT)/flow/low_power/post_cts.tcl
+
+# A down-sizing pass that keeps the repair's margins, left out of the
+# derivative's flow: in two trial runs its hold repair added back more area
+# than the sizing gave, and global routing overflowed over the contour
+# queue (runs/compact.rst, "Down-sizing pass"). COMPACT_DOWNSIZE=1 runs it.
+if {[info exists ::env(COMPACT_DOWNSIZE)] && $::env(COMPACT_DOWNSIZE) eq "1"} {
+    source $::env(PROJECT)/flow/compact/downsize.tcl
+}

@@ -34,19 +34,19 @@ stonewall_epe_1200,wire_length_um,410551
 stonewall_epe_compact,bench_dense_tile_cycles,3340
 stonewall_epe_compact,bench_straddle_tile_cycles,2089
 stonewall_epe_compact,bench_tile_cycles,2180
-stonewall_epe_compact,cell_area_um2,10077
+stonewall_epe_compact,cell_area_um2,10051
 stonewall_epe_compact,core_area_um2,33239.4
 stonewall_epe_compact,die_area_um2,34781.1
 stonewall_epe_compact,excepted_endpoints,10372
 stonewall_epe_compact,exceptions,14
-stonewall_epe_compact,hold_slack_ns,0.012138
+stonewall_epe_compact,hold_slack_ns,0.014196
 stonewall_epe_compact,max_delays_ns,3.977
 stonewall_epe_compact,period_ns,0.909
-stonewall_epe_compact,power_mw,66.4066
-stonewall_epe_compact,setup_slack_ns,0.038296
+stonewall_epe_compact,power_mw,66.5886
+stonewall_epe_compact,setup_slack_ns,0.032535
 stonewall_epe_compact,synth_cells,50447
 stonewall_epe_compact,timed_endpoints,64889
-stonewall_epe_compact,wire_length_um,399622
+stonewall_epe_compact,wire_length_um,409934
 stonewall_epe_eco,bench_dense_tile_cycles,3340
 stonewall_epe_eco,bench_straddle_tile_cycles,2089
 stonewall_epe_eco,bench_tile_cycles,2180

@@ -19,7 +19,7 @@ COMPACT = $(MAKE) --no-print-directory DESIGN_JSON=low_power/design.json \
           GRADE_PLACE="flow/compact/post_place.tcl flow/compact/capture_pull.tcl" \
           ROUTE_POST="sh compact/route_post.sh $(COMPACT_RESULTS) $(LAYOUT_EXE)" \
           GRADE_ROUTE="compact/route_post.sh flow/compact/clock_balance.tcl flow/compact/hold_repair.tcl" \
-          GRADE_CTS="flow/compact/cts.mk flow/compact/post_cts.tcl flow/compact/downsize.tcl flow/compact/scan_restitch.tcl flow/low_power/cts.tcl flow/low_power/post_cts.tcl"
+          GRADE_CTS="flow/compact/cts.mk flow/compact/post_cts.tcl flow/compact/downsize.tcl flow/compact/downsize_before_hold.tcl flow/compact/downsize_figures.tcl flow/compact/scan_restitch.tcl flow/low_power/cts.tcl flow/low_power/post_cts.tcl"
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-global-route compact compact-views
 

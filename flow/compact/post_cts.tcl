@@ -3,6 +3,17 @@
 # scan chains in leaf order, then the variant's macro gates and revision A's
 # repair
 source $::env(PROJECT)/flow/compact/scan_restitch.tcl
+
+# COMPACT_DOWNSIZE=before_hold: setup repair, then sizing down, then one
+# hold repair (a trial form of the down-sizing pass; runs/compact.rst)
+if {[info exists ::env(COMPACT_DOWNSIZE)] && $::env(COMPACT_DOWNSIZE) eq "before_hold"} {
+    rename ::repair_timing_helper ::repair_timing_helper_setup_hold
+    proc ::repair_timing_helper {args} {
+        ::repair_timing_helper_setup_hold -setup
+        source $::env(PROJECT)/flow/compact/downsize_before_hold.tcl
+        ::repair_timing_helper_setup_hold -hold
+    }
+}
 source $::env(PROJECT)/flow/low_power/post_cts.tcl
 
 # A down-sizing pass that keeps the repair's margins, left out of the

@@ -283,10 +283,13 @@ synthesized and routed netlists in the whole sign-off of run release_2.
      - Each group sits on the free stretch of its edge beside the macros, at a
        pitch from that span; the pin table is written from the port list. The
        register port's registers and each reset synchronizer are held in
-       regions at their pins.
+       regions at their pins, the handshake state registers in small regions
+       at their handshake pins, and after global placement each input's
+       nearest capture register is drawn within 14 um of its pin.
      - ``make compact-pin-table-check`` and the target script's
        ``pin_table_order`` and ``capture_distance`` items, each seen to fail
-       on its bad input (tests/targets/run.sh)
+       on its bad input (tests/targets/run.sh); run compact_record_2: all
+       133 functional inputs captured within 20 um
    * - C2
      - Revision A left one track of global-route overflow at the middle
        south channel's mouth, and the centre band shrinks from 79.0 to about
@@ -295,7 +298,8 @@ synthesized and routed netlists in the whole sign-off of run release_2.
      - Soft placement blockages over the six channel mouths.
      - trial global route with no overflow and the M4 demand at each mouth
        (``scripts/mouth_capacity.py``), and no overflow at global routing in
-       the record run
+       the record run (compact_record_2, placement density 0.60 and a 5 um
+       soft strip at the contour queue's pin edge)
    * - C3
      - Storing registers inverted takes the only delay off hold-critical
        paths, so hold buffers take the area back.

@@ -537,7 +537,7 @@ their clock pins, with 97 ps of transition; twelve others 11 to 20 ps) and
 28.1 ps at FF. Hold buffers: 6,719 (6,641 from the tree step's repair and 78
 after the clock balance).
 
-.. list-table:: Before and after
+.. list-table:: Before and after (compact_record, superseded by compact_record_2)
    :header-rows: 1
 
    * - Figure
@@ -602,36 +602,266 @@ after the clock balance).
      -
      - 934: 48 islands and the guard cluster (48 of each island type, 144 INVx1, 54 scan flops, the cluster's 2x drives)
 
+compact_record's pictures were replaced by compact_record_2's (below).
+
+Capture at the handshakes (runs compact_capture_1 to compact_capture_6)
+-----------------------------------------------------------------------
+
+Cause. In compact_record the six inputs that missed the capture item each
+reach only their interface's state registers: the register port's valid
+and ready inputs its three state flops and five handshake flops, which the
+placer drew 12 to 17 um below and left of the handshake pins, towards the
+decode that they enable (24.1 to 31.8 um from the pins); ``s_pix_tvalid``
+the input stage's count, ready and valid flops, 15 to 19 um in from the
+west edge (27.6 to 31.4 um).
+
+Fixes, each judged at global placement or global route (one minute a
+trial, runs/runs.csv):
+
+* ``flow/compact/regions.tcl`` holds those state registers in a small
+  region at each group of handshake pins (10.6 x 7 um under the register
+  port's handshakes, 8 x 10 um at the pixel port's), and the register
+  port's region is cut round it. A spare island whose spot falls in such a
+  region steps out past the region's nearest side
+  (``flow/compact/post_place.tcl``), so the 48 islands keep their 25 um
+  pitch.
+* With the regions the global route of compact_capture_2 left 3 tracks of
+  overflow at the contour queue's pin edge again: the queue stands across
+  the east-west traffic of the centre band, and its M4 pins take the rows
+  at its east edge. The soft strip along that edge went from 3 to 5 um
+  (compact_capture_3), which left 1 track at a north bank channel,
+  (66.1, 109.4) um. Placement density 0.60 in place of revision A's 0.62
+  spread the centre band and left no overflow (compact_capture_5); the
+  tightest place is then 98% of what detailed routing can fill.
+* At 0.60 four data inputs came to 20.2 to 21.1 um from their pins
+  (``s_axil_wstrb[1]``, ``s_axil_wdata[9]`` and ``[10]``,
+  ``s_trap_tdata[30]``). ``flow/compact/capture_pull.tcl`` now runs after
+  global placement: for each functional input of the pin table it finds
+  the capture pins as the target script does and draws the nearest
+  register that stands farther than 16 um along the line to its pin until
+  it is 14 um away; detailed placement legalizes it. It moved 14 registers
+  in compact_capture_6, and every input was then captured within 20 um at
+  placement, with no overflow at global route.
+
+Down-sizing pass (runs compact_capture_1, compact_capture_4, compact_downsize_3)
+--------------------------------------------------------------------------------
+
+``flow/compact/downsize.tcl`` sizes cells down on paths with setup slack
+(``repair_timing -recover_power 100`` at the repair's 15 ps setup margin),
+repairs hold again to the 20 ps margin, and stops the flow if setup or hold
+ends below the repair's result or margins. Two trials after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cell area before, sized, after hold repair (um2)
+     - SLVT cells before and after
+     - Setup after the tree (ps)
+     - Global-route overflow
+   * - compact_capture_1 (3 um strip, density 0.62)
+     - 9,967.9; 9,953.6; 9,966.4 (102 hold cells added)
+     - 2,206; 1,783
+     - 30.7 to 21.7
+     - 33 tracks on M6 over the contour queue (3 without the pass)
+   * - compact_capture_4 (5 um strip, density 0.62)
+     - 10,043.7; 10,037.9; 10,057.3 (194 hold cells added)
+     - 2,414; 1,491
+     - 30.0 to 25.7
+     - 3 tracks (1 without the pass)
+
+Sizing gave back 6 to 14 um2, and hold repair added as much or more, since
+the smaller cells took endpoints that the first repair had left at the
+margin just below it. A third form (run compact_downsize_3, on
+compact_capture_6's placement, ``COMPACT_DOWNSIZE=before_hold``) sizes down
+between the setup repair and the one hold repair, so that hold is repaired
+once: sizing changed no cell there (9,506.3 um2 and 2,531 SLVT cells
+before and after, with hold still 95.8 ps short at that point), hold repair
+then added 6,122 buffers against 6,169 without the step, and global
+routing overflowed by 11 tracks against none. The pass is therefore off in
+the derivative's flow (``COMPACT_DOWNSIZE=1`` or ``before_hold`` runs a
+form of it); the derivative has no down-sizing pass, and that stays a
+listed miss. Its SLVT share is 4.2% without it, against at most 28%.
+Sizing down only cells whose hold slack at FF exceeds the margin plus the
+change in delay was not tried.
+
+Record run (compact_record_2)
+-----------------------------
+
+A fresh clone of b0b3558 with an empty build folder ran ``make
+compact-views`` and ``signoff run signoff/stonewall_epe_compact.toml --out
+build/signoff/compact -j 8 --record`` in 30 minutes: SIGNOFF OPEN, 27
+checks passed, the die goal open under its pending row; sign-off wrote the
+derivative's rows in runs/signoff.csv (commit 0b213c0), in place of
+compact_record's.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  goals        2 of 3 items passed
+            fail die_area_um2: 34781 (at most 34300) [open: ...]
+    figures: synth_cells=50447 die_area_um2=34781 cell_area_um2=10051 wire_length_um=4.0993e+05
+      power_mw=66.589 period_ns=0.909 setup_slack_ns=0.032535 hold_slack_ns=0.014196
+    SIGNOFF OPEN stonewall_epe_compact (not signed off): 27 passed; open: goals
+
+    drop/VDD 0.52971 % (at most 3), drop/VSS 0.68114 % (at most 3),
+      4.77 mV at u_extractor.u_pixel_lines.u_macro
+
+Global routing ended without overflow (tightest place 98% of what detailed
+routing can fill, at (78.7, 46.7) um); the router left no faults.
+
+The project's own checks on that build (``make checks-all-compact`` and
+``make compact-clock-report``):
+
+::
+
+    reset X: 24 of 24 passed;  scan shift: 17 passed, 0 failed (15,327 scan flops)
+    pass  start_utilization      52.08% (52 within a point)
+    pass  slvt_share             4.2% of 60954 cells SLVT, 4.5% LVT (at most 28% SLVT)
+    pass  epe_density            54.5% in 50.5 x 33.8 um around 967 cells of u_epe (at most 60%)
+    pass  pin_table_order        324 signal pins (north 181, east 67, south 32, west 44) in the table's order, each bus in bit order
+    pass  capture_distance       133 functional inputs, every capture within 20 um
+    info  core_clk_slow          insertion 344.4 ps, skew 33.1 ps over 15090 registers
+    info  core_clk_fast          insertion 180.4 ps, skew 21.3 ps over 15090 registers
+    info  chamfer_loop_slow      slack 143.3 ps
+    measure: all targets met
+    macro gates: 20 macro clock pins, 0 failures
+    spare_assignment: 45 guard paths, worst eco_net_46: 320.9 ps in revision B, 364.5 ps on spares,
+      36.6 ps of revision B's 80.3 ps left
+    spare_assignment: PASS
+    macro clocks: largest offset from the request register +33.4 ps (slow), +27.0 ps (fast)
+    hold buffers: 6275
+    window bound: worst slack 395.0 ps at the slow corner
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (release_2)
+     - Low-power variant (lp_record)
+     - Compact derivative (compact_record_2)
+   * - Die
+     - 215.9 x 167.0 um, 36,070 um2
+     - 36,070 um2 (release 1.0's)
+     - 212.040 x 164.031 um, 34,781 um2
+   * - Start area: flip-flops, inverters on their outputs, clock gates,
+       other logic, macros (um2)
+     -
+     - 4,467, 427, 174, 2,811, 9,325
+     - 4,487, 427, 174, 2,899, 9,325 (spares included)
+   * - Cells at synthesis, placed
+     - 54,916; 65,782
+     - 49,513; 64,988
+     - 50,447 (934 spares); 60,954
+   * - Cell area, placed
+     - 10,717 um2
+     - 10,311 um2
+     - 10,051 um2
+   * - Utilization at the start and the end
+     - 52.10%, 58.58%
+     - 49.88%, 57.40%
+     - 52.08%, 58.76%
+   * - Power: total; macros (views and allowances); clock; registers; logic
+     - 119.8 mW
+     - 66.2 mW; 45.4; 6.4; 11.2; 3.2
+     - 66.6 mW; 45.4; 7.5; 11.2; 2.4 (sign-off's groups; leakage 2.1)
+   * - Setup at SS (WNS, TNS), hold at FF
+     - +40.6 ps, 0; +11.6 ps
+     - +34.5 ps, 0; +11.4 ps
+     - +32.5 ps, 0; +14.2 ps
+   * - ``core_clk`` skew at SS and FF, insertion at SS
+     - 17.4 ps, -, 322.3 ps
+     - 46.1 ps, -, 359.5 ps
+     - 33.1 and 21.3 ps, 344.4 ps
+   * - Hold buffers
+     - 6,794
+     - 11,564
+     - 6,275
+   * - SLVT share
+     - 4.9%
+     - 5.1%
+     - 4.2%
+   * - Static drop, VDD and VSS
+     - 1.55%, 1.46%
+     - 0.43%, 0.72%
+     - 0.53%, 0.68%
+   * - Wire length
+     - 404,710 um
+     - 391,006 um
+     - 409,934 um
+   * - Global-route overflow
+     - 1 track
+     - 2 tracks
+     - none
+   * - Spare cells
+     -
+     -
+     - 934: 48 islands and the guard cluster (48 of each island type, 144 INVx1, 54 scan flops, the cluster's 2x drives)
+
 .. image:: ../doc/images/routed_compact.png
 
 .. image:: ../doc/images/spares_compact.png
 
-The pictures show the routed derivative and its spare cells (48 islands
-about 25 um apart, the guard cluster below the contour queue, the two
-``axil_clk`` flops in the register port's region).
+The pictures show compact_record_2's routed layout and its spare cells (48
+islands about 25 um apart, the guard cluster below the contour queue, the
+two ``axil_clk`` flops in the register port's region).
+
+Macro clock pins: a third form (trial on compact_record_2's layout)
+--------------------------------------------------------------------
+
+In compact_record_2 the clock pins of the two north distance banks
+(``u_distance_buffer.u_slot0_bank0`` and ``u_slot1_bank0``) arrive 33.4 and
+23.2 ps after their request registers at SS (27.0 and 20.4 ps at FF), with
+108 and 91 ps of transition: their gates stand beside the request
+registers' leaf buffers in the centre band, 80 to 92 um from the macros'
+clock pins, and the wire between makes the difference; every other macro
+clock pin is within 17.0 ps at SS and 7.6 ps at FF.
+``flow/compact/macro_clock_lift.tcl`` (a trial on the routed database, not
+part of the flow) hangs each gate whose macro pin's transition exceeds 80
+ps one level higher in the tree, on the input net of the buffer that drove
+its net, and routes the two nets again. ``scripts/macro_clock_report.tcl``
+on the result: -21.9 and -33.2 ps at SS, -4.6 and -9.5 ps at FF. The
+buffer stage taken out is slower at SS than the wire that it was to
+offset, so the pins now arrive early by more than they arrived late, and
+the form was not kept.
 
 What was not met or not checked
 -------------------------------
 
-* The die goal: 34,781 against 34,300 um2 (pending, attempts above).
-* ``core_clk`` skew 32.8 ps at SS against 25 ps (23.4 ps at FF); the tree
-  step, a stronger root, double-width rules and the clock balance after
-  routing were tried in turn.
-* Macro clock pins up to 37.2 ps after their request registers at SS
-  against about 10 ps; holding the macros' leaves and moving their gates
-  kept them within 13.4 ps but left the tree at 47 to 52 ps.
-* Six handshake inputs captured 24 to 28 um from their pins against about
-  20 um (the target script's capture item fails on them).
+Figures are compact_record_2's unless another run is named.
+
+* The die goal: 34,781 against 34,300 um2 (pending, three attempts above).
+* ``core_clk`` skew 33.1 ps at SS against 25 ps (21.3 ps at FF); the tree
+  step with a 15 ps limit, a stronger root with double-width rules, the
+  clock balance after routing and moving late leaves were tried in turn
+  (runs compact_cts_1 to compact_cts_3, "Clock balance after routing").
+* Macro clock pins: the two north distance banks' arrive 33.4 and 23.2 ps
+  after their request registers at SS against about 10 ps (27.0 and 20.4
+  ps at FF); the others are within 17.0 ps at SS. Three forms were tried:
+  the variant's gates beside the request registers' leaf buffers (kept),
+  gates moved beside their macros with the shared leaves held (13.4 ps, but
+  the tree at 47 to 52 ps), and the two gates one level higher in the tree
+  (-21.9 and -33.2 ps at SS).
 * Spare cells are 1.9% of the cells, against about 1.2% planned, since the
   guard cluster (twice revision B's cells) and 48 islands at 25 um do not
-  fit in 1.2%.
-* Setup at global placement with ideal clocks is -401.8 ps, on the scan
+  fit in 1.2%; this is arithmetic from the plan's own mix, not a layout
+  attempt.
+* No down-sizing pass: three forms were tried and none kept (section
+  "Down-sizing pass").
+* Setup at global placement with ideal clocks is about -400 ps, on the scan
   enable's paths to the scan flops' enables before the enable tree is
-  repaired; repair closes them (+38.3 ps at sign-off).
-* No down-sizing pass was run after repair beyond the clock balance, which
-  sized 326 clock drivers up.
+  repaired; repair closes them (+32.5 ps at sign-off).
+* The label guard's spare assignment (DR-24) still passes, but with less
+  room: in compact_record_2 the worst guard path keeps 36.6 of revision B's
+  80.3 ps (62.2 ps in compact_record), since the denser-spread placement
+  moved the cluster's neighbours.
 * The metal-only change of the label guard itself is a later job; the
   assignment estimates its paths with half-perimeter wires.
 * Every timing, power and drop figure rests on the macros' typical-only
-  views and is an estimate. DRC ran on 75 of 374 windows; LVS is a
+  views and is an estimate. DRC ran on 75 of 374 windows in sign-off (and
+  five more draws, seeds 1 to 5, on compact_record_2's layout); LVS is a
   connectivity trace.

@@ -55,3 +55,11 @@ compact_cts_3,7fd3227+CTS_ARGS,routed,,,,,0,,,no fixed root: skew 49.4 ps SS; 64
 compact_full_3,526b24c,routed (sign-off),32.1,0.0,11.8,,0,,61384,clock balance and hold repair after routing: skew 36.9 ps SS 24.7 ps FF (target script); 6634 hold buffers; 67.2 mW; sign-off failed only the die goal and the missing record
 compact_record_1,9a6da61,routed (clean signoff --record),29.6,0.0,14.4,5,0,10090.2,61275,fresh clone: SIGNOFF OPEN (27 passed; die goal pending); 66.5 mW; global route left 5 tracks at the contour queue's pin edge; superseded by compact_record
 compact_record,2a54ecf,routed (clean signoff --record),38.3,0.0,12.1,0,0,10077.0,61248,fresh clone: SIGNOFF OPEN (27 passed; die goal 34781 um2 pending); 66.4 mW; drop 0.53% VDD 0.68% VSS; skew 32.8 ps SS 23.4 ps FF; 6719 hold buffers; own checks passed but the capture item (6 handshake inputs 24 to 28 um); record in compact.rst
+compact_capture_1,4234494+worktree,global route,5.4,0.0,3.4,33,,,60217,handshake regions at the register port and pixel pins; down-sizing pass after the tree (9967.9 to 9966.4 um2 net of 102 hold cells; SLVT 2206 to 1783); 33 tracks of M6 overflow over the contour queue
+compact_capture_2,4234494+worktree,global route,,,,3,,,,as compact_capture_1 without the down-sizing pass: 3 tracks at the contour queue's pin edge
+compact_capture_3,4234494+worktree,global route,14.5,0.0,3.9,1,,,,5 um soft strip at the queue's pin edge: 1 track at a north bank channel (66.1 109.4)
+compact_capture_4,4234494+worktree,global route,,,,3,,,61061,compact_capture_3 with the down-sizing pass: 10043.7 to 10057.3 um2 with 194 hold cells added back; SLVT 2414 to 1491; setup after the tree 30.0 to 25.7 ps
+compact_capture_5,4234494+worktree,global route,17.7,0.0,10.4,0,,,,placement density 0.60: no overflow; placed capture 4 data inputs 20.2 to 21.1 um (s_axil_wstrb[1] 21.1)
+compact_capture_6,0f0a70c,global route,27.7,0.0,7.5,0,,,,nearest capture registers drawn within 14 um of their pins (14 moved): all 133 inputs within 20 um at placement; no overflow
+compact_record_2,b0b3558,routed (clean signoff --record),32.5,0.0,14.2,0,0,10051,60954,fresh clone: SIGNOFF OPEN (27 passed; die goal 34781 um2 pending); 66.6 mW; drop 0.53% VDD 0.68% VSS; skew 33.1 ps SS 21.3 ps FF; every functional input captured within 20 um; record in compact.rst
+compact_downsize_3,0f0a70c+worktree,global route,26.3,0.0,8.0,11,,9506.3,,sizing down between the setup repair and the one hold repair after the tree: no cell changed; 6122 hold buffers (6169 without); 11 tracks of overflow

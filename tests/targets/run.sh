@@ -60,8 +60,12 @@ fi
 grep "^FAIL" "$work/packed.log"
 echo "targets test: pass, the packed EPE unit was caught"
 
-echo "targets test: adding a bank to a copy of the netlist"
-awk '!done && /^ *fakeram_256x64 [^ ]+ *\(/ { print "  fakeram_256x64 extra_bank ();"; done = 1 } { print }' \
+# Two banks, about 4 points of the start: a layout judged in a reference
+# outline may start up to 3 points under 52% (the low-power variant starts
+# at 49.88%), and one bank (about 2 points) took it into the own outline's
+# band, so that case passed (run release_6).
+echo "targets test: adding two banks to a copy of the netlist"
+awk '!done && /^ *fakeram_256x64 [^ ]+ *\(/ { print "  fakeram_256x64 extra_bank_0 ();"; print "  fakeram_256x64 extra_bank_1 ();"; done = 1 } { print }' \
     "$netlist" > "$work/extra_bank.v"
 if cmp -s "$netlist" "$work/extra_bank.v"; then
     echo "targets test: no bank instance found in $netlist"

@@ -117,10 +117,19 @@ empty. If a later list is not empty, a listed register holds the complement
 of its value (its reset and scan values too), test patterns must load and
 expect the complement, and any ECO synthesis must apply the same list.
 
+Every functional input is captured within 20 um of its pin: the register
+port's and the pixel port's handshake state registers stand in small
+regions at their handshake pins, and each input's nearest capture register
+is drawn towards its pin after global placement.
+
 The derivative misses its die goal of 34,300 um2 by 1.4% (listed as
-pending). Its figures come from its own clean sign-off (run compact_record,
-commit 2a54ecf: setup +38.3 ps at SS, hold +12.1 ps at FF, 66.4 mW); it is
-not yet part of a release.
+pending). It is to join release 1.3, which is not yet tagged; its figures
+come from its clean sign-off with ``--record`` (run compact_record_2,
+commit b0b3558: setup +32.5 ps at SS, hold +14.2 ps at FF, 66.6 mW), which
+run release_6 repeated. Two of its macro clock pins (the north distance banks) arrive up
+to 33.4 ps after their request registers at SS; a chip-level timing run
+should read them from its Liberty views and not assume the macros clocked
+with their registers.
 
 Which build to take:
 

@@ -1,6 +1,141 @@
 Release runs
 ============
 
+Release 1.3: run release_6, no release yet
+------------------------------------------
+
+Release 1.3 is to add the compact derivative to revision A, revision B, the
+speed grade and the low-power variant. Run release_6 is ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit 0b213c0 with an empty
+build folder, started at 05:41 UTC: the derivative's synthesis, layout and
+views first, its whole sign-off (``-j 6``, without the release bars, since
+its die goal stands in signoff/pending) while revision A was built to GDS,
+revision B made by the ECO on revision A's routed database and the speed
+grade and the variant built with their views; then revision A with the
+speed grade and revision B with the variant, two side by side (``-j 4``
+each) with the release bars, and then the own checks of all five. Every
+sign-off ended as planned (below), with at most 32,822 MB in use (two
+sign-off runs side by side took up to 37 GB in release_5); the clone stood
+beside the locked set, so ``lock`` ran in each configuration. The run then
+failed in the own checks after 149 minutes (``make signoff`` exit 2): the
+target script's test (tests/targets/run.sh) on the low-power variant added
+one bank to its netlist and expected the start utilization to fail in the
+own-outline case, but the variant starts at 49.88% in its reference
+outline, and one bank (about 2 points) took it into the band of 52 within
+a point. The measurement of the variant itself met all its targets. The
+case came with the target script's two outline rules in this job and had
+been run on the derivative and revision A only. Commit d523361 adds two
+banks (about 4 points, outside both rules for every configuration). So
+release_6 is no release, and tag ``v1.3`` is not set: the clean ``make
+signoff`` of a commit with that fix is still to run.
+
+The own checks that had not run (the variant's targets with the fixed
+test, the variant's macro gate check and ``make checks-all-compact``) were
+then run with ``make -k`` on release_6's build, with only
+tests/targets/run.sh taken from d523361: RELEASE_CHECKS_AFTER. Revision A's,
+revision B's and the speed grade's own checks had passed in release_6
+itself.
+
+The derivative's rows in runs/signoff.csv were written by run
+compact_record_2 (runs/compact.rst, fresh clone of b0b3558; 0b213c0
+differs from it only in the ``signoff`` target of the Makefile, the rows
+and the two pictures). The other rows are release_2's, grade_1200_record's
+and lp_record's, as in release 1.2. The record check passed in all five:
+every figure lies within 2% of its row, and every figure printed equals
+release 1.2's and compact_record_2's.
+
+Lines of the run::
+
+  SIGNOFF OPEN stonewall_epe_compact (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s   (each of the five)
+  OPEN  goals        2 of 3 items passed (derivative)
+          fail die_area_um2: 34781 (at most 34300) [open: ...]
+  figures (derivative): synth_cells=50447 die_area_um2=34781 cell_area_um2=10051 wire_length_um=4.0993e+05
+    power_mw=66.589 period_ns=0.909 setup_slack_ns=0.032535 hold_slack_ns=0.014196
+  ir (derivative)  drop/VDD 0.52971 % (at most 3), drop/VSS 0.68114 % (at most 3),
+                   4.77 mV at u_extractor.u_pixel_lines.u_macro
+  coverage (derivative) lines 99.064 % (1800 of 1817), branches 98.365 % (722 of 734)
+  mutants (derivative)  29 of 30 caught; control 19 of 20 caught
+  memory in use at most 32822 MB during the builds and sign-off runs
+  targets test: adding a bank to a copy of the netlist
+  targets test: running the measurement on the extra bank (own outline), which must fail
+  targets test: FAIL, the measurement passed a netlist with an extra bank
+  make signoff exit 2 (after 149 minutes)
+
+Figures, with timing, power and drop resting on the macros' typical-only
+views (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+     - Speed grade 1.2 GHz
+     - Low-power variant
+     - Compact derivative
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF OPEN, 28 checks passed, die goal pending
+   * - Setup at SS, hold at FF
+     - +40.6 ps, +11.6 ps
+     - +40.5 ps, +9.3 ps
+     - +26.5 ps (0.833 ns), +11.2 ps
+     - +34.5 ps, +11.4 ps
+     - +32.5 ps, +14.2 ps
+   * - Power, sign-off workload
+     - 119.8 mW
+     - 119.9 mW
+     - 127.8 mW
+     - 66.2 mW
+     - 66.6 mW
+   * - Static drop, VDD and VSS
+     - 1.55%, 1.46%
+     - 1.55%, 1.46%
+     - 1.62%, 1.55%
+     - 0.43%, 0.72%
+     - 0.53%, 0.68%
+   * - Die, cell area
+     - 36,070 um2, 10,717 um2
+     - 36,070 um2, 10,732 um2
+     - 36,070 um2, 10,783 um2
+     - 36,070 um2, 10,311 um2
+     - 34,781 um2, 10,051 um2
+   * - Cells at synthesis
+     - 54,916
+     - 55,452
+     - 55,990
+     - 49,513
+     - 50,447 (934 spares)
+
+The derivative's layout in release_6 is compact_record_2's: the DEF is
+byte for byte the same, and the GDS differs only in the date fields of its
+library and 269 structure records.
+
+DRC draws on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make drc-seeds CONFIG=signoff/stonewall_epe_compact.toml DRC_SEEDS="1 2
+3 4 5" DRC_JOBS=2`` ran on compact_record_2's layout (the same layout, see
+above), started at 05:37 UTC beside the release run::
+
+  drc-seeds: seed 1 exit 0: PASS  drc          3 of 3 items passed, 1605 s
+  drc-seeds: seed 2 exit 0: PASS  drc          3 of 3 items passed, 1610 s
+  drc-seeds: seed 3 exit 0: PASS  drc          3 of 3 items passed, 1712 s
+  drc-seeds: seed 4 exit 0: PASS  drc          3 of 3 items passed, 1624 s
+  drc-seeds: seed 5 exit 0: PASS  drc          3 of 3 items passed, 1646 s
+          note: the deck ran on 75 of the die's 374 windows; --seed draws others
+
+With sign-off's own draw (seed 0) the derivative has passed six draws of 75
+windows each; draws may overlap, and windows outside them are unchecked.
+
 Release 1.2 (runs release_4 and release_5)
 ------------------------------------------
 

@@ -25,98 +25,113 @@ each macro port clocked only when it is enabled (66.2 mW against 119.8 mW).
 The compact derivative, for the chip's next spin, has the low-power
 variant's function in a die of its own sized from its cells, with every bus
 in bit order and spare cells for changes in the metal layers alone; it is
-not yet part of a release. doc/integration.rst says which to take.
+to join release 1.3, with its die goal open, which is not yet tagged.
+doc/integration.rst says which to take.
 
 ## Targets and results
 
-Release 1.2 is tag `v1.2`, commit b9d6f43. The figures of all four
-columns come from one clean run of `make signoff SIGNOFF_FLAGS=--release` on
-a fresh clone of that commit with an empty build folder (run release_5,
-record in runs/release.rst) unless another run is named. Its record check
-compared them with runs/signoff.csv, written by run release_2 (release 1.0,
-tag `v1.0`, commit b6f20d7) for both revisions, by run grade_1200_record
-(commit e130ae5) for the speed grade and by run lp_record (commit 8094c9a)
-for the low-power variant, and every figure equalled its record. How the
+The latest release is 1.2 (tag `v1.2`, commit b9d6f43, run release_5).
+The figures of all five columns come from one clean run of `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit 0b213c0 with an empty
+build folder (run release_6, record in runs/release.rst; the derivative
+signed off without the release bars, since its die goal is pending) unless
+another run is named. Every sign-off of that run ended as planned, but its
+own checks stopped on a fault of the target script's test (fixed in commit
+d523361), so release_6 is no release and `v1.3` is not tagged. Its
+record check compared them with runs/signoff.csv, written by run release_2
+(release 1.0, tag `v1.0`, commit b6f20d7) for both revisions, by run
+grade_1200_record (commit e130ae5) for the speed grade, by run lp_record
+(commit 8094c9a) for the low-power variant and by run compact_record_2
+(commit b0b3558) for the compact derivative, and every figure equalled its
+record; the four released configurations' figures are release 1.2's. The
+derivative's rows marked "target script" come from the project's own
+checks on compact_record_2's build, whose layout is release_6's. How the
 speed grade was closed is in runs/speed_1200.rst, the low-power variant in
-runs/low_power.rst. The compact derivative's column comes from its own
-clean sign-off with `--record` (run compact_record, fresh clone of commit
-2a54ecf, runs/compact.rst), which is not yet part of a release. Paths and
-power that touch the macros rest on their typical-only views, so timing,
-power and drop figures are estimates.
+runs/low_power.rst, the derivative in runs/compact.rst. Paths and power
+that touch the macros rest on their typical-only views, so timing, power
+and drop figures are estimates.
 
-| Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Low-power variant | Run | Compact derivative (run compact_record) |
+| Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Low-power variant | Run | Compact derivative (release_6; record compact_record_2) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | release_5 | SIGNOFF OPEN: 27 checks passed, the die goal pending |
-| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | +34.5 ps | release_5 | +38.3 ps |
-| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | +11.4 ps | release_5 | +12.1 ps |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | 2,180 cycles (straddle case 2,089) | release_5 | 2,180 cycles (straddle case 2,089) |
-| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | 49,513 cells; 64,988 placed | release_5 | 50,447 cells with 934 spares; 61,248 placed |
+| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) | release_6 | SIGNOFF OPEN: 28 checks passed, the die goal pending |
+| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | +34.5 ps | release_6 | +32.5 ps |
+| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | +11.4 ps | release_6 | +14.2 ps |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | 2,180 cycles (straddle case 2,089) | release_6 | 2,180 cycles (straddle case 2,089) |
+| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | 49,513 cells; 64,988 placed | release_6 | 50,447 cells with 934 spares; 60,954 placed |
 | `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | 4 | 4 |  | 4 |
-| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | 49.88% in release 1.0's die, 57.4% at the end | release_5 | 52.08% in its own die, 58.8% at the end |
-| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release 1.0's die, pins, straps and bumps (target script against revision A) | release_5 (target script) | 1.3010:1, die 212.040 x 164.031 um (34,781 um2), over its own goal of 34,300 um2 (pending) |
-| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | 5.1% | release_5 | 5.4% |
-| Power, sign-off workload | at most 100 mW, variant only | 119.8 mW | 119.9 mW | 127.8 mW | 66.2 mW | release_5 | 66.4 mW (at most 70) |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW | release_5 | 0.53% VDD, 0.68% VSS at 66.4 mW |
-| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 | release_5 | no net above M7 |
-| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside | release_5 | none inside |
-| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in six draws, LVS clean | release_5 | 0 DRC violations, LVS clean |
-| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% | release_5 | 99.06% and 98.37% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_5 | 29 of 30, 19 of 20 |
-| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_5 |  |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | -45.2 ps (5.0%), TNS -78.7 ps (global placement) | release_5 (global placement) | -401.8 ps on the scan enable's paths before its tree is repaired (global placement) |
+| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | 49.88% in release 1.0's die, 57.4% at the end | release_6 | 52.08% in its own die, 58.8% at the end (target script) |
+| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release 1.0's die, pins, straps and bumps (target script against revision A) | release_6 (target script) | 1.3010:1, die 212.040 x 164.031 um (34,781 um2), over its own goal of 34,300 um2 (pending) |
+| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | 5.1% | release_6 | 4.2% (target script) |
+| Power, sign-off workload | at most 100 mW, variant only | 119.8 mW | 119.9 mW | 127.8 mW | 66.2 mW | release_6 | 66.6 mW (at most 70) |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW | release_6 | 0.53% VDD, 0.68% VSS at 66.6 mW |
+| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 | release_6 | no net above M7 |
+| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside | release_6 | none inside |
+| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in six draws, LVS clean | release_6 | 0 DRC violations in six draws, LVS clean |
+| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% | release_6 | 99.06% and 98.37% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_6 | 29 of 30, 19 of 20 |
+| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_6 |  |
+| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | -45.2 ps (5.0%), TNS -78.7 ps (global placement) | release_6 (global placement) | -313.0 ps on the scan enable's paths before its tree is repaired (global placement) |
 | Derivative: die | its own, at most 34,300 um2 | | | | | | 34,781 um2, 1.4% over (pending) |
-| Derivative: `core_clk` skew | at most 25 ps at SS, bounded at FF | 17.4 ps | | | 46.1 ps | | 32.8 ps at SS, 23.4 ps at FF (missed) |
-| Derivative: hold buffers | at most revision A's 6,794 | 6,794 | | | 11,564 | | 6,719 |
-| Derivative: macro clock pins | within about 10 ps of their request registers | | | | 9.4 ps at SS, 11.3 ps at FF | | up to 37.2 ps at SS, 28.1 ps at FF (missed) |
-| Derivative: pins | each bus in bit order, captured within about 20 um | | | | | | 324 pins in table order; 6 handshake inputs 24 to 28 um (missed) |
-| Derivative: spare cells | about 1.2% of cells | | | | | | 934 (1.9%); label guard paths keep at least 62.2 of 80.3 ps |
+| Derivative: `core_clk` skew | at most 25 ps at SS, bounded at FF | 17.4 ps | | | 46.1 ps | | 33.1 ps at SS, 21.3 ps at FF (missed; target script) |
+| Derivative: hold buffers | at most revision A's 6,794 | 6,794 | | | 11,564 | | 6,275 |
+| Derivative: macro clock pins | within about 10 ps of their request registers | | | | 9.4 ps at SS, 11.3 ps at FF | | up to 33.4 ps at SS, 27.0 ps at FF, at the two north distance banks; the others within 17.0 and 7.6 ps (missed) |
+| Derivative: pins | each bus in bit order, captured within about 20 um | | | | | | 324 pins in table order; all 133 functional inputs captured within 20 um |
+| Derivative: spare cells | about 1.2% of cells | | | | | | 934 (1.9%, missed); label guard paths keep at least 36.6 of 80.3 ps |
 | Derivative: global-route overflow | none | 1 track | | 1 track | 2 tracks | | none |
 
 ## Status
 
-Release 1.2 (tag `v1.2`, commit b9d6f43) signs off revision A and revision
-B at 1.1 GHz, the speed grade at 1.2 GHz and the low-power variant at
-1.1 GHz: the clean `make signoff SIGNOFF_FLAGS=--release` of run release_5
-ended in SIGNOFF PASS for all four, with the release bars, and the
-project's own checks of all four passed (runs/release.rst). The variant
-takes 66.2 mW on the sign-off workload against the goal of 100 mW, in
-release 1.0's die with revision A's pins, straps and bumps. Release 1.1
-(tag `v1.1`, commit 3e5e83f, run release_3) signed off the first three, and
-release 1.0 (tag `v1.0`, commit b6f20d7, run release_2) both revisions.
+Release 1.2 (tag `v1.2`, commit b9d6f43, run release_5) signs off
+revision A and revision B at 1.1 GHz, the speed grade at 1.2 GHz and the
+low-power variant at 1.1 GHz. The clean `make signoff
+SIGNOFF_FLAGS=--release` of run release_6 (commit 0b213c0), meant as
+release 1.3, ended in SIGNOFF PASS for the same four, with the release
+bars, and in SIGNOFF OPEN for the compact derivative, whose only open item
+is its die goal under its row in signoff/pending; then its own checks
+stopped (exit 2) on the target script's test, whose bad input for the
+low-power variant was too weak, not on a design. With the test fixed, the
+checks that had not run passed on the same build (RELEASE_OWN,
+runs/release.rst). Release 1.3 still needs one clean `make signoff` of a
+commit with the fix, and its tag. The low-power variant takes 66.2 mW on
+the sign-off workload against the goal of 100 mW, in release 1.0's die
+with revision A's pins, straps and bumps. Release 1.1 (tag `v1.1`, commit 3e5e83f, run release_3) signed off the first
+three, and release 1.0 (tag `v1.0`, commit b6f20d7, run release_2) both
+revisions.
 
 Closed: the RTL (frozen, see below) and its testbench (12 runs, `BENCH PASS`
 on RTL and on the synthesized and routed netlists of both revisions, the
-speed grade and the low-power variant),
+speed grade, the low-power variant and the compact derivative),
 coverage and mutants, equivalence of the placed, routed and ECO netlists with
 their RTL, clock-domain crossings, timing in both modes at the slow, typical
 and fast corners, placement, routing, DRC and LVS, the ECO's frozen checks,
-and the project's own scan shift, reset X and target checks for both
-revisions, the speed grade and the low-power variant, with the variant's
-macro clock gate check.
+and the project's own scan shift, reset X and target checks for all five,
+with the macro clock gate check of the variant and the derivative.
 
 The compact derivative (runs/compact.rst) has the low-power variant's
 function in its own die of 212.040 x 164.031 um with every bus in bit
-order, 934 spare cells and a clock balance stage after routing. Its clean
-sign-off with `--record` (run compact_record, commit 2a54ecf) ended in
-SIGNOFF OPEN: 27 checks passed, and the die goal (34,781 against 34,300
-um2) is open under its row in signoff/pending. Its own checks passed but
-for the target script's capture item. Release 1.3, which is to sign off
-all five builds from one clean `make signoff`, has not been run.
+order and every functional input captured within 20 um of its pin, 934
+spare cells and a clock balance stage after routing: setup +32.5 ps at SS,
+hold +14.2 ps at FF, 66.6 mW, 6,275 hold buffers, no global-route overflow,
+and six DRC draws clean.
 
-Open for the compact derivative:
+Open for the compact derivative (each with its attempts in
+runs/compact.rst):
 
-- The die goal, 1.4% over (signoff/pending): no register could be stored
-  inverted, because sign-off's rtl check and the equivalence job matched
-  none of the trial's 173, and the other attempts each conflict with a plan
-  item (runs/compact.rst).
-- `core_clk` skew 32.8 ps at SS against 25 ps; macro clock pins up to 37.2
-  ps after their request registers against about 10 ps.
-- Six handshake inputs are captured 24 to 28 um from their pins against
-  about 20 um; `make targets-check-compact` fails on them.
-- The spare cells are 1.9% of the cells against about 1.2%, and no
-  down-sizing pass was run after repair.
-- Release 1.3 (all five builds from one clean `make signoff`, DRC seeds 1
-  to 5 on the derivative, tag `v1.3`) is still to run.
+- The die goal, 34,781 against 34,300 um2, 1.4% over (signoff/pending): no
+  register could be stored inverted, because sign-off's rtl check and the
+  equivalence job matched none of the trial's 173, and the other attempts
+  each conflict with a plan item.
+- `core_clk` skew 33.1 ps at SS against 25 ps (21.3 ps at FF).
+- The two north distance banks' clock pins arrive 33.4 and 23.2 ps after
+  their request registers at SS against about 10 ps (the other macros'
+  within 17.0 ps).
+- The spare cells are 1.9% of the cells against about 1.2%: the plan's
+  island mix at 25 um and a guard cluster of twice revision B's cells do
+  not fit in 1.2%.
+- No down-sizing pass: three forms were tried, and each gave back no area
+  once hold was repaired again, or overflowed global routing.
+- The label guard's spare assignment keeps at least 36.6 of revision B's
+  80.3 ps on every guard path (estimated with half-perimeter wires).
 
 Open for the released builds, and listed here because no check fails on
 them:
@@ -126,7 +141,7 @@ them:
   3.1 mW, above the requirements' 2 mW assumption, and the drop is met with
   that figure.
 - Sign-off's DRC deck runs on a sample of the die's windows of 10 um (a
-  fifth of them in each run). Five more draws of each of the four layouts
+  fifth of them in each run). Five more draws of each of the five layouts
   (seeds 1 to 5, `make drc-seeds`) passed as well. Draws may overlap, and
   windows outside the six draws are unchecked (runs/release.rst). No
   current-density limit was judged, because the kit has none.
@@ -200,13 +215,15 @@ mutant checks, the flow through global placement with its floorplan check,
 equivalence of the placed netlist with the RTL, sign-off's early checks on
 the placed DEF, and the reset X and scan shift checks.
 
-`make signoff` builds revision A to GDS, makes revision B by the ECO on
-revision A's routed database, builds the speed grade at 1.2 GHz, the
-low-power variant and the compact derivative, writes the hand-off views of
-all five, runs a whole sign-off of each, two side by side and the
-derivative in a third round, and then the project's own checks on each
-(the four released configurations took 130 minutes in run release_5, with
-up to 37 GB in use; the derivative's own sign-off took about 40 minutes).
+`make signoff` builds the compact derivative and its views first and signs
+it off while it builds revision A to GDS, makes revision B by the ECO on
+revision A's routed database, and builds the speed grade at 1.2 GHz and the
+low-power variant with their views; then it signs off the other four, two
+side by side, and runs the project's own checks on each (149 minutes in
+run release_6 up to the point where its own checks stopped, with up to
+32,822 MB in use). The
+derivative is signed off without the release bars while its die goal
+stands in signoff/pending.
 `make compact-views` builds the derivative and writes its views, spare list
 and pictures into build/views/compact, and `make checks-all-compact` runs
 its own checks. `make views`, `make views-eco` and `make grade-1200-views` write the

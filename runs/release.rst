@@ -32,7 +32,12 @@ signoff`` of a commit with that fix is still to run.
 The own checks that had not run (the variant's targets with the fixed
 test, the variant's macro gate check and ``make checks-all-compact``) were
 then run with ``make -k`` on release_6's build, with only
-tests/targets/run.sh taken from d523361: RELEASE_CHECKS_AFTER. Revision A's,
+tests/targets/run.sh taken from d523361: ``checks exit 0`` at 09:47 UTC. The variant's targets all met, and its
+test now caught the two banks in both outlines (53.95%); its macro gate
+check passed 20 of 20 on the tree and the final layout and failed on
+revision A's layout, as it must; the derivative's reset X (24 of 24), scan
+shift (17 of 17), targets (all met, with their test), macro gates (20 of
+20), spare tests and spare assignment (PASS) passed. Revision A's,
 revision B's and the speed grade's own checks had passed in release_6
 itself.
 

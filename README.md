@@ -90,8 +90,7 @@ bars, and in SIGNOFF OPEN for the compact derivative, whose only open item
 is its die goal under its row in signoff/pending; then its own checks
 stopped (exit 2) on the target script's test, whose bad input for the
 low-power variant was too weak, not on a design. With the test fixed, the
-checks that had not run passed on the same build (RELEASE_OWN,
-runs/release.rst). Release 1.3 still needs one clean `make signoff` of a
+checks that had not run passed on the same build (runs/release.rst). Release 1.3 still needs one clean `make signoff` of a
 commit with the fix, and its tag. The low-power variant takes 66.2 mW on
 the sign-off workload against the goal of 100 mW, in release 1.0's die
 with revision A's pins, straps and bumps. Release 1.1 (tag `v1.1`, commit 3e5e83f, run release_3) signed off the first

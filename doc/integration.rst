@@ -123,10 +123,11 @@ regions at their handshake pins, and each input's nearest capture register
 is drawn towards its pin after global placement.
 
 The derivative misses its die goal of 34,300 um2 by 1.4% (listed as
-pending). It is to join release 1.3, which is not yet tagged; its figures
-come from its clean sign-off with ``--record`` (run compact_record_2,
-commit b0b3558: setup +32.5 ps at SS, hold +14.2 ps at FF, 66.6 mW), which
-run release_6 repeated. Two of its macro clock pins (the north distance banks) arrive up
+pending). It is part of release 1.3 (tag ``v1.3``) with that miss; its
+figures come from its clean sign-off with ``--record`` (run
+compact_record_2, commit b0b3558: setup +32.5 ps at SS, hold +14.2 ps at
+FF, 66.6 mW), which run release_7, release 1.3's, repeated with the same
+layout. Two of its macro clock pins (the north distance banks) arrive up
 to 33.4 ps after their request registers at SS; a chip-level timing run
 should read them from its Liberty views and not assume the macros clocked
 with their registers.
@@ -155,10 +156,12 @@ Which build to take:
      - The compact derivative (the low-power variant's function)
      - build/views/compact
 
-All four builds come from release 1.2 (tag ``v1.2``), whose clean ``make
-signoff`` (run release_5) signed off each of them. Revisions A and B give
-the same sign-off figures as in release 1.0, and the speed grade the same
-as in release 1.1.
+All five builds come from release 1.3 (tag ``v1.3``), whose clean ``make
+signoff`` (run release_7) signed off the first four (SIGNOFF PASS) and the
+compact derivative with its die goal open (SIGNOFF OPEN, the goal pending).
+Revisions A and B give the same sign-off figures as in release 1.0, the
+speed grade the same as in release 1.1 and the low-power variant the same
+as in release 1.2.
 
 The speed grade has no label guard. Its scan chains have the lengths of
 revision A's (1,072 or 1,073 flops on chains 0 to 13, 84 on chain 14, 173

@@ -1,8 +1,64 @@
 Release runs
 ============
 
-Release 1.3: run release_6, no release yet
-------------------------------------------
+Release 1.3: run release_7, tag v1.3
+------------------------------------
+
+Run release_7 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of commit 2d5df37 with an empty build folder, started at 10:22 UTC and
+ended at 13:15 UTC with ``make signoff`` exit 0 (2 h 54 min wall clock;
+the order of the work is release_6's, below). The clone stood beside the
+locked set, so ``lock`` ran in each configuration. Every sign-off ended as
+in release_6: revision A, revision B, the speed grade and the low-power
+variant SIGNOFF PASS with the release bars, the derivative SIGNOFF OPEN
+with only its pending die goal open (it runs without ``--release`` while
+that row stands). The record check passed in all five, and every figure
+printed equals release_6's, release 1.2's and compact_record_2's. The own
+checks of all five passed: reset X 24 of 24 and scan shift 17 of 17 in
+each (with their bad-input cases failing as they must), the target script
+with its tests in each (``measure: all targets met`` five times, the
+derivative's capture within 20 um for all 133 functional inputs, the
+two-bank case caught in both outlines), the macro gate check 20 of 20 on
+the variant and the derivative (20 failures on revision A's layout, as it
+must), the spare tests and the spare assignment. Memory in use was at most
+36,055 MB. The derivative's final DEF is byte for byte compact_record_2's
+and release_6's, so the DRC draws below (seeds 1 to 5 on that layout)
+stand for release_7's layout. Tag ``v1.3`` is set on 2d5df37.
+
+Lines of the run::
+
+  SIGNOFF OPEN stonewall_epe_compact (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s   (each of the five)
+  OPEN  goals        2 of 3 items passed, 0 s   (derivative)
+          fail die_area_um2: 34781 (at most 34300) [open: ...]
+  figures (revision A): synth_cells=54916 cell_area_um2=10717 power_mw=119.83 setup_slack_ns=0.040562 hold_slack_ns=0.01163
+  figures (revision B): synth_cells=55452 cell_area_um2=10732 power_mw=119.85 setup_slack_ns=0.040547 hold_slack_ns=0.009323
+  figures (speed grade): synth_cells=55990 cell_area_um2=10783 power_mw=127.8 period_ns=0.833 setup_slack_ns=0.026471 hold_slack_ns=0.011187
+  figures (variant): synth_cells=49513 cell_area_um2=10311 power_mw=66.233 setup_slack_ns=0.034464 hold_slack_ns=0.011441
+  figures (derivative): synth_cells=50447 die_area_um2=34781 cell_area_um2=10051 power_mw=66.589 setup_slack_ns=0.032535 hold_slack_ns=0.014196
+  xcheck: 24 passed, 0 failed                       (each of the five)
+  scan_shift: 17 passed, 0 failed                   (each of the five)
+  measure: all targets met                          (each of the five)
+  pass  capture_distance       133 functional inputs, every capture within 20 um
+  targets test: pass, the extra bank was caught (52 within a point)
+  targets test: pass, the extra bank was caught (at most 53)
+  macro gates: 20 macro clock pins, 0 failures      (variant tree and final, derivative)
+  macro gates: 20 macro clock pins, 20 failures     (revision A's layout, as it must)
+  spare_assignment: 45 guard paths, worst eco_net_46: 320.9 ps in revision B, 364.5 ps on spares, 36.6 ps of revision B's 80.3 ps left
+  spare_assignment: PASS
+  memory in use at most 36055 MB during the builds and sign-off runs
+  make signoff exit 0 (2:53:42 wall clock)
+
+The figures table below holds for release_7 as for release_6 (the same
+figures were printed); timing, power and drop rest on the macros'
+typical-only views (estimates).
+
+Run release_6, no release
+-------------------------
 
 Release 1.3 is to add the compact derivative to revision A, revision B, the
 speed grade and the low-power variant. Run release_6 is ``make signoff
@@ -27,7 +83,7 @@ case came with the target script's two outline rules in this job and had
 been run on the derivative and revision A only. Commit d523361 adds two
 banks (about 4 points, outside both rules for every configuration). So
 release_6 is no release, and tag ``v1.3`` is not set: the clean ``make
-signoff`` of a commit with that fix is still to run.
+signoff`` of a commit with that fix was then run as release_7 (above).
 
 The own checks that had not run (the variant's targets with the fixed
 test, the variant's macro gate check and ``make checks-all-compact``) were

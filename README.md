@@ -25,19 +25,18 @@ each macro port clocked only when it is enabled (66.2 mW against 119.8 mW).
 The compact derivative, for the chip's next spin, has the low-power
 variant's function in a die of its own sized from its cells, with every bus
 in bit order and spare cells for changes in the metal layers alone; it is
-to join release 1.3, with its die goal open, which is not yet tagged.
+in release 1.3 (tag `v1.3`) with its die goal open.
 doc/integration.rst says which to take.
 
 ## Targets and results
 
-The latest release is 1.2 (tag `v1.2`, commit b9d6f43, run release_5).
+The latest release is 1.3 (tag `v1.3`, commit 2d5df37, run release_7).
 The figures of all five columns come from one clean run of `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit 0b213c0 with an empty
-build folder (run release_6, record in runs/release.rst; the derivative
+SIGNOFF_FLAGS=--release` on a fresh clone of commit 2d5df37 with an empty
+build folder (run release_7, record in runs/release.rst; the derivative
 signed off without the release bars, since its die goal is pending) unless
-another run is named. Every sign-off of that run ended as planned, but its
-own checks stopped on a fault of the target script's test (fixed in commit
-d523361), so release_6 is no release and `v1.3` is not tagged. Its
+another run is named. Every sign-off of that run ended as planned and the
+own checks of all five passed (`make signoff` exit 0). Its
 record check compared them with runs/signoff.csv, written by run release_2
 (release 1.0, tag `v1.0`, commit b6f20d7) for both revisions, by run
 grade_1200_record (commit e130ae5) for the speed grade, by run lp_record
@@ -45,32 +44,33 @@ grade_1200_record (commit e130ae5) for the speed grade, by run lp_record
 (commit b0b3558) for the compact derivative, and every figure equalled its
 record; the four released configurations' figures are release 1.2's. The
 derivative's rows marked "target script" come from the project's own
-checks on compact_record_2's build, whose layout is release_6's. How the
+checks on compact_record_2's build and of release_7 itself, whose
+derivative layout is compact_record_2's (the same DEF). How the
 speed grade was closed is in runs/speed_1200.rst, the low-power variant in
 runs/low_power.rst, the derivative in runs/compact.rst. Paths and power
 that touch the macros rest on their typical-only views, so timing, power
 and drop figures are estimates.
 
-| Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Low-power variant | Run | Compact derivative (release_6; record compact_record_2) |
+| Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Low-power variant | Run | Compact derivative (release_7; record compact_record_2) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) | release_6 | SIGNOFF OPEN: 28 checks passed, the die goal pending |
-| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | +34.5 ps | release_6 | +32.5 ps |
-| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | +11.4 ps | release_6 | +14.2 ps |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | 2,180 cycles (straddle case 2,089) | release_6 | 2,180 cycles (straddle case 2,089) |
-| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | 49,513 cells; 64,988 placed | release_6 | 50,447 cells with 934 spares; 60,954 placed |
+| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) | release_7 | SIGNOFF OPEN: 28 checks passed, the die goal pending |
+| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | +34.5 ps | release_7 | +32.5 ps |
+| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | +11.4 ps | release_7 | +14.2 ps |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | 2,180 cycles (straddle case 2,089) | release_7 | 2,180 cycles (straddle case 2,089) |
+| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | 49,513 cells; 64,988 placed | release_7 | 50,447 cells with 934 spares; 60,954 placed |
 | `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | 4 | 4 |  | 4 |
-| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | 49.88% in release 1.0's die, 57.4% at the end | release_6 | 52.08% in its own die, 58.8% at the end (target script) |
-| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release 1.0's die, pins, straps and bumps (target script against revision A) | release_6 (target script) | 1.3010:1, die 212.040 x 164.031 um (34,781 um2), over its own goal of 34,300 um2 (pending) |
-| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | 5.1% | release_6 | 4.2% (target script) |
-| Power, sign-off workload | at most 100 mW, variant only | 119.8 mW | 119.9 mW | 127.8 mW | 66.2 mW | release_6 | 66.6 mW (at most 70) |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW | release_6 | 0.53% VDD, 0.68% VSS at 66.6 mW |
-| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 | release_6 | no net above M7 |
-| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside | release_6 | none inside |
-| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in six draws, LVS clean | release_6 | 0 DRC violations in six draws, LVS clean |
-| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% | release_6 | 99.06% and 98.37% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_6 | 29 of 30, 19 of 20 |
-| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_6 |  |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | -45.2 ps (5.0%), TNS -78.7 ps (global placement) | release_6 (global placement) | -313.0 ps on the scan enable's paths before its tree is repaired (global placement) |
+| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | 49.88% in release 1.0's die, 57.4% at the end | release_7 | 52.08% in its own die, 58.8% at the end (target script) |
+| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release 1.0's die, pins, straps and bumps (target script against revision A) | release_7 (target script) | 1.3010:1, die 212.040 x 164.031 um (34,781 um2), over its own goal of 34,300 um2 (pending) |
+| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | 5.1% | release_7 | 4.2% (target script) |
+| Power, sign-off workload | at most 100 mW, variant only | 119.8 mW | 119.9 mW | 127.8 mW | 66.2 mW | release_7 | 66.6 mW (at most 70) |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW | release_7 | 0.53% VDD, 0.68% VSS at 66.6 mW |
+| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 | release_7 | no net above M7 |
+| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside | release_7 | none inside |
+| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in six draws, LVS clean | release_7 | 0 DRC violations in six draws, LVS clean |
+| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% | release_7 | 99.06% and 98.37% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_7 | 29 of 30, 19 of 20 |
+| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_7 |  |
+| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | -45.2 ps (5.0%), TNS -78.7 ps (global placement) | release_7 (global placement) | -313.0 ps on the scan enable's paths before its tree is repaired (global placement) |
 | Derivative: die | its own, at most 34,300 um2 | | | | | | 34,781 um2, 1.4% over (pending) |
 | Derivative: `core_clk` skew | at most 25 ps at SS, bounded at FF | 17.4 ps | | | 46.1 ps | | 33.1 ps at SS, 21.3 ps at FF (missed; target script) |
 | Derivative: hold buffers | at most revision A's 6,794 | 6,794 | | | 11,564 | | 6,275 |
@@ -81,17 +81,16 @@ and drop figures are estimates.
 
 ## Status
 
-Release 1.2 (tag `v1.2`, commit b9d6f43, run release_5) signs off
+Release 1.3 (tag `v1.3`, commit 2d5df37, run release_7) signs off
 revision A and revision B at 1.1 GHz, the speed grade at 1.2 GHz and the
-low-power variant at 1.1 GHz. The clean `make signoff
-SIGNOFF_FLAGS=--release` of run release_6 (commit 0b213c0), meant as
-release 1.3, ended in SIGNOFF PASS for the same four, with the release
-bars, and in SIGNOFF OPEN for the compact derivative, whose only open item
-is its die goal under its row in signoff/pending; then its own checks
-stopped (exit 2) on the target script's test, whose bad input for the
-low-power variant was too weak, not on a design. With the test fixed, the
-checks that had not run passed on the same build (runs/release.rst). Release 1.3 still needs one clean `make signoff` of a
-commit with the fix, and its tag. The low-power variant takes 66.2 mW on
+low-power variant at 1.1 GHz (SIGNOFF PASS with the release bars), and
+carries the compact derivative, SIGNOFF OPEN: its only open item is its die
+goal under its row in signoff/pending, with its other listed misses below.
+The own checks of all five passed in the same run. An earlier run meant as
+release 1.3, release_6 (commit 0b213c0), stopped in its own checks on a
+fault of the target script's test, fixed in commit d523361
+(runs/release.rst). Release 1.2 (tag `v1.2`, commit b9d6f43, run
+release_5) signed off the first four. The low-power variant takes 66.2 mW on
 the sign-off workload against the goal of 100 mW, in release 1.0's die
 with revision A's pins, straps and bumps. Release 1.1 (tag `v1.1`, commit 3e5e83f, run release_3) signed off the first
 three, and release 1.0 (tag `v1.0`, commit b6f20d7, run release_2) both
@@ -218,9 +217,8 @@ the placed DEF, and the reset X and scan shift checks.
 it off while it builds revision A to GDS, makes revision B by the ECO on
 revision A's routed database, and builds the speed grade at 1.2 GHz and the
 low-power variant with their views; then it signs off the other four, two
-side by side, and runs the project's own checks on each (149 minutes in
-run release_6 up to the point where its own checks stopped, with up to
-32,822 MB in use). The
+side by side, and runs the project's own checks on each (2 h 54 min in
+run release_7, with up to 36,055 MB in use). The
 derivative is signed off without the release bars while its die goal
 stands in signoff/pending.
 `make compact-views` builds the derivative and writes its views, spare list

@@ -19,7 +19,7 @@ COMPACT = $(MAKE) --no-print-directory DESIGN_JSON=low_power/design.json \
           GRADE_PLACE="flow/compact/post_place.tcl flow/compact/capture_pull.tcl" \
           ROUTE_POST="sh compact/route_post.sh $(COMPACT_RESULTS) $(LAYOUT_EXE)" \
           GRADE_ROUTE="compact/route_post.sh flow/compact/clock_balance.tcl flow/compact/hold_repair.tcl" \
-          GRADE_CTS="flow/compact/cts.mk flow/compact/post_cts.tcl flow/compact/downsize.tcl flow/compact/downsize_before_hold.tcl flow/compact/downsize_figures.tcl flow/compact/scan_restitch.tcl flow/low_power/cts.tcl flow/low_power/post_cts.tcl"
+          GRADE_CTS="flow/compact/cts.mk flow/compact/post_cts.tcl flow/compact/scan_restitch.tcl flow/low_power/cts.tcl flow/low_power/post_cts.tcl"
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-global-route compact compact-views
 
@@ -114,3 +114,12 @@ compact-clock-report: $(LOW_POWER_STAMP)
 .PHONY: checks-all-compact
 checks-all-compact: checks-compact targets-check-compact compact-macro-gates-check compact-spare-test
 	$(MAKE) --no-print-directory compact-spare-assignment COMPACT_GUARD_REPORT=build/compact/label_guard_spares.txt
+
+# Setup at global placement with the scan ports held at 0, beside the flow's
+# own figure, which includes the scan enable's paths
+.PHONY: compact-placed-slack
+compact-placed-slack:
+	$(COMPACT) place
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/compact/config.mk \
+	    WORK_HOME=$(CURDIR)/$(COMPACT_FLOW) PROJECT=$(CURDIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4 \
+	    RUN_SCRIPT=$(CURDIR)/scripts/placed_functional_slack.tcl run

@@ -646,7 +646,9 @@ trial, runs/runs.csv):
 Down-sizing pass (runs compact_capture_1, compact_capture_4, compact_downsize_3)
 --------------------------------------------------------------------------------
 
-``flow/compact/downsize.tcl`` sizes cells down on paths with setup slack
+The pass (``flow/compact/downsize.tcl``, added in commit b0b3558 and run
+with ``COMPACT_DOWNSIZE=1``; taken out of the flow after release 1.3, so
+check out that commit to run it again) sizes cells down on paths with setup slack
 (``repair_timing -recover_power 100`` at the repair's 15 ps setup margin),
 repairs hold again to the 20 ps margin, and stops the flow if setup or hold
 ends below the repair's result or margins. Two trials after the tree:
@@ -673,15 +675,15 @@ ends below the repair's result or margins. Two trials after the tree:
 Sizing gave back 6 to 14 um2, and hold repair added as much or more, since
 the smaller cells took endpoints that the first repair had left at the
 margin just below it. A third form (run compact_downsize_3, on
-compact_capture_6's placement, ``COMPACT_DOWNSIZE=before_hold``) sizes down
+compact_capture_6's placement, ``COMPACT_DOWNSIZE=before_hold`` in commit
+04e41a5, also taken out since) sizes down
 between the setup repair and the one hold repair, so that hold is repaired
 once: sizing changed no cell there (9,506.3 um2 and 2,531 SLVT cells
 before and after, with hold still 95.8 ps short at that point), hold repair
 then added 6,122 buffers against 6,169 without the step, and global
-routing overflowed by 11 tracks against none. The pass is therefore off in
-the derivative's flow (``COMPACT_DOWNSIZE=1`` or ``before_hold`` runs a
-form of it); the derivative has no down-sizing pass, and that stays a
-listed miss. Its SLVT share is 4.2% without it, against at most 28%.
+routing overflowed by 11 tracks against none. No form is kept in the
+derivative's flow, which holds only what builds the release; the
+derivative has no down-sizing pass, and that stays a listed miss. Its SLVT share is 4.2% without it, against at most 28%.
 Sizing down only cells whose hold slack at FF exceeds the margin plus the
 change in delay was not tried.
 
@@ -820,8 +822,9 @@ In compact_record_2 the clock pins of the two north distance banks
 registers' leaf buffers in the centre band, 80 to 92 um from the macros'
 clock pins, and the wire between makes the difference; every other macro
 clock pin is within 17.0 ps at SS and 7.6 ps at FF.
-``flow/compact/macro_clock_lift.tcl`` (a trial on the routed database, not
-part of the flow) hangs each gate whose macro pin's transition exceeds 80
+The trial script ``flow/compact/macro_clock_lift.tcl`` (commit c559fb2, run
+on the routed database by hand and taken out of the flow after release
+1.3) hangs each gate whose macro pin's transition exceeds 80
 ps one level higher in the tree, on the input net of the buffer that drove
 its net, and routes the two nets again. ``scripts/macro_clock_report.tcl``
 on the result: -21.9 and -33.2 ps at SS, -4.6 and -9.5 ps at FF. The

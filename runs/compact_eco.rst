@@ -1,0 +1,190 @@
+Compact derivative, revision B: the label guard in metal alone
+==============================================================
+
+Revision B of the compact derivative is the derivative's function with
+revision B's label guard, made as a change in the metal and via layers
+alone on the derivative's routed database of release 1.3. Every cell keeps
+its place and master, and the change is carried by the spare cells that
+the derivative placed for it. This record holds the plan, written before
+the first routing run, and then each run.
+
+Plan
+----
+
+Start and function
+~~~~~~~~~~~~~~~~~~
+
+The start is the derivative's routed database as ``make compact`` builds
+it from committed files. After the trial forms were taken out of its flow
+(commit a90c898), a rebuild from the tree step on gave a DEF byte for byte
+equal to the one of runs compact_record_2 and release_7.
+
+The function is revision A's frozen RTL with the low-power patch and
+revision B's RTL patch applied in that order (``make compact-eco-src``).
+The two patches share only the top module and no hunk overlaps, so no
+combined patch is needed. The reference for the equivalence checks is that
+RTL synthesized as the derivative was, with its inverted-register list
+(empty) and without the spare-cell step (``make compact-eco-synth``, in
+build/synth_compact_eco).
+
+The change as a netlist difference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-eco-patch`` writes the difference from the derivative's
+routed netlist as records for the layout stage, with a report
+(compact_eco/spare_patch.txt, written by scripts/spare_patch.py). It has
+two parts.
+
+The guard is synthesized alone from revision B's source and settings, as
+revision B's guard was. It has 102 cells, the same netlist as revision B's
+guard:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell type in the guard
+     - Count
+     - Spare type taken
+   * - AO21x1 (LVT)
+     - 40
+     - AO21x2 (LVT)
+   * - XNOR2x2 (LVT)
+     - 12
+     - XNOR2x2 (LVT)
+   * - AO33x2 (LVT)
+     - 10
+     - AO33x2 (LVT)
+   * - AO331x1 (LVT), AND2x2 (LVT)
+     - 9 each
+     - AO331x2, AND2x4 (LVT)
+   * - XOR2x2 (LVT)
+     - 5
+     - XOR2x2 (LVT)
+   * - AND4x1 (LVT)
+     - 3
+     - AND4x2 (LVT)
+   * - INVx1, INVx2, INVx3, INVx6 (LVT, RVT, SLVT)
+     - 7
+     - INVx2 to INVx8, one step up, same threshold voltage
+   * - AO221x1, AO32x1 (two), NAND3x1, OA21x2, OR2x2, OR4x1
+     - 8
+     - one step up, same threshold voltage
+
+Each guard cell takes a free spare of its type in the guard cluster. The
+script places each cell at the centre of its connections, with fixed pins
+and already placed neighbours, over a few rounds, and takes the nearest
+free spare of the type (3,025 um of half-perimeter wire on the guard's
+nets). The guard's inputs read the window register's QN nets (distances,
+labels, nearest sample) and the tile guard register's QN. Each output takes
+over the functional loads of one distance bit's QN net, or of the buffer
+behind it where that buffer also drives the scan chain, and the scan chain
+stays on the register.
+
+The registers that the guard adds or changes are built as the difference
+from the derivative's netlist (compact_eco/registers.txt), on spares near
+the logic that they extend. Each new register is a spare scan flop on an
+ungated leaf of its clock and already in its chain, so its whole next
+state is built from spare gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state
+     - Gates (spare)
+   * - ``u_registers.guard`` (``axil_clk``, spare_registers_00_000, 1.0 um
+       from ``u_registers.point_records``, chain 14)
+     - 0 on reset; ``s_axil_wdata[2]`` on a CONTROL write with strobe 0;
+       held otherwise
+     - AOI22 of the write (net ``_044969_``), the data (``net242``), the
+       write's complement (``_044971_``) and the bit; NOR2 with the reset
+       (``net29``); INV for the bit's true value. Island 41, 18 to 22 um
+       away
+   * - ``u_registers.s_axil_rdata[2]`` (changed)
+     - the old next state, or the guard bit when the read address decodes
+       to word 1 (net ``_018642_``) and the read data loads (``_018616_``)
+     - NAND2 and INV for the decoded bit, AO22 of that with the load and
+       of the old next state (``_018707_``) with itself; the register's D
+       moves to it. Island 41
+   * - ``u_status.tile_guard`` (``core_clk``, spare_guard_00_275 in the
+       guard cluster, chain 9)
+     - 0 on reset; the guard bit at tile start; held otherwise
+     - INV of the guard bit's QN (a 119 um net from the register block),
+       INV of its own QN, and AO221 with C tied as AO22 of the two selects
+       of ``u_status.tile_point_records`` (``net4783`` for tile start and
+       not reset, ``_020207_`` for neither) with those. Guard cluster and
+       island 17
+
+The tile guard register sits with the other tile settings, which the
+low-power synthesis holds behind the tile start's select, not behind a
+clock gate, so the spare flop on its ungated leaf gets the same hold term
+in gates. The SDFH spares have only an inverted output, and each true
+value that a reader needs takes an inverter, counted above.
+
+Spares used, of the free spares near each place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Used
+     - Free before
+   * - Guard cluster
+     - 104 (102 guard cells, the tile guard flop, the AO221)
+     - 278 (274 gates, 4 ``core_clk`` flops)
+   * - Islands within 25 um of the register block (island 41 only)
+     - 6 (NAND2, NOR2, AOI22, AO22, 2 INV)
+     - 12
+   * - Registers group beside the control register
+     - 1 ``axil_clk`` flop
+     - 2
+   * - Island 17, beside the guard cluster
+     - 2 INV
+     - 12
+
+In all 113 spares are used of 856 (78 further cells are tie cells). No
+cell is taken out of function: the window register's QN nets keep their
+scan loads and gain the guard's inputs, and the read data's old next
+state feeds the new AO22. Three tie cells of the guard cluster are left
+driving nothing.
+
+Touched nets
+~~~~~~~~~~~~
+
+The patch touches 227 nets: 111 new, 51 that only gain pins and 65 that
+lose pins (26 of them also gain the guard's inputs). 365 load pins move.
+In the start, 34 of the touched nets have shapes on V5 and above: 32 that
+lose pins (the window register's QN nets and buffer nets whose loads move
+to the guard, and four tie nets of the cluster) and two that only gain a
+pin (``_018616_`` and ``_020207_``).
+
+The change is routed in a scratch session read from the patched DEF, in
+which every untouched net is held as special wiring, with M5 as the top
+layer, and the routed wiring is spliced into the patched DEF
+(flow/compact_eco/route_held.tcl, scripts/def_splice.py). A net that only
+gains pins keeps its wiring on every layer, and each new pin gets a branch
+on M1 to M5 to the nearest pin of the net. A net that loses pins keeps its
+wiring except the pieces that only served the removed pins, which lie on
+M1 to M5, so its shapes on M6 and above stay as they are. New nets are
+routed whole on M1 to M5. A global route of the nets to route comes first,
+and the session stops on any overflow. scripts/def_compare.py then holds
+the spliced DEF to the start: cells, pins and power nets identical,
+untouched nets identical on every layer, touched nets identical from V5
+up.
+
+Timing
+~~~~~~
+
+The layout constraints' bound from the window register to the first
+products (0.605 of the period) is removed in the change's first stage, and
+the guard paths are judged against the period, as sign-off judges them.
+Release 1.3's estimate with half-perimeter wires left at least 36.6 of
+revision B's 80.3 ps on every guard path. The guard's long nets are the
+guard bit's QN (119 um to the tile guard's inverter) and the two selects'
+new branches (50 and 60 um). ``u_epe.window_nearest[0]`` and ``[1]``
+drive 30 and 21 pins after the change, from SDFHx1 outputs; the cluster's
+BUFx3 and BUFx8 spares are free for them if the slew or the setup asks
+for it. The new ``axil_clk`` to ``core_clk`` path into the tile guard has
+no hold buffer; the same path into ``u_status.tile_point_records`` has
+one, so its hold at FF is to be read, and mended with a spare buffer or a
+longer route if it misses.

@@ -1,0 +1,65 @@
+#!/bin/sh
+# Spare patch of the label guard on the compact derivative
+set -u
+cd "$(dirname "$0")/../.."
+python=${PYTHON:-python3}
+work=${SPARE_PATCH_TEST_DIR:-build/tests/spare_patch}
+recipe=compact_eco/registers.txt
+if [ -z "${SPARE_PATCH_ARGS:-}" ]; then
+    echo "spare patch test: FAIL, SPARE_PATCH_ARGS names no inputs (run make compact-eco-patch-test)"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+rm -rf "$work"
+mkdir -p "$work"
+passed=0
+failed=0
+
+# run the script on a recipe; $1 names the case, $2 the recipe
+run_patch() {
+    # shellcheck disable=SC2086
+    $python scripts/spare_patch.py $SPARE_PATCH_ARGS --recipe "$2" \
+        --patch "$work/$1.patch" --report "$work/$1.txt" > "$work/$1.log" 2>&1
+}
+
+# the recipe as it stands must pass
+echo "spare patch test: committed recipe"
+if run_patch committed "$recipe" && grep -q "spare_patch: PASS" "$work/committed.log"; then
+    echo "spare patch test: passed, $(grep 'spares used' "$work/committed.log" | sed 's/^spare_patch: //')"
+    passed=$((passed + 1))
+else
+    echo "spare patch test: FAIL, the committed recipe failed:"
+    tail -n 3 "$work/committed.log"
+    failed=$((failed + 1))
+fi
+
+# $1 names the case, $2 the recipe, $3 the message that must stop it
+expect_failure() {
+    echo "spare patch test: $1"
+    if run_patch "$1" "$2"; then
+        echo "spare patch test: FAIL, $1 passed"
+        failed=$((failed + 1))
+    elif grep -qF "$3" "$work/$1.log"; then
+        echo "spare patch test: passed, $1 failed as it should:"
+        grep "FAIL" "$work/$1.log" | sed 's/^/    /'
+        passed=$((passed + 1))
+    else
+        echo "spare patch test: FAIL, $1 stopped for another reason:"
+        tail -n 3 "$work/$1.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# a recipe that names a net the netlist lacks
+sed 's/A2=net242 /A2=net242_missing /' "$recipe" > "$work/missing_net.txt"
+expect_failure missing_net "$work/missing_net.txt" "no net net242_missing in the netlist"
+
+# a second read data gate of the same type, which the islands near the
+# register block can't hold
+cp "$recipe" "$work/extra_ao22.txt"
+echo 'cell read_spare AO22 island u_registers.s_axil_rdata[2]$_SDFFE_PP0P_ 25 A1=_018616_ A2=+read_guard B1=_018707_ B2=_018707_ Y=+read_spare' \
+    >> "$work/extra_ao22.txt"
+expect_failure extra_ao22 "$work/extra_ao22.txt" "read_spare finds no free AO22 spare in island within 25 um"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -105,6 +105,9 @@ include flow/flow.mk
 -include eco/eco.mk
 include low_power/low_power.mk
 include compact/compact.mk
+include compact_eco/sources.mk
+include compact_eco/patch.mk
+include compact_eco/layout.mk
 include compact/pins.mk
 include flow/grade_1200/grade.mk
 

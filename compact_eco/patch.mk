@@ -6,7 +6,7 @@ COMPACT_ECO_DIR  := build/compact_eco
 COMPACT_ECO_GUARD := $(COMPACT_ECO_DIR)/guard/label_guard.v
 COMPACT_ECO_PATCH := $(COMPACT_ECO_DIR)/patch/spare.patch
 COMPACT_ECO_REPORT ?= $(COMPACT_ECO_DIR)/patch/spare_patch.txt
-COMPACT_ECO_MAP    := flow/eco/label_guard.map
+COMPACT_ECO_MAP    := compact_eco/label_guard.map
 COMPACT_ECO_RECIPE := compact_eco/registers.txt
 
 COMPACT_ECO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef

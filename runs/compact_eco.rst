@@ -188,3 +188,54 @@ for it. The new ``axil_clk`` to ``core_clk`` path into the tile guard has
 no hold buffer; the same path into ``u_status.tile_point_records`` has
 one, so its hold at FF is to be read, and mended with a spare buffer or a
 longer route if it misses.
+
+Trial before routing (compact_eco_trial)
+----------------------------------------
+
+The locked bench with revision B's bench patch passed all 12 runs on the
+patched RTL in the simulator (``make compact-eco-bench``), the guard on in
+``registers`` and ``axil_reset`` and off in the other ten, with 2,180
+cycles a tile in the workload. The equivalence job proved the reference
+synthesis equal to the patched RTL (``make equivalence-compact-eco``, 15 s).
+
+Sign-off's equiv and rtl then ran on the patched, unrouted design
+(``signoff run ... --only equiv,rtl -D layout=.../6_patched.def``), with
+the reference synthesis as the synthesized netlist:
+
+::
+
+    ERROR equiv        5 of 6 items passed, 91 s
+            error registers: 1 of 15384 registers' next states are undecided: u_epe.u_interpolator.scaled_q[13]
+    PASS  rtl          7 of 7 items passed, 470 s
+            note: not a full proof: 19 of 47573 compare points rest on 20000 random cycles (u_epe.u_interpolator.epe[0], ...
+
+Every register was paired, the two new ones under their spare names
+(``spare_registers_00_000`` with ``u_registers.guard``,
+``spare_guard_00_275`` with ``u_status.tile_guard``), so the used spares
+keep their names and the frozen table needs no exception for them. rtl
+passed with the same 19 points on random cycles as the derivative's own
+sign-off. The one undecided register lies two stages behind the guard: the
+patched RTL's synthesis builds the interpolator's adders differently from
+the derivative's, and the proof of that bit ran out of its conflict limit.
+For a change in metal alone the synthesized netlist is the derivative's
+synthesis with the change, so the configuration names the patched netlist
+before routing as ``files.synth``; equiv then holds the routed netlist to
+it, and rtl, gate simulation and the bench hold the function to the
+patched RTL. The equivalence job on the patched database, with the
+derivative's synthesis as hints, found no relation between the registers
+within its 280 s (inconclusive, not a pass); it is not used.
+
+A placement estimate of the patched database (all nets estimated from
+placement) put the guard's worst path at -6.9 ps at SS, from
+``u_epe.window_nearest[0]``, whose SDFHx1 output then drives 29 pins (25
+fF, 286 ps of transition). The two BUFx8 spares of the cluster now drive
+the guard's loads of both nearest-sample bits (compact_eco/label_guard.map
+reads them through the recipe's buffers), and the estimate became +20.1
+ps. Hold at FF was +12.5 ps in the same estimate.
+
+With the patched netlist as ``files.synth`` (trial compact_eco_trial2,
+``--only gatesim,equiv,frozen,goals`` on the same unrouted DEF, 17 min):
+equiv 6 of 6, frozen 15 of 15 (every layer as in the start, since nothing
+is routed yet), gate simulation 24 of 24 (the 12 bench runs with revision
+B's patch on the patched netlist, from random starts and from all ones),
+and the change's bounds met: 0 cells added, removed, resized or moved.

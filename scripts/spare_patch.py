@@ -407,7 +407,7 @@ def recipe_nets(patch, recipe, recipe_spares):
     return trees
 
 
-def guard_ports(args, design, patch, guard, recipe_spares, inverted):
+def guard_ports(args, design, patch, guard, recipe_spares, inverted, recipe_cells=None):
     """Net of each guard port, and the fixed places on it."""
     netlist = design.netlist
     port_nets, fixed = {}, {}
@@ -421,6 +421,18 @@ def guard_ports(args, design, patch, guard, recipe_spares, inverted):
         kind, port, register = words
         if port not in guard.ports:
             fail(f"{args.map}:{number}: the guard has no port {port}")
+        if register.startswith("+"):
+            # a net that a recipe cell drives, such as a buffer on a wide input
+            if kind != "in":
+                fail(f"{args.map}:{number}: only an input can read a recipe net")
+            drivers = [cell["name"] for cell in recipe_cells if any(
+                net == register and design.is_output(design.netlist.cells[recipe_spares[cell["name"]]][0], pin)
+                for pin, net in cell["pins"].items())] if recipe_cells else []
+            if len(drivers) != 1 or drivers[0] not in recipe_spares:
+                fail(f"{args.map}:{number}: {register} is driven by no placed recipe cell")
+            port_nets[port] = f"eco_{register[1:]}"
+            fixed[port] = [design.place(recipe_spares[drivers[0]])]
+            continue
         if register in recipe_spares:
             spare = recipe_spares[register]
             qn = netlist.cells[spare][1]["QN"]
@@ -454,14 +466,14 @@ def guard_ports(args, design, patch, guard, recipe_spares, inverted):
     return port_nets, fixed
 
 
-def map_guard(args, design, patch, recipe_spares, steps, inverted):
+def map_guard(args, design, patch, recipe_spares, steps, inverted, recipe_cells=None):
     """Each guard cell on a free spare of its family in the guard cluster."""
     print(f"spare_patch: reading {args.guard}")
     with contextlib.redirect_stdout(io.StringIO()):
         guard = Netlist(args.guard, design.directions)
     cells = sorted(guard.cells)
     print(f"spare_patch: guard of {len(cells)} cells, {len(guard.ports)} ports")
-    port_nets, fixed_by_port = guard_ports(args, design, patch, guard, recipe_spares, inverted)
+    port_nets, fixed_by_port = guard_ports(args, design, patch, guard, recipe_spares, inverted, recipe_cells)
 
     # net of each guard pin in the derivative
     local = {}
@@ -755,12 +767,21 @@ def main():
     patch = Patch(design)
 
     recipe_spares = {}
+    # flops and the cells whose nets the guard's map reads go first, so that
+    # the guard's cells are placed towards them
+    map_nets = set()
+    with open(args.map) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if len(words) == 3 and words[2].startswith("+"):
+                map_nets.add(words[2])
+    early = [cell for cell in recipe.cells if cell["flop"] or set(cell["pins"].values()) & map_nets]
     for cell in recipe.cells:
-        if cell["flop"]:
+        if cell in early:
             place_recipe_cell(patch, cell, recipe_spares)
-    guard_roles, guard_wire = map_guard(args, design, patch, recipe_spares, steps, inverted)
+    guard_roles, guard_wire = map_guard(args, design, patch, recipe_spares, steps, inverted, early)
     for cell in recipe.cells:
-        if not cell["flop"]:
+        if cell not in early:
             place_recipe_cell(patch, cell, recipe_spares)
     trees = recipe_nets(patch, recipe, recipe_spares)
     for name, pin, root, chosen, reach, _candidates in trees:

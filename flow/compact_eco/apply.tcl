@@ -102,6 +102,6 @@ puts "eco: touched nets: [dict get $counts new] new, [dict get $counts gained] g
 
 write_db $results/6_patched.odb
 write_def $results/6_patched.def
-write_verilog $results/6_patched.v
+write_verilog -remove_cells [find_physical_only_masters] $results/6_patched.v
 write_sdc -no_timestamp $results/6_patched.sdc
 puts "eco: patched, not yet routed"

@@ -58,3 +58,7 @@ endif
 
 equivalence-compact-eco-test:
 	sh tests/equivalence/compact_eco_bad_input.sh
+
+# the router's check of dead ends, rings and loose joints, for the held
+# routing of the change
+WIRING_FAULTS_TCL = tools/wiring_faults.tcl

@@ -27,6 +27,8 @@ help:
 	@echo "make low-power-bench  top-level testbench runs on the variant's RTL"
 	@echo "make compact       the compact derivative to GDS (compact-views: its views, spare list and pictures)"
 	@echo "make checks-all-compact  the derivative's own checks: reset X, scan shift, targets, macro gates, spares"
+	@echo "make compact-eco   the derivative's revision B, the label guard in metal alone (compact-eco-views: its views)"
+	@echo "make checks-all-compact-eco  its own checks: reset X, scan shift, targets, patch, layout compare and mask tests"
 	@echo "make signoff       everything to GDS, the whole sign-off run and the own checks"
 	@echo "make drc-seeds     sign-off DRC on window draws 2 to 5 (CONFIG=, DRC_OUT=)"
 
@@ -50,19 +52,20 @@ bench:
 
 # the five sign-off configurations read without error
 configs-check:
-	@set -e; for config in $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(LOW_POWER_CONFIG) $(COMPACT_CONFIG); do \
+	@set -e; for config in $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(LOW_POWER_CONFIG) $(COMPACT_CONFIG) $(COMPACT_ECO_CONFIG); do \
 	    echo "configs-check: $$config"; $(SIGNOFF) validate $$config; done
 
 # sign-off's function checks, as CI runs them
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Both revisions, the speed grade at 1.2 GHz, the low-power variant and the
-# compact derivative to GDS with their hand-off views, one whole sign-off run
-# of each, and then the project's own checks on each. The derivative is
-# built first, and its sign-off runs while the other four are built; then
-# the other four are signed off two side by side (revision A with the speed
-# grade, then revision B with the variant). At most two sign-off runs stand
+# Both revisions, the speed grade at 1.2 GHz, the low-power variant, the
+# compact derivative and its revision B to GDS with their hand-off views,
+# one whole sign-off run of each, and then the project's own checks on
+# each. The derivative and its revision B are built first, and the
+# derivative's sign-off runs while the other four are built; then four are
+# signed off two side by side (revision A with the speed grade, then
+# revision B with the variant), and the derivative's revision B last. At most two sign-off runs stand
 # side by side, since two of them took up to 37 GB of the 47 GB. The memory
 # in use is logged every 15 s and its peak printed at the end. The own
 # checks run even when sign-off fails, and the target fails if any part
@@ -71,11 +74,13 @@ ECO_CONFIG    := signoff/stonewall_epe_eco.toml
 GRADE_CONFIG  := signoff/stonewall_epe_1200.toml
 LOW_POWER_CONFIG := signoff/stonewall_epe_low_power.toml
 COMPACT_CONFIG := signoff/stonewall_epe_compact.toml
+COMPACT_ECO_CONFIG := signoff/stonewall_epe_compact_eco.toml
 SIGNOFF_FLAGS ?=
 # The release bars allow nothing open, and the derivative's die goal stands
-# in signoff/pending: it is signed off without them.
+# in signoff/pending for both of its revisions: they are signed off without
+# them.
 COMPACT_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
-signoff: compact-views
+signoff: compact-views compact-eco-views
 	@mkdir -p $(BUILD)/signoff
 	( while sleep 15; do free -m | awk '/^Mem:/ {print $$3}'; done ) > $(BUILD)/signoff/memory_mb.log & monitor=$$!; \
 	    $(SIGNOFF) run $(COMPACT_CONFIG) --out $(BUILD)/signoff/compact -j 6 $(COMPACT_SIGNOFF_FLAGS) > $(BUILD)/signoff/compact.log 2>&1 & third=$$!; \
@@ -88,12 +93,15 @@ signoff: compact-views
 	    $(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/eco.log 2>&1 & first=$$!; \
 	    $(SIGNOFF) run $(LOW_POWER_CONFIG) --out $(BUILD)/signoff/low_power -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/low_power.log 2>&1 & second=$$!; \
 	    wait $$first; revision_b=$$?; wait $$second; low_power=$$?; \
+	    $(SIGNOFF) run $(COMPACT_ECO_CONFIG) --out $(BUILD)/signoff/compact_eco -j 8 $(COMPACT_SIGNOFF_FLAGS) > $(BUILD)/signoff/compact_eco.log 2>&1; compact_eco=$$?; \
 	    kill $$monitor; \
-	    for run in compact full grade_1200 eco low_power; do echo "== $$run"; tail -n 4 $(BUILD)/signoff/$$run.log; done; \
+	    for run in compact full grade_1200 eco low_power compact_eco; do echo "== $$run"; tail -n 4 $(BUILD)/signoff/$$run.log; done; \
 	    echo "memory in use at most $$(sort -n $(BUILD)/signoff/memory_mb.log | tail -n 1) MB during the builds and sign-off runs"; \
 	    $(MAKE) --no-print-directory checks targets-check checks-eco targets-check-eco \
-	        checks-1200 targets-check-1200 checks-low-power targets-check-low-power macro-gates-check checks-all-compact || exit 1; \
-	    test $$revision_a -eq 0 && test $$revision_b -eq 0 && test $$grade_1200 -eq 0 && test $$low_power -eq 0 && test $$compact -eq 0
+	        checks-1200 targets-check-1200 checks-low-power targets-check-low-power macro-gates-check checks-all-compact \
+	        checks-all-compact-eco || exit 1; \
+	    test $$revision_a -eq 0 && test $$revision_b -eq 0 && test $$grade_1200 -eq 0 && test $$low_power -eq 0 && test $$compact -eq 0 \
+	        && test $$compact_eco -eq 0
 
 # sign-off's early checks on the placed design
 early: $(PLACED_DEF)
@@ -111,4 +119,4 @@ include compact_eco/layout.mk
 include compact/pins.mk
 include flow/grade_1200/grade.mk
 
-ci: model-test cases-check configs-check memory-hold-compare-test low-power-source-tree-test compact-pin-table-check eco-src unit signoff-ci place floorplan-check equivalence equivalence-test early checks
+ci: model-test cases-check configs-check memory-hold-compare-test low-power-source-tree-test compact-pin-table-check eco-src compact-eco-src mask-diff-test def-compare-test unit signoff-ci place floorplan-check equivalence equivalence-test early checks

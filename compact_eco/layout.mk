@@ -36,3 +36,26 @@ $(COMPACT_ECO_RESULTS)/6_patched.def: build/compact_eco/inputs.txt flow/compact_
 	cp $(COMPACT_RESULTS)/6_final.sdc $(COMPACT_ECO_RESULTS)/6_start.sdc
 	SPARE_PATCH=$(abspath $(COMPACT_ECO_PATCH)) $(COMPACT_ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/compact_eco/apply.tcl \
 	    RUN_LOG_NAME_STEM=5_eco_apply run
+
+# the routed change as a database of the flow, ending where its fill step
+# ends, so that the final report and the GDS merge take over
+include flow/compact_eco/route_held.mk
+
+$(COMPACT_ECO_RESULTS)/6_1_fill.odb: $(HELD_DIR)/compare.log flow/compact_eco/finish.tcl
+	rm -f $(COMPACT_ECO_RESULTS)/6_1_* $(COMPACT_ECO_RESULTS)/6_final.*
+	ROUTED_DEF=$(abspath $(HELD_DIR)/spliced.def) $(COMPACT_ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/compact_eco/finish.tcl \
+	    RUN_LOG_NAME_STEM=5_eco_finish run
+	cp $(COMPACT_ECO_RESULTS)/6_patched.sdc $(COMPACT_ECO_RESULTS)/6_1_fill.sdc
+	cp $(COMPACT_ECO_RESULTS)/6_patched.sdc $(COMPACT_ECO_RESULTS)/5_route.sdc
+
+$(COMPACT_ECO_RESULTS)/6_final.gds: $(COMPACT_ECO_RESULTS)/6_1_fill.odb
+	$(COMPACT_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# paths through the change at each corner, one corner a session
+.PHONY: compact-eco-timing
+compact-eco-timing: $(COMPACT_ECO_RESULTS)/6_final.gds
+	for corner in slow fast; do \
+	    REPORT_CORNER=$$corner SPARE_PATCH=$(abspath $(COMPACT_ECO_PATCH)) $(COMPACT_ECO_ORFS) \
+	        RUN_SCRIPT=$(CURDIR)/flow/compact_eco/guard_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing_$$corner run || exit 1; \
+	done
+include compact_eco/checks.mk

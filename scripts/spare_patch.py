@@ -86,6 +86,7 @@ class Recipe:
     def __init__(self, path):
         self.cells = []
         self.moves = []
+        self.avoid = {}
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.split("#")[0].split()
@@ -94,6 +95,8 @@ class Recipe:
                 where = f"{path}:{number}"
                 if words[0] == "cell" and len(words) >= 6:
                     self.cells.append(self.cell(words, where))
+                elif words[0] == "avoid" and len(words) >= 3:
+                    self.avoid[words[1]] = " ".join(words[2:])
                 elif words[0] == "move" and len(words) == 5:
                     _kind, cell, pin, old, new = words
                     self.moves.append({"cell": cell, "pin": pin, "old": old, "new": new, "where": where})
@@ -330,6 +333,17 @@ def recipe_nets(patch, recipe, recipe_spares):
     design = patch.design
     netlist = design.netlist
     names, trees = {}, []
+
+    # A move of a driver to a new net makes that net, and the net that it
+    # leaves may then be driven by a recipe cell (written ^NET).
+    orphaned = set()
+    for move in recipe.moves:
+        cell, pin, old, new = move["cell"], move["pin"], move["old"], move["new"]
+        if cell in netlist.cells and design.is_output(netlist.cells[cell][0], pin):
+            if not new.startswith("+"):
+                fail(f"{move['where']}: a driver can move only to a new net")
+            names[new[1:]] = patch.new_net(f"eco_{new[1:]}")
+            orphaned.add(old)
     for cell in recipe.cells:
         spare = recipe_spares[cell["name"]]
         master, current = netlist.cells[spare]
@@ -346,7 +360,7 @@ def recipe_nets(patch, recipe, recipe_spares):
                     if net[1:] in names:
                         fail(f"{cell['where']}: new net {net} has two drivers")
                     names[net[1:]] = current[pin]
-            elif output:
+            elif output and not (net.startswith("^") and net[1:] in orphaned):
                 fail(f"{cell['where']}: {pin} would drive {net}, which has a driver")
         for pin, net in cell["pins"].items():
             if net.startswith("+") and design.is_output(master, pin) and not cell["flop"]:
@@ -358,7 +372,9 @@ def recipe_nets(patch, recipe, recipe_spares):
         master, current = netlist.cells[spare]
         for pin, net in cell["pins"].items():
             if design.is_output(master, pin):
-                if not cell["flop"]:
+                if net.startswith("^"):
+                    patch.connect[spare][pin] = net[1:]
+                elif not cell["flop"]:
                     patch.connect[spare][pin] = names[net[1:]]
                 continue
             if net.startswith("+"):
@@ -410,7 +426,7 @@ def recipe_nets(patch, recipe, recipe_spares):
 def guard_ports(args, design, patch, guard, recipe_spares, inverted, recipe_cells=None):
     """Net of each guard port, and the fixed places on it."""
     netlist = design.netlist
-    port_nets, fixed = {}, {}
+    port_nets, fixed, redirect = {}, {}, {}
     with open(args.map) as handle:
         lines = [(number, line.split("#")[0].split()) for number, line in enumerate(handle, 1)]
     for number, words in lines:
@@ -452,11 +468,30 @@ def guard_ports(args, design, patch, guard, recipe_spares, inverted, recipe_cell
             loads = functional_loads(qn, netlist)
             if not loads:
                 fail(f"{args.map}:{number}: {register} has no functional loads to move")
-            new = patch.new_net("eco_" + re.sub(r"\W+", "_", port).strip("_"))
-            port_nets[port] = new
             fixed[port] = [design.place(cell) for cell, _pin in loads]
-            for cell, pin in loads:
-                patch.moves.append((cell, pin, netlist.cells[cell][1][pin], new))
+            holders = sorted({netlist.cells[cell][1][pin] for cell, pin in loads})
+            new = patch.new_net("eco_" + re.sub(r"\W+", "_", port).strip("_"))
+            if len(holders) == 1:
+                # The guard drives the net that holds the loads, so that its
+                # wiring to them stays; the net's driver and scan loads move
+                # to a new net, near the register.
+                held = holders[0]
+                port_nets[port] = held
+                redirect[held] = new
+                keep = set(loads)
+                driver = netlist.drivers[held]
+                patch.moves.append((driver[0], driver[1], held, new))
+                for cell, pin in netlist.loads.get(held, []):
+                    if (cell, pin) not in keep:
+                        patch.moves.append((cell, pin, held, new))
+            else:
+                port_nets[port] = new
+                for cell, pin in loads:
+                    patch.moves.append((cell, pin, netlist.cells[cell][1][pin], new))
+    # inputs that read a net which the guard now drives read its new net
+    for port, net in list(port_nets.items()):
+        if guard.ports[port] == "input" and net in redirect:
+            port_nets[port] = redirect[net]
     missing = sorted(set(guard.ports) - set(port_nets))
     if missing:
         fail(f"{args.map} leaves {len(missing)} guard ports open, first {missing[0]}")
@@ -764,6 +799,11 @@ def main():
     for cell in recipe.cells:
         if cell["flop"] and cell["name"] in design.netlist.by_register:
             fail(f"{cell['where']}: register {cell['name']} is already in the netlist")
+    for spare, reason in recipe.avoid.items():
+        if spare not in design.free:
+            fail(f"{args.recipe}: avoid names {spare}, which is no free spare")
+        design.free.discard(spare)
+        print(f"spare_patch: {spare} left free: {reason}")
     patch = Patch(design)
 
     recipe_spares = {}

@@ -4,7 +4,7 @@
 
 # The hand-off views, the spare list with the used spares marked, the list
 # of changed masks and the layout picture with the change marked
-compact-eco-views: $(COMPACT_ECO_VIEWS)/stonewall_epe.lef
+compact-eco-views: $(COMPACT_ECO_STAMP) $(COMPACT_ECO_VIEWS)/stonewall_epe.lef
 
 $(COMPACT_ECO_VIEWS)/stonewall_epe.lef: $(COMPACT_ECO_RESULTS)/6_final.gds flow/views.tcl flow/compact/spare_list.tcl \
         scripts/spare_marks.py scripts/mask_diff.py flow/compact_eco/change_picture.tcl

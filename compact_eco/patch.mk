@@ -38,3 +38,10 @@ $(COMPACT_ECO_PATCH): scripts/spare_patch.py scripts/eco_patch.py scripts/spare_
 compact-eco-patch-test: $(COMPACT_ECO_GUARD)
 	PYTHON=$(PYTHON) SPARE_PATCH_TEST_DIR=build/tests/spare_patch \
 	    SPARE_PATCH_ARGS="$(COMPACT_ECO_INPUTS)" sh tests/spare_patch/run.sh
+
+# The derivative's layout and spare list come from its own targets.
+$(COMPACT_VIEWS)/stonewall_epe_spares.txt:
+	$(MAKE) --no-print-directory compact-views
+
+$(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/6_final.def $(COMPACT_RESULTS)/6_final.odb \
+$(COMPACT_RESULTS)/6_final.sdc $(COMPACT_RESULTS)/6_final.gds: $(COMPACT_VIEWS)/stonewall_epe_spares.txt

@@ -29,7 +29,7 @@ build/compact_eco/inputs.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "compact eco: start or patch changed"; fi
 
 # connect the spares and move the guard's loads, with nothing routed yet
-$(COMPACT_ECO_RESULTS)/6_patched.def: build/compact_eco/inputs.txt flow/compact_eco/apply.tcl $(COMPACT_ECO_PATCH)
+$(COMPACT_ECO_RESULTS)/6_patched.def: $(COMPACT_ECO_PATCH) build/compact_eco/inputs.txt flow/compact_eco/apply.tcl
 	rm -rf $(COMPACT_ECO_RESULTS) $(COMPACT_ECO_REPORTS) $(COMPACT_ECO_LOGS)
 	mkdir -p $(COMPACT_ECO_RESULTS)
 	ln -s $(abspath $(COMPACT_RESULTS))/6_final.odb $(COMPACT_ECO_RESULTS)/6_start.odb

@@ -28,9 +28,8 @@ $(COMPACT_ECO_GUARD): flow/eco/label_guard.sv flow/eco/label_guard.sdc $(GUARD_S
 	GUARD_DIR=$(@D) $(SYNTH_TOOL) $(GUARD_SYNTH_SCRIPT)
 
 # the netlist change on the derivative's spares, and its report
-$(COMPACT_ECO_PATCH): scripts/spare_patch.py scripts/eco_patch.py scripts/spare_assignment.py scripts/netlist.py \
-        $(COMPACT_ECO_RECIPE) $(COMPACT_ECO_MAP) $(COMPACT_ECO_GUARD) \
-        $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/6_final.def $(COMPACT_VIEWS)/stonewall_epe_spares.txt
+$(COMPACT_ECO_PATCH): $(COMPACT_VIEWS)/stonewall_epe_spares.txt scripts/spare_patch.py scripts/eco_patch.py \
+        scripts/spare_assignment.py scripts/netlist.py $(COMPACT_ECO_RECIPE) $(COMPACT_ECO_MAP) $(COMPACT_ECO_GUARD)
 	$(PYTHON) scripts/spare_patch.py $(COMPACT_ECO_INPUTS) --recipe $(COMPACT_ECO_RECIPE) \
 	    --patch $@ --report $(COMPACT_ECO_REPORT)
 
@@ -39,9 +38,8 @@ compact-eco-patch-test: $(COMPACT_ECO_GUARD)
 	PYTHON=$(PYTHON) SPARE_PATCH_TEST_DIR=build/tests/spare_patch \
 	    SPARE_PATCH_ARGS="$(COMPACT_ECO_INPUTS)" sh tests/spare_patch/run.sh
 
-# The derivative's layout and spare list come from its own targets.
+# The derivative's layout comes with its spare list, from its own target.
+# Its results have no rule here: in the derivative's own make calls they
+# are the flow's targets.
 $(COMPACT_VIEWS)/stonewall_epe_spares.txt:
 	$(MAKE) --no-print-directory compact-views
-
-$(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/6_final.def $(COMPACT_RESULTS)/6_final.odb \
-$(COMPACT_RESULTS)/6_final.sdc $(COMPACT_RESULTS)/6_final.gds: $(COMPACT_VIEWS)/stonewall_epe_spares.txt

@@ -31,9 +31,9 @@ compact-eco-held: $(HELD_DIR)/compare.log
 
 # The start as its database holds it. The flow's final DEF leaves out the
 # monitor corner's obstructions on M1 to M4, which the patched DEF keeps.
-$(HELD_DIR)/start.def: $(HELD_START_DB)
+$(HELD_DIR)/start.def: $(HELD_PATCHED) $(HELD_START_DB)
 	@mkdir -p $(@D)
-	printf 'read_db %s\nwrite_def %s\n' $< $@.new > $(HELD_DIR)/write_start.tcl
+	printf 'read_db %s\nwrite_def %s\n' $(HELD_START_DB) $@.new > $(HELD_DIR)/write_start.tcl
 	$(LAYOUT_EXE) -threads $(HELD_THREADS) -exit $(HELD_DIR)/write_start.tcl
 	mv $@.new $@
 

@@ -8,7 +8,9 @@ window one read, again worked from the requirements and the specification
 alone. Rows L1 to L5 come from the review of the low-power variant's plan;
 their runs are on the variant (runs/low_power.rst). Rows C1 to C5 come from
 the review of the compact derivative's plan; their runs are on the
-derivative (runs/compact.rst). Each row gives
+derivative (runs/compact.rst). Rows E1 to E5 come from the review of the
+plan for the derivative's revision B, the label guard in metal alone;
+their runs are in runs/compact_eco.rst. Each row gives
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. A test named here
 is a run of the top-level testbench (``+test=NAME``) or a case folder in
@@ -327,3 +329,57 @@ synthesized and routed netlists in the whole sign-off of run release_2.
        first stage, each spare one drive step up at its threshold voltage.
      - ``make compact-spare-assignment`` (each guard path's estimate at SS
        against revision B's slack) and ``make compact-spare-test``
+   * - E1
+     - A resynthesized first stage does not fit the guard cluster, and the
+       spare-cell step would put tied spares with the used spares' names
+       into the reference netlist.
+     - high
+     - The guard is synthesized alone and mapped one for one onto the
+       cluster; the registers' logic is a difference on spares
+       (compact_eco/registers.txt), and the patched RTL's reference
+       synthesis runs without the spare-cell step.
+     - the patch's cells by type against the free spares near each place
+       (compact_eco/spare_patch.txt); sign-off's equiv and rtl on the
+       patched, unrouted design (trial compact_eco_trial: rtl passed,
+       15,383 of 15,384 registers proved by equiv against the reference
+       synthesis, one interpolator bit undecided)
+   * - E2
+     - The tile-start copy of the guard bit on an ungated spare flop loses
+       its enable and loads every cycle.
+     - high
+     - Each new register's whole next state is built from spare gates:
+       reset, load on tile start with the selects of
+       ``u_status.tile_point_records``, hold otherwise.
+     - the bench with revision B's patch on the patched and routed
+       netlists (gate simulation in compact_eco_trial2 and the record run),
+       with the ``registers`` and ``axil_reset`` runs that change settings
+       between tiles and reset the register port alone; sign-off's equiv
+       and rtl
+   * - E3
+     - Routing held below M6 can't be done the way revision B routed, and
+       touched nets already run on M6.
+     - high
+     - A scratch session from the DEF holds every other wire as special
+       wiring and routes only the new branches on M1 to M5; nets that lose
+       pins keep their wiring from V5 up and are reached at the cut by
+       their new driver; the result is spliced into the patched DEF.
+     - sign-off's frozen check with base layers, clock tree and V5 to M9
+       held; scripts/def_compare.py (untouched nets identical, touched nets
+       identical from V5 up); the mask list (M1 to M5 and V1 to V4 only)
+   * - E4
+     - The first-stage bound fails every guard path if it is kept.
+     - medium
+     - The change's first stage removes the bound
+       (flow/compact_eco/apply.tcl).
+     - no bound from the window register in 6_patched.sdc; with the same
+       parasitics the stage's setup at SS reads +0.7 ps against sign-off's
+       +0.8 ps
+   * - E5
+     - The register block's resynthesized read cone does not fit the
+       islands near it.
+     - medium
+     - The read data bit's change is the guard bit under the word's
+       decode, ORed into the old next state, on island 41 (within 25 um).
+     - the register block's cells by type against the spares within 25 um
+       (compact_eco/spare_patch.txt); the bench's read-back of
+       ``CONTROL.GUARD`` on the routed netlist; sign-off's equiv

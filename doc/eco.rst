@@ -193,3 +193,65 @@ The detailed router can stop on an ECO with DRT-1231 (a pin without an
 access point) on nets that were not touched. That did not happen here, and
 the stage has no recovery for it: it stops, and the nets that the message
 names must lose their wires too.
+
+Revision B of the compact derivative, in metal alone
+----------------------------------------------------
+
+Revision B of the compact derivative puts the label guard onto the
+derivative's routed layout of release 1.3 through its spare cells, for a
+chip whose base masks are already made. Every cell keeps its place and
+master, fill included, and the change is routed on M1 to M5 and V1 to V4
+only, so the masks of the base layers and of V5 to M9 stay as they are.
+``make compact-eco`` builds it after the derivative (``make compact``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target or file
+     - Step
+   * - ``compact-eco-guard``
+     - The guard synthesized alone from revision B's source and settings
+   * - ``compact-eco-patch``
+     - scripts/spare_patch.py maps the guard one for one onto the guard
+       cluster's spares and builds compact_eco/registers.txt (the guard
+       bit, its tile-start copy and the read data bit, as differences from
+       the derivative's netlist) on the nearest free spares; it writes the
+       patch and compact_eco/spare_patch.txt
+   * - 6_patched.def
+     - flow/compact_eco/apply.tcl connects the spares and moves the pins
+       on the derivative's 6_final.odb, removes the first-stage bound, and
+       writes the patched database, DEF, netlist and the touched nets
+   * - ``compact-eco-held``
+     - scripts/def_splice.py trims the nets that lose pins to the wiring
+       that still serves a pin, keeping everything from V5 up;
+       flow/compact_eco/route_held.tcl routes the new nets and the
+       branches in a scratch session on M2 to M5 with every other wire
+       held; the wiring is spliced into the DEF, checked for opens, dead
+       ends and rule violations, and compared with the start
+   * - ``compact-eco``
+     - the spliced DEF read back (flow/compact_eco/finish.tcl), and the
+       stock flow's final report and GDS merge
+   * - ``compact-eco-views``
+     - the hand-off views in build/views/compact_eco, the spare list with
+       the used spares marked, the list of changed masks
+       (scripts/mask_diff.py, which fails on any mask outside M1 to M5 and
+       V1 to V4) and doc/images/change_compact_eco.png
+
+The splice has two rules that a later change must follow too. Where a
+guard output takes over a register's loads, the guard drives the net that
+holds them, so that its wiring to the loads stays, and the register's
+output and scan load move to a new net. Where a net keeps wiring from V5
+up that served only a pin that left it, that wiring stays and the net's
+new driver reaches the foot of its via stack. A spare whose pins the
+router can't reach is named on an ``avoid`` line of the recipe with its
+reason, and the mapping takes the next spare of its type.
+
+signoff/stonewall_epe_compact_eco.toml holds the derivative's locked
+limits and a ``[frozen]`` table from the derivative's 6_final.def: ports,
+pins, pin order, outline, clock tree, placement and base layers, and the
+layers V5 to M9. Goals hold cells added, removed, resized and moved at 0.
+Its synthesized netlist is the patched netlist before routing; the patched
+RTL's own synthesis (``make compact-eco-synth``) is the reference for the
+reset X check and the equivalence job. The die goal stays pending with the
+derivative's figure. runs/compact_eco.rst has the plan, the runs and the
+figures.

@@ -132,6 +132,33 @@ to 33.4 ps after their request registers at SS; a chip-level timing run
 should read them from its Liberty views and not assume the macros clocked
 with their registers.
 
+Revision B of the compact derivative adds the label guard
+(``CONTROL.GUARD``, as in revision B) to the derivative in the metal and
+via layers alone: its base layers, V5 to M9, pins, outline, bump array and
+clock tree are the derivative's, so a chip whose base masks came from
+release 1.3 takes it with new masks for M1 to M5 and V1 to V4 only
+(build/views/compact_eco/stonewall_epe_masks.txt lists them, from the two
+GDS files layer by layer). It uses 118 spare cells (the guard's 102 gates
+in the guard cluster, one ``axil_clk`` and one ``core_clk`` spare flop as the
+guard bit and its tile-start copy, and gates of islands 16, 17 and 41),
+takes no cell out of function, and reroutes only the nets that it touches.
+Its timing, limits and ports are the derivative's; the guard's paths meet
+setup at SS by 0.8 ps. ``make compact-eco-views`` writes its GDS, LEF
+abstract, Liberty at the slow, typical and fast corners, netlist, SPEF at
+each corner, functional SDC, the spare list with the used spares marked
+and the list of changed masks into build/views/compact_eco. The spare
+flops that it uses were already in their chains, so the chains keep their
+lengths and order; the two flops now hold the guard bits.
+
+A later change in metal alone can still use the spares that the list marks
+free: 738 of 856, among them 169 of the guard cluster's 274 gates
+(including all its AND3, AO332, OA211, OR3 and NOR2 spares, 40 AO21 and
+14 BUFx3), three of its four ``core_clk`` flops, one ``axil_clk`` flop
+beside the control register, and the islands, 45 of which are untouched. Five spares of the
+guard cluster and one of island 16 are left free because the router can't
+reach their pins under the derivative's wiring (compact_eco/registers.txt
+names them); avoid them too.
+
 Which build to take:
 
 .. list-table::
@@ -155,6 +182,10 @@ Which build to take:
    * - 1.1 GHz, the next chip spin, in its own smaller die
      - The compact derivative (the low-power variant's function)
      - build/views/compact
+   * - 1.1 GHz, the next chip spin, with the label guard, on the
+       derivative's base masks
+     - Revision B of the compact derivative
+     - build/views/compact_eco
 
 All five builds come from release 1.3 (tag ``v1.3``), whose clean ``make
 signoff`` (run release_7) signed off the first four (SIGNOFF PASS) and the

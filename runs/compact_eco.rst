@@ -239,3 +239,82 @@ equiv 6 of 6, frozen 15 of 15 (every layer as in the start, since nothing
 is routed yet), gate simulation 24 of 24 (the 12 bench runs with revision
 B's patch on the patched netlist, from random starts and from all ones),
 and the change's bounds met: 0 cells added, removed, resized or moved.
+
+Routing runs
+------------
+
+The runs below are ``make compact-eco-held`` on the patched DEF of the
+commit named, with 8 threads; each takes one to five minutes.
+
+compact_eco_route_1 (patch of commit edfbba1). The guard's outputs took
+over the interpolator's loads on new nets, so 65 nets lost pins. The trim
+stopped before any routing: on 32 of them, among them the window
+register's QN nets, an M6 span served only the loads that had moved, and
+taking it off would change M6. A routing of the same patch with those spans
+left dangling passed the compare but gave 263 dead ends, and rerouting
+those nets whole changes M6 too, so neither is a fix.
+
+compact_eco_route_2. The guard now drives the net that holds the loads,
+whose wiring to them stays, and the register's QN and its scan load move
+to a new net beside the register (scripts/spare_patch.py, one holder net
+for each output). 28 nets still had an M6 span that led only to the old
+driver or scan load at the far end. Their wiring is now kept from V5 up,
+and the trim stops at the via stack: its foot on M5 is a cut point, which
+the net's new driver reaches by a branch on M1 to M5, so that the span
+carries the guard's output to its loads and nothing dangles (28 branches,
+708 um of wire in all). The route then closed except at six places where
+neighbouring input pins of one spare, or of two abutting spares, can be
+reached only by line ends on one M2 track under untouched wiring
+(spare_guard_00_051, 091 to 093 and 148, and island 41's AO22, whose A2
+and B1 pins met end to end).
+
+compact_eco_route_3 (commit a4a25f4). The five guard spares are left free
+(``avoid`` lines in compact_eco/registers.txt, with the reason), and the
+read data's OR is an OAI22 of the complements, with two of island 41's
+inverters, in place of the AO22. A further island buffer chosen for the
+weights (below) had no access point to its input and is left free too.
+Result::
+
+    check_spliced: 234 touched nets checked, 0 with opens or floating metal
+    check_spliced: 0 rule violations
+    check_spliced: 0 faults of wiring (dead ends, rings, loose joints)
+    def_compare: components   145735 identical
+    def_compare: nets 62799 before, 62915 after: 62681 untouched, identical on every layer
+    def_compare: 234 touched nets (49 gained, 69 lost, 116 new): 0 rerouted whole, 69 trimmed, 49 branched, 116 new
+    def_compare: wiring above M5 of the touched nets identical: yes
+    def_compare: PASS
+
+Timing runs
+-----------
+
+The stage times the routed change with the flow's own extraction
+(``make compact-eco-timing``, one corner a session), and sign-off with its
+own.
+
+compact_eco_timing_1. The worst guard path missed by 24.7 ps at SS, from
+``u_epe.window_nearest[1]``: its SDFHx1 output drove its ten weight loads
+and the guard's BUFx8 (12.7 fF, 200 ps of transition), so the BUFx8 took
+90 ps. Hold at FF was met (+14.7 ps).
+
+compact_eco_timing_2 (commit a4a25f4). Each nearest-sample register now
+drives only its scan load and two buffers: the guard's BUFx8 and an island
+buffer beside the weight loads, which drives the old net and its wiring
+(a ``move`` of the register's QN and a ``^NET`` output in the recipe). The
+worst path is then -19.1 ps by the flow's extraction, from the label bit
+``u_epe.window_pixel[4]``, whose SDFHx1 output drives about 14 fF to the
+three XNOR gates of the cluster, 20 um away, with 218 ps of transition.
+Sign-off's slack check on the same layout (run compact_eco_slack,
+``--only slack,frozen,goals``) passed, 36 of 36:
+
+::
+
+    PASS  slack        36 of 36 items passed, 310 s
+    figures: period_ns=0.909 setup_slack_ns=0.000811 hold_slack_ns=0.01456
+    Startpoint: u_epe.window_pixel[4]$_DFF_P_  Endpoint: u_epe.u_interpolator.product_sum_q[54]$_DFF_P_  0.0008 slack (MET)
+
+The stage's STA with sign-off's SS parasitics reads +0.7 ps on that path,
+so the 20 ps between the two come from the extraction, not from the
+constraints (DR-28). No free buffer lies near the window register to
+drive the label bits: island 16's two are taken by the weights or can't
+be reached. The guard meets setup with 0.8 ps at SS, which is listed as a
+weakness.

@@ -63,3 +63,11 @@ compact_capture_5,4234494+worktree,global route,17.7,0.0,10.4,0,,,,placement den
 compact_capture_6,0f0a70c,global route,27.7,0.0,7.5,0,,,,nearest capture registers drawn within 14 um of their pins (14 moved): all 133 inputs within 20 um at placement; no overflow
 compact_record_2,b0b3558,routed (clean signoff --record),32.5,0.0,14.2,0,0,10051,60954,fresh clone: SIGNOFF OPEN (27 passed; die goal 34781 um2 pending); 66.6 mW; drop 0.53% VDD 0.68% VSS; skew 33.1 ps SS 21.3 ps FF; every functional input captured within 20 um; record in compact.rst
 compact_downsize_3,0f0a70c+worktree,global route,26.3,0.0,8.0,11,,9506.3,,sizing down between the setup repair and the one hold repair after the tree: no cell changed; 6122 hold buffers (6169 without); 11 tracks of overflow
+compact_eco_trial,7ef030c+worktree,patched unrouted (sign-off equiv and rtl),,,,,,,,equiv 15383 of 15384 registers proved against the patched RTL's synthesis (scaled_q[13] undecided); rtl passed; used spares keep their names
+compact_eco_trial2,edfbba1,patched unrouted (sign-off gatesim equiv frozen goals),,,,,,,,patched netlist as files.synth: equiv 6/6 frozen 15/15 gatesim 24/24; 0 cells added removed resized moved
+compact_eco_route_1,edfbba1,held routing (trim),,,,,,,,stopped before routing: 32 nets that lose pins would lose M6 wiring
+compact_eco_route_2,a4a25f4+worktree,held routing,,,,0,6 places,,,guard drives the loads' nets; 28 M6 stubs reached at their cut; rule violations at six spare pin pairs
+compact_eco_route_3,a4a25f4,held routing,,,,0,0,,,five guard spares and one island buffer left free; OAI22 for the read data; 0 opens 0 dead ends 0 violations; compare PASS
+compact_eco_timing_1,a4a25f4+worktree,routed (flow extraction),-24.7,,14.7,0,0,,,window_nearest[1] QN 12.7 fF 200 ps into the guard's BUFx8
+compact_eco_timing_2,a4a25f4,routed (flow extraction),-19.1,,14.7,0,0,,,weights re-driven by island buffers; label bit window_pixel[4] QN 14 fF to the cluster limits
+compact_eco_slack,a4a25f4,routed (sign-off slack frozen goals),0.8,0.0,14.6,0,,,,slack 36/36 frozen 15/15; same path +0.7 ps in the stage with sign-off's SS parasitics

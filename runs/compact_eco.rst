@@ -318,3 +318,132 @@ constraints (DR-28). No free buffer lies near the window register to
 drive the label bits: island 16's two are taken by the weights or can't
 be reached. The guard meets setup with 0.8 ps at SS, which is listed as a
 weakness.
+
+Record run (compact_eco_record)
+-------------------------------
+
+A fresh clone of commit 3d9f3d2 with an empty build folder ran ``make
+compact-eco-views`` (the derivative from synthesis, its views and spare
+list, then the change and its views), ``signoff run
+signoff/stonewall_epe_compact_eco.toml --out build/signoff/compact_eco -j 8
+--record`` and ``make -k checks-all-compact-eco``, from 19:52 to 20:34
+UTC. The derivative's DEF came out byte for byte compact_record_2's, and
+the change's DEF equal to the one of the runs above. Sign-off wrote the
+change's rows in runs/signoff.csv:
+
+::
+
+    PASS  frozen       15 of 15 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 19 of 47573 compare points rest on 20000 random cycles (u_epe.u_interpolator.epe[0], ...
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 75 of the die's 374 windows; --seed draws others
+    PASS  ir           2 of 2 items passed   (drop/VDD 0.52971 %, drop/VSS 0.68114 %)
+    OPEN  goals        6 of 7 items passed
+            fail die_area_um2: 34781 (at most 34300) [open: ...]
+    SIGNOFF OPEN stonewall_epe_compact_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=234
+      power_mw=66.625 setup_slack_ns=0.000811 hold_slack_ns=0.01456 router_violations=0
+
+The own checks: reset X 24 of 24 on the patched RTL and its synthesis,
+scan shift 17 of 17 through every chain of the change's layout (the two
+used spare flops in chains 9 and 14), ``measure: all targets met`` in the
+derivative's outline with its pin table, the compare and mask tests on
+their bad inputs, and the mask list (M1 to M5 and V1 to V4 only). The
+spare patch script's test failed: its case of one AO22 too many for island
+41 still added the AO22 of an earlier recipe, which the recipe no longer
+uses, so the island's only AO22 was free and the case stopped for another
+reason. The case now asks for two; it passes on the committed recipe and
+fails as it must on the added pair (commit after 3d9f3d2).
+
+.. list-table:: Before and after (timing, power and drop rest on the macros' typical-only views: estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Revision B (release_2, on revision A)
+     - Derivative (compact_record_2)
+     - Derivative's revision B (compact_eco_record)
+   * - Cells added, moved, removed
+     - 139, 0, 7
+     - 
+     - 0, 0, 0 (118 spares taken into function, none taken out)
+   * - Spares used by type
+     - 
+     - 
+     - guard cluster: 40 AO21, 12 XNOR2, 10 AO33, 9 AO331, 9 AND2, 5 XOR2,
+       3 AND4, 2 BUFx8, 7 INV, 8 others, 1 AO221, 1 SDFHx2; island 41:
+       NAND2, NOR2, AOI22, OAI22, 3 INV; island 17: 2 INV, BUFx2; island
+       16: BUFx4; registers group: 1 SDFHx2
+   * - Nets touched, rerouted
+     - 319 rerouted
+     - 
+     - 234 touched (116 new, 49 gaining pins, 69 losing pins), 234
+       rerouted below M6
+   * - Masks changed
+     - all layers of the block
+     - 
+     - M1, M2, M3, M4, M5, V1, V2, V3, V4
+   * - Setup at SS, hold at FF
+     - +40.5 ps, +9.3 ps
+     - +32.5 ps, +14.2 ps
+     - +0.8 ps, +14.6 ps
+   * - Worst guard path at SS
+     - 80.3 ps of slack
+     - estimate: at least 36.6 of 80.3 ps left
+     - +0.8 ps (label bit ``window_pixel[4]`` to ``product_sum_q[54]``)
+   * - Power, drop VDD and VSS
+     - 119.9 mW, 1.55%, 1.46%
+     - 66.6 mW, 0.53%, 0.68%
+     - 66.6 mW, 0.53%, 0.68%
+   * - DRC, router violations
+     - 0
+     - 0 (six draws)
+     - 0 (one draw), 0
+
+The guard paths keep far less than release 1.3's estimate, which placed
+each guard cell on half-perimeter wires from its loads. The routed change
+adds three things that the estimate did not hold: the label and nearest
+bits reach the cluster 20 um away from SDFHx1 outputs that drive their old
+loads too (200 to 218 ps of transition at SS); each guard output reaches
+its loads through the net's old M6 span from its far end (a branch of 24
+um on average to the cut point); and the window register's gated clock
+arrives about 50 ps after the product registers' at SS, as in the
+derivative, which revision B's estimate counted only through its slack.
+
+Layout picture, with the change's spares and new nets marked
+(doc/images/change_compact_eco.png, from the record's DEF):
+
+.. image:: ../doc/images/change_compact_eco.png
+
+What was not met or not checked
+-------------------------------
+
+* The die goal: 34,781 against 34,300 um2, the derivative's die
+  (signoff/pending, row of its own).
+* The guard meets setup at SS by 0.8 ps only. No spare buffer is free near
+  the window register to drive the label bits; island 16's two are taken or
+  unreachable. A later change has little room on these paths.
+* The stage's own timing reads the guard paths 20 ps worse than sign-off
+  (-19.1 against +0.8 ps), because the flow's extraction of the spliced
+  layout differs from sign-off's; with sign-off's parasitics the two agree
+  within 0.1 ps.
+* equiv holds the routed netlist to the patched netlist before routing. Against
+  the patched RTL's own synthesis it left one interpolator register
+  undecided (trial compact_eco_trial), and the equivalence job was
+  inconclusive on the patched database; rtl and gate simulation hold the
+  function to the patched RTL, with 19 compare points on random cycles as
+  in the derivative.
+* DRC ran on one draw of windows; ``make drc-seeds`` was not run on this
+  layout.
+* The reset X check runs on the patched RTL's synthesis, as revision B's
+  does. On the patched netlist itself every functional output is known
+  after reset, and only ``scan_out``, at the ends of the unreset chains, is
+  unknown (23 of 24, a run outside the make target).
+* 28 nets keep 539 um of M6 and M7 that now carry the guard's output from
+  the far end of the span; antennas are not judged (the kit's LEF has no
+  antenna rules).
+* No whole ``make signoff`` of six configurations has run yet, so the
+  change is in no release.

@@ -47,6 +47,22 @@ stonewall_epe_compact,setup_slack_ns,0.032535
 stonewall_epe_compact,synth_cells,50447
 stonewall_epe_compact,timed_endpoints,64889
 stonewall_epe_compact,wire_length_um,409934
+stonewall_epe_compact_eco,bench_dense_tile_cycles,3340
+stonewall_epe_compact_eco,bench_straddle_tile_cycles,2089
+stonewall_epe_compact_eco,bench_tile_cycles,2180
+stonewall_epe_compact_eco,cell_area_um2,10051
+stonewall_epe_compact_eco,core_area_um2,33239.4
+stonewall_epe_compact_eco,die_area_um2,34781.1
+stonewall_epe_compact_eco,excepted_endpoints,10376
+stonewall_epe_compact_eco,exceptions,14
+stonewall_epe_compact_eco,hold_slack_ns,0.01456
+stonewall_epe_compact_eco,max_delays_ns,3.977
+stonewall_epe_compact_eco,period_ns,0.909
+stonewall_epe_compact_eco,power_mw,66.6251
+stonewall_epe_compact_eco,setup_slack_ns,0.000811
+stonewall_epe_compact_eco,synth_cells,60954
+stonewall_epe_compact_eco,timed_endpoints,64893
+stonewall_epe_compact_eco,wire_length_um,413366
 stonewall_epe_eco,bench_dense_tile_cycles,3340
 stonewall_epe_eco,bench_straddle_tile_cycles,2089
 stonewall_epe_eco,bench_tile_cycles,2180

@@ -57,9 +57,12 @@ expect_failure missing_net "$work/missing_net.txt" "no net net242_missing in the
 # a second read data gate of the same type, which the islands near the
 # register block can't hold
 cp "$recipe" "$work/extra_ao22.txt"
-echo 'cell read_spare AO22 island u_registers.s_axil_rdata[2]$_SDFFE_PP0P_ 25 A1=_018616_ A2=+read_guard B1=_018707_ B2=_018707_ Y=+read_spare' \
-    >> "$work/extra_ao22.txt"
-expect_failure extra_ao22 "$work/extra_ao22.txt" "read_spare finds no free AO22 spare in island within 25 um"
+# island 41, the only island within 25 um of the register block, holds one AO22
+for index in 1 2; do
+    echo "cell read_spare_$index AO22 island u_registers.s_axil_rdata[2]\$_SDFFE_PP0P_ 25 A1=_018616_ A2=+read_guard_n B1=_018707_ B2=_018707_ Y=+read_spare_$index" \
+        >> "$work/extra_ao22.txt"
+done
+expect_failure extra_ao22 "$work/extra_ao22.txt" "read_spare_2 finds no free AO22 spare in island within 25 um"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

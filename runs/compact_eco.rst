@@ -357,7 +357,7 @@ spare patch script's test failed: its case of one AO22 too many for island
 41 still added the AO22 of an earlier recipe, which the recipe no longer
 uses, so the island's only AO22 was free and the case stopped for another
 reason. The case now asks for two; it passes on the committed recipe and
-fails as it must on the added pair (commit after 3d9f3d2).
+fails as it must on the added pair (commit 918a4d0).
 
 .. list-table:: Before and after (timing, power and drop rest on the macros' typical-only views: estimates)
    :header-rows: 1

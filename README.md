@@ -25,61 +25,68 @@ each macro port clocked only when it is enabled (66.2 mW against 119.8 mW).
 The compact derivative, for the chip's next spin, has the low-power
 variant's function in a die of its own sized from its cells, with every bus
 in bit order and spare cells for changes in the metal layers alone; it is
-in release 1.3 (tag `v1.3`) with its die goal open.
+in release 1.3 (tag `v1.3`) with its die goal open. Its revision B adds the
+label guard in the metal and via layers alone, through those spares.
 doc/integration.rst says which to take.
 
 ## Targets and results
 
-The latest release is 1.3 (tag `v1.3`, commit 2d5df37, run release_7).
-The figures of all five columns come from one clean run of `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit 2d5df37 with an empty
-build folder (run release_7, record in runs/release.rst; the derivative
-signed off without the release bars, since its die goal is pending) unless
-another run is named. Every sign-off of that run ended as planned and the
-own checks of all five passed (`make signoff` exit 0). Its
-record check compared them with runs/signoff.csv, written by run release_2
-(release 1.0, tag `v1.0`, commit b6f20d7) for both revisions, by run
-grade_1200_record (commit e130ae5) for the speed grade, by run lp_record
-(commit 8094c9a) for the low-power variant and by run compact_record_2
-(commit b0b3558) for the compact derivative, and every figure equalled its
-record; the four released configurations' figures are release 1.2's. The
-derivative's rows marked "target script" come from the project's own
-checks on compact_record_2's build and of release_7 itself, whose
-derivative layout is compact_record_2's (the same DEF). How the
-speed grade was closed is in runs/speed_1200.rst, the low-power variant in
-runs/low_power.rst, the derivative in runs/compact.rst. Paths and power
+The latest release is 1.3 (tag `v1.3`, commit 2d5df37, run release_7):
+one clean run of `make signoff SIGNOFF_FLAGS=--release` on a fresh clone
+with an empty build folder, in which every sign-off ended as planned and
+the own checks of all five configurations passed (runs/release.rst).
+Figures come from that run unless another run is named. Paths and power
 that touch the macros rest on their typical-only views, so timing, power
 and drop figures are estimates.
 
-| Target | Limit | Revision A | Revision B | Speed grade 1.2 GHz | Low-power variant | Run | Compact derivative (release_7; record compact_record_2) |
+The requirements' targets, for the two revisions:
+
+| Target | Limit | Revision A | Revision B | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | release_7 |
+| Core clock setup, slow corner, extracted | 0.909 ns with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | release_7 |
+| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | release_7 |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles | release_7 |
+| Cells at first synthesis | about 55,000 | 54,916 (65,782 placed) | 55,452 (65,914 placed) | release_7 |
+| `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | |
+| Starting utilization | 52% | 52.10% (58.6% at the end) | same layout | release_7 |
+| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 215.9 x 167.0 um (36,070 um2) | same | release_7 |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55%, 1.46% at 119.9 mW | release_7 |
+| Signal layers, monitor keep-out | M1 to M7; no cells or wires on M1 to M4 in 15 um | met | met | release_7 |
+| DRC and LVS | clean | 0 violations in six draws; LVS clean (connectivity, no device deck) | same | release_7, drc-seeds |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.06%, 98.34%; 29 of 30, 19 of 20 | 99.06%, 98.35%; 29 of 30, 19 of 20 | release_7 |
+| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed | release_7 |
+| Placed setup slack, ideal clocks | within about 5% of the period | -46.3 ps (5.1%), TNS -141.0 ps | same layout | release_7 |
+
+The later builds, each with its own limits (runs/speed_1200.rst,
+runs/low_power.rst, runs/compact.rst and runs/compact_eco.rst hold their
+own targets in full):
+
+| Build | Sign-off | Setup SS | Hold FF | Power | IR drop VDD, VSS | Die | Run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) | release_7 | SIGNOFF OPEN: 28 checks passed, the die goal pending |
-| Core clock setup, slow corner, extracted | 0.909 ns (speed grade 0.833 ns) with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | +26.5 ps at 0.833 ns | +34.5 ps | release_7 | +32.5 ps |
-| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | +11.2 ps | +11.4 ps | release_7 | +14.2 ps |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089) | 2,180 cycles (straddle case 2,089), 1.82 us a tile at 1.2 GHz | 2,180 cycles (straddle case 2,089) | release_7 | 2,180 cycles (straddle case 2,089) |
-| Cells at first synthesis | about 55,000 (planned) | 54,916 cells (54,818 logic cells); 65,782 placed | 55,452 cells; 65,914 placed | 55,990 cells (55,877 logic cells); 67,268 placed | 49,513 cells; 64,988 placed | release_7 | 50,447 cells with 934 spares; 60,954 placed |
-| `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | 4 | 4 |  | 4 |
-| Starting utilization | 52% | 52.10%, 58.6% at the end | same layout | 52.22%, 58.8% at the end | 49.88% in release 1.0's die, 57.4% at the end | release_7 | 52.08% in its own die, 58.8% at the end (target script) |
-| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 1.3012:1, die 215.9 x 167.0 um (36,070 um2) | same | release 1.0's die, pins, straps and bumps (target script against revision A) | release 1.0's die, pins, straps and bumps (target script against revision A) | release_7 (target script) | 1.3010:1, die 212.040 x 164.031 um (34,781 um2), over its own goal of 34,300 um2 (pending) |
-| SLVT share | at most 28% of cells | 4.9% | 4.9% | 4.6% | 5.1% | release_7 | 4.2% (target script) |
-| Power, sign-off workload | at most 100 mW, variant only | 119.8 mW | 119.9 mW | 127.8 mW | 66.2 mW | release_7 | 66.6 mW (at most 70) |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55% VDD, 1.46% VSS at 119.9 mW | 1.62% VDD, 1.55% VSS at 127.8 mW | 0.43% VDD, 0.72% VSS at 66.2 mW | release_7 | 0.53% VDD, 0.68% VSS at 66.6 mW |
-| Signal layers | M1 to M7 | no net above M7 | no net above M7 | no net above M7 | no net above M7 | release_7 | no net above M7 |
-| Monitor keep-out, 15 um | no cells, no wires on M1 to M4 | none inside | none inside | none inside | none inside | release_7 | none inside |
-| DRC and LVS | clean | 0 DRC violations; LVS traced metal and vias to the cell pins (the kit has no device deck), clean | same | 0 DRC violations, LVS clean | 0 DRC violations in six draws, LVS clean | release_7 | 0 DRC violations in six draws, LVS clean |
-| Coverage | 90% of lines and branches | 99.06% and 98.34% | 99.06% and 98.35% | 99.06% and 98.48% | 99.06% and 98.37% | release_7 | 99.06% and 98.37% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release_7 | 29 of 30, 19 of 20 |
-| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed |  |  | release_7 |  |
-| Placed setup slack, slow corner, ideal clocks | within about 5% of the period | -46.3 ps (5.1% of the period), TNS -141.0 ps | | -21.1 ps at 0.833 ns (2.5%), TNS -61.4 ps | -45.2 ps (5.0%), TNS -78.7 ps (global placement) | release_7 (global placement) | -313.0 ps on the scan enable's paths before its tree is repaired (global placement) |
-| Derivative: die | its own, at most 34,300 um2 | | | | | | 34,781 um2, 1.4% over (pending) |
-| Derivative: `core_clk` skew | at most 25 ps at SS, bounded at FF | 17.4 ps | | | 46.1 ps | | 33.1 ps at SS, 21.3 ps at FF (missed; target script) |
-| Derivative: hold buffers | at most revision A's 6,794 | 6,794 | | | 11,564 | | 6,275 |
-| Derivative: macro clock pins | within about 10 ps of their request registers | | | | 9.4 ps at SS, 11.3 ps at FF | | up to 33.4 ps at SS, 27.0 ps at FF, at the two north distance banks; the others within 17.0 and 7.6 ps (missed) |
-| Derivative: pins | each bus in bit order, captured within about 20 um | | | | | | 324 pins in table order; all 133 functional inputs captured within 20 um |
-| Derivative: spare cells | about 1.2% of cells | | | | | | 934 (1.9%, missed); label guard paths keep at least 36.6 of 80.3 ps |
-| Derivative: global-route overflow | none | 1 track | | 1 track | 2 tracks | | none |
+| Speed grade, 1.2 GHz | SIGNOFF PASS (29 checks) | +26.5 ps at 0.833 ns | +11.2 ps | 127.8 mW | 1.62%, 1.55% | release 1.0's | release_7 |
+| Low-power variant | SIGNOFF PASS (29 checks) | +34.5 ps | +11.4 ps | 66.2 mW (at most 100) | 0.43%, 0.72% | release 1.0's | release_7 |
+| Compact derivative | SIGNOFF OPEN: 28 checks passed, die goal pending | +32.5 ps | +14.2 ps | 66.6 mW (at most 70) | 0.53%, 0.68% | 34,781 um2 (at most 34,300, pending) | release_7 (record compact_record_2) |
+| Compact derivative, revision B (label guard in metal alone) | SIGNOFF OPEN: 28 checks passed, die goal pending | +0.8 ps | +14.6 ps | 66.6 mW (at most 70) | 0.53%, 0.68% | the derivative's | compact_eco_record (commit 3d9f3d2) |
+
+The compact derivative's placed setup slack, ideal clocks, is -313.0 ps on
+the scan enable's paths before its tree is repaired, and -60.3 ps (6.6% of
+the period, TNS -92.0 ps) on the functional paths, with the scan ports held
+at 0 (`make compact-placed-slack` on release_7's placed database), on a
+path in the classifier (`u_classifier.s1_needed_high[0]` to `s2_needed[16]`).
 
 ## Status
+
+Revision B of the compact derivative (runs/compact_eco.rst) puts the
+label guard onto the derivative's routed layout in the metal and via
+layers alone: 118 spare cells taken into function, no cell added, moved,
+removed or resized, 234 nets rerouted on M1 to M5, and only the masks of
+M1 to M5 and V1 to V4 changed. Its clean sign-off with `--record` (run
+compact_eco_record, commit 3d9f3d2) ended SIGNOFF OPEN with 28 checks
+passed and only the derivative's die goal pending, and its own checks
+passed (the spare patch script's test after a fix in commit 918a4d0). It
+is not in a release yet: release 1.4, the clean `make signoff` of six
+configurations, has not run.
 
 Release 1.3 (tag `v1.3`, commit 2d5df37, run release_7) signs off
 revision A and revision B at 1.1 GHz, the speed grade at 1.2 GHz and the
@@ -103,7 +110,9 @@ coverage and mutants, equivalence of the placed, routed and ECO netlists with
 their RTL, clock-domain crossings, timing in both modes at the slow, typical
 and fast corners, placement, routing, DRC and LVS, the ECO's frozen checks,
 and the project's own scan shift, reset X and target checks for all five,
-with the macro clock gate check of the variant and the derivative.
+with the macro clock gate check of the variant and the derivative; for the
+derivative's revision B, the frozen checks of a change in metal alone and
+its own checks (run compact_eco_record).
 
 The compact derivative (runs/compact.rst) has the low-power variant's
 function in its own die of 212.040 x 164.031 um with every bus in bit
@@ -130,6 +139,23 @@ runs/compact.rst):
   once hold was repaired again, or overflowed global routing.
 - The label guard's spare assignment keeps at least 36.6 of revision B's
   80.3 ps on every guard path (estimated with half-perimeter wires).
+
+Open for the derivative's revision B (runs/compact_eco.rst):
+
+- The die goal, as the derivative's (its own row in signoff/pending).
+- Its guard paths meet setup at SS by 0.8 ps only: the label bits reach
+  the guard cluster 20 um away from SDFHx1 outputs, and no spare buffer is
+  free near the window register.
+- Sign-off's equiv holds the routed netlist to the patched netlist before
+  routing; against the patched RTL's own synthesis one interpolator
+  register was left undecided. rtl and gate simulation hold the function
+  to the patched RTL.
+- The change's own timing reads the guard paths 20 ps worse than sign-off,
+  from its extraction; DRC ran on one draw only, and `make drc-seeds` has
+  not run on it.
+
+The compact derivative's functional setup at global placement is -60.3
+ps, 6.6% of the period, beyond the 5% of the placed-slack target.
 
 Open for the released builds, and listed here because no check fails on
 them:
@@ -182,7 +208,8 @@ them:
   access counts is seen to fail on its own only on logs that its test
   writes, not on a design whose changed outputs the bench accepts.
 
-signoff/pending holds one row: the compact derivative's die goal.
+signoff/pending holds two rows: the die goal of the compact derivative and
+of its revision B.
 
 ## RTL freeze
 
@@ -208,19 +235,26 @@ The test command, which CI runs, is:
 
 It runs the reference model's self-test, the case check, the test of the
 read-data hold check's comparison, the low-power variant's source-tree
-check, the compact derivative's pin table check, the revision B patches, the unit testbenches, sign-off's lock, design, bench, coverage and
+check, the compact derivative's pin table check, the revision B patches and
+those of the derivative's revision B, the tests of the mask list and the
+layout compare on bad inputs, the unit testbenches, sign-off's lock, design, bench, coverage and
 mutant checks, the flow through global placement with its floorplan check,
 equivalence of the placed netlist with the RTL, sign-off's early checks on
 the placed DEF, and the reset X and scan shift checks.
 
-`make signoff` builds the compact derivative and its views first and signs
-it off while it builds revision A to GDS, makes revision B by the ECO on
-revision A's routed database, and builds the speed grade at 1.2 GHz and the
-low-power variant with their views; then it signs off the other four, two
-side by side, and runs the project's own checks on each (2 h 54 min in
-run release_7, with up to 36,055 MB in use). The
-derivative is signed off without the release bars while its die goal
-stands in signoff/pending.
+`make signoff` builds the compact derivative, its revision B and their
+views first and signs off the derivative while it builds revision A to
+GDS, makes revision B by the ECO on revision A's routed database, and
+builds the speed grade at 1.2 GHz and the low-power variant with their
+views; then it signs off four, two side by side, then the derivative's
+revision B, and runs the project's own checks on each (five configurations
+took 2 h 54 min in run release_7, with up to 36,055 MB in use; six have not
+run together yet). Both revisions of the derivative are signed off without
+the release bars while their die goal stands in signoff/pending.
+`make compact-eco-views` makes the derivative's revision B and writes its
+views, spare list with the used spares marked and list of changed masks
+into build/views/compact_eco, and `make checks-all-compact-eco` runs its
+own checks.
 `make compact-views` builds the derivative and writes its views, spare list
 and pictures into build/views/compact, and `make checks-all-compact` runs
 its own checks. `make views`, `make views-eco` and `make grade-1200-views` write the
@@ -238,12 +272,14 @@ DRC on four more window draws. `make help` lists the other targets.
 - doc/specification.rst: algorithms, units, memories, floorplan and clocking
 - doc/interface.rst: ports, streams, registers, records and resets
 - doc/implementation.rst: floorplan sizes, clock trees and power grid
-- doc/eco.rst: revision B's ECO on the routed layout
+- doc/eco.rst: revision B's ECO on the routed layout, and the derivative's
+  revision B in metal alone
 - doc/design_review.rst: review findings, fixes and covering tests
 - doc/integration.rst: notes for the chip team, both revisions
 - runs/: the run table and a record of each run that decided something;
   runs/speed_1200.rst for the speed grade, runs/low_power.rst for the
-  low-power variant, runs/compact.rst for the compact derivative
+  low-power variant, runs/compact.rst for the compact derivative,
+  runs/compact_eco.rst for its revision B
 - signoff/: the sign-off configurations of both revisions, the speed grade,
   the low-power variant and the compact derivative, the limits and the
   pending list

@@ -192,7 +192,10 @@ signoff`` (run release_7) signed off the first four (SIGNOFF PASS) and the
 compact derivative with its die goal open (SIGNOFF OPEN, the goal pending).
 Revisions A and B give the same sign-off figures as in release 1.0, the
 speed grade the same as in release 1.1 and the low-power variant the same
-as in release 1.2.
+as in release 1.2. Revision B of the compact derivative is in no release
+yet; its figures come from its clean sign-off with ``--record`` (run
+compact_eco_record, commit 3d9f3d2), SIGNOFF OPEN with only the
+derivative's die goal pending.
 
 The speed grade has no label guard. Its scan chains have the lengths of
 revision A's (1,072 or 1,073 flops on chains 0 to 13, 84 on chain 14, 173

@@ -6,7 +6,7 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/stonewall_epe.toml
 BUILD    := build
 
-.PHONY: all ci configs-check model-test cases cases-check unit bench signoff-ci signoff early help
+.PHONY: all ci configs-check model-test cases cases-check unit bench tile-pairing measure signoff-ci signoff early help
 
 all: ci
 
@@ -16,6 +16,8 @@ help:
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make unit          unit testbenches"
 	@echo "make bench         top-level testbench runs on the RTL"
+	@echo "make tile-pairing  directed top-level tests of tile pairing"
+	@echo "make measure       tile time, trapezoid-to-pixel timing and pixel holds, measured on the RTL"
 	@echo "make synth         synthesis"
 	@echo "make place         floorplan and global placement"
 	@echo "make equivalence   equivalence of the placed netlist with the RTL"
@@ -50,6 +52,15 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
+# directed top-level tests of tile pairing, and the measured tile time,
+# trapezoid-to-pixel timing and pixel input holds with their bad inputs
+tile-pairing:
+	bash tests/tile_pairing/run.sh
+
+measure:
+	bash tests/measure/run.sh
+	bash tests/measure/bad_input.sh
+
 # the five sign-off configurations read without error
 configs-check:
 	@set -e; for config in $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(LOW_POWER_CONFIG) $(COMPACT_CONFIG) $(COMPACT_ECO_CONFIG); do \
@@ -66,7 +77,9 @@ signoff-ci:
 # derivative's sign-off runs while the other four are built; then four are
 # signed off two side by side (revision A with the speed grade, then
 # revision B with the variant), and the derivative's revision B last. At most two sign-off runs stand
-# side by side, since two of them took up to 37 GB of the 47 GB. The memory
+# side by side, since two of them took up to 37 GB of the 47 GB. A failed
+# build of the derivative's revision B fails the target but stops none of
+# the others. The memory
 # in use is logged every 15 s and its peak printed at the end. The own
 # checks run even when sign-off fails, and the target fails if any part
 # does. SIGNOFF_FLAGS=--record updates runs/signoff.csv.
@@ -80,10 +93,11 @@ SIGNOFF_FLAGS ?=
 # in signoff/pending for both of its revisions: they are signed off without
 # them.
 COMPACT_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
-signoff: compact-views compact-eco-views
+signoff: compact-views
 	@mkdir -p $(BUILD)/signoff
 	( while sleep 15; do free -m | awk '/^Mem:/ {print $$3}'; done ) > $(BUILD)/signoff/memory_mb.log & monitor=$$!; \
 	    $(SIGNOFF) run $(COMPACT_CONFIG) --out $(BUILD)/signoff/compact -j 6 $(COMPACT_SIGNOFF_FLAGS) > $(BUILD)/signoff/compact.log 2>&1 & third=$$!; \
+	    $(MAKE) --no-print-directory compact-eco-views > $(BUILD)/signoff/compact_eco_build.log 2>&1; compact_eco_built=$$?; \
 	    $(MAKE) --no-print-directory final views routed-picture eco views-eco grade-1200 grade-1200-views low-power low-power-views; built=$$?; \
 	    wait $$third; compact=$$?; \
 	    if [ $$built -ne 0 ]; then kill $$monitor; tail -n 4 $(BUILD)/signoff/compact.log; echo "signoff: a layout or its views did not build"; exit 1; fi; \
@@ -93,13 +107,20 @@ signoff: compact-views compact-eco-views
 	    $(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/eco.log 2>&1 & first=$$!; \
 	    $(SIGNOFF) run $(LOW_POWER_CONFIG) --out $(BUILD)/signoff/low_power -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/low_power.log 2>&1 & second=$$!; \
 	    wait $$first; revision_b=$$?; wait $$second; low_power=$$?; \
-	    $(SIGNOFF) run $(COMPACT_ECO_CONFIG) --out $(BUILD)/signoff/compact_eco -j 8 $(COMPACT_SIGNOFF_FLAGS) > $(BUILD)/signoff/compact_eco.log 2>&1; compact_eco=$$?; \
+	    if [ $$compact_eco_built -eq 0 ]; then \
+	        $(SIGNOFF) run $(COMPACT_ECO_CONFIG) --out $(BUILD)/signoff/compact_eco -j 8 $(COMPACT_SIGNOFF_FLAGS) > $(BUILD)/signoff/compact_eco.log 2>&1; compact_eco=$$?; \
+	    else \
+	        tail -n 20 $(BUILD)/signoff/compact_eco_build.log > $(BUILD)/signoff/compact_eco.log; \
+	        echo "signoff: the derivative's revision B did not build, so it is not signed off" >> $(BUILD)/signoff/compact_eco.log; compact_eco=1; \
+	    fi; \
 	    kill $$monitor; \
 	    for run in compact full grade_1200 eco low_power compact_eco; do echo "== $$run"; tail -n 4 $(BUILD)/signoff/$$run.log; done; \
 	    echo "memory in use at most $$(sort -n $(BUILD)/signoff/memory_mb.log | tail -n 1) MB during the builds and sign-off runs"; \
 	    $(MAKE) --no-print-directory checks targets-check checks-eco targets-check-eco \
-	        checks-1200 targets-check-1200 checks-low-power targets-check-low-power macro-gates-check checks-all-compact \
-	        checks-all-compact-eco || exit 1; \
+	        checks-1200 targets-check-1200 checks-low-power targets-check-low-power macro-gates-check checks-all-compact; checked=$$?; \
+	    if [ $$compact_eco_built -eq 0 ]; then $(MAKE) --no-print-directory checks-all-compact-eco || checked=1; \
+	    else echo "signoff: the derivative's revision B's own checks did not run, since it did not build"; checked=1; fi; \
+	    test $$checked -eq 0 || exit 1; \
 	    test $$revision_a -eq 0 && test $$revision_b -eq 0 && test $$grade_1200 -eq 0 && test $$low_power -eq 0 && test $$compact -eq 0 \
 	        && test $$compact_eco -eq 0
 
@@ -119,4 +140,4 @@ include compact_eco/layout.mk
 include compact/pins.mk
 include flow/grade_1200/grade.mk
 
-ci: model-test cases-check configs-check memory-hold-compare-test low-power-source-tree-test compact-pin-table-check eco-src compact-eco-src mask-diff-test def-compare-test unit signoff-ci place floorplan-check equivalence equivalence-test early checks
+ci: model-test cases-check configs-check memory-hold-compare-test low-power-source-tree-test compact-pin-table-check eco-src compact-eco-src mask-diff-test def-compare-test unit tile-pairing measure signoff-ci place floorplan-check equivalence equivalence-test early checks

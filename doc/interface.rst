@@ -235,10 +235,14 @@ starts to judge pixel tile *n*, it looks for the trapezoid tile *n*:
 * Held trapezoid tiles are considered in arrival order.
 * A finished distance map of an older tile is dropped (``ERRORS.TRAP_DROPPED``
   is set and ``DROPS`` counts it). The search goes on.
-* If the map of tile *n* is finished, it is used.
-* If tile *n* is still being rasterized, waits in a seed buffer or is being
-  transformed, the engine waits. An older tile in progress does not hold
-  tile *n* back, because its map would only be dropped.
+* If the map of tile *n* is finished, it is used. Of two finished maps of
+  tile *n*, the one that arrived first is used.
+* If tile *n* is being transformed, the engine waits. It also waits while
+  tile *n* is still being rasterized or waits in a seed buffer, unless both
+  distance buffers hold maps of newer tiles, finished or being made. Only
+  their own pixel tiles free them, so tile *n* is then missing. An older
+  tile in progress does not hold tile *n* back, because its map would only
+  be dropped.
 * Otherwise, if the trapezoid FIFO is empty and no tile is being rasterized,
   or if a newer tile is already held, tile *n* is missing. The pixel tile is
   then processed with the ``ABORT`` bit in its summary: points are counted,
@@ -246,6 +250,14 @@ starts to judge pixel tile *n*, it looks for the trapezoid tile *n*:
   counts are 0 and the histogram is empty. ``FRAMING`` is still reported,
   and ``CUT`` is 0.
   ``ERRORS.TILE_ABORTED`` is set and ``ABORTS`` counts it.
+
+Trapezoid tiles may come in any order of tile number, and any number of them
+may come without a pixel tile. Such tiles are dropped by the next pixel tile
+of a newer number. While no pixel tile waits for its map, the engine also
+drops the finished map that arrived first whenever both maps are finished,
+both seed buffers are full and the trapezoid FIFO is full, so that
+``s_trap_tready`` never stays low for want of a pixel tile. Each of these
+drops sets ``ERRORS.TRAP_DROPPED`` and is counted in ``DROPS``.
 
 Result records
 --------------

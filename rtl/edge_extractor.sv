@@ -13,6 +13,7 @@ module edge_extractor (
   input  logic        drained,
   input  logic        map_ready,
   output logic [7:0]  probe_tile,
+  output logic        first_waiting,
   output logic        tile_start,
   input  logic [7:0]  tile_edge_threshold,
   output logic        tile_open,
@@ -171,6 +172,7 @@ module edge_extractor (
 
   assign tile_start = open_tile;
   assign probe_tile = beat_tile;
+  assign first_waiting = beat_valid & ~tile_open & beat_first;
 
   always_ff @(posedge clk) begin
     if (reset) begin

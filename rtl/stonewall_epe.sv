@@ -79,6 +79,7 @@ module stonewall_epe #(
 
   // tile settings
   logic        tile_start;
+  logic        first_waiting;
   logic        drained;
   logic        map_ready;
   logic [7:0]  probe_tile;
@@ -98,6 +99,7 @@ module stonewall_epe #(
   logic        fifo_ready;
   logic [45:0] fifo_word;
   logic        fifo_empty;
+  logic        fifo_full;
 
   // rasterizer and seed buffer
   logic             seed_free;
@@ -309,7 +311,8 @@ module stonewall_epe #(
     .fifo_valid       (fifo_valid),
     .fifo_ready       (fifo_ready),
     .fifo_word        (fifo_word),
-    .fifo_empty       (fifo_empty)
+    .fifo_empty       (fifo_empty),
+    .fifo_full        (fifo_full)
   );
 
   rasterizer u_rasterizer (
@@ -365,7 +368,10 @@ module stonewall_epe #(
     .raster_discard (raster_discard),
     .raster_active  (raster_active),
     .fifo_empty     (fifo_empty),
+    .fifo_full      (fifo_full),
     .probe_tile     (probe_tile),
+    .first_waiting  (first_waiting),
+    .tile_start     (tile_start),
     .map_ready      (map_ready),
     .dt_start       (dt_start),
     .dt_seed_slot   (dt_seed_slot),
@@ -432,6 +438,7 @@ module stonewall_epe #(
     .drained             (drained),
     .map_ready           (map_ready),
     .probe_tile          (probe_tile),
+    .first_waiting       (first_waiting),
     .tile_start          (tile_start),
     .tile_edge_threshold (tile_edge_threshold),
     .tile_open           (tile_open),

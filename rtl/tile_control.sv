@@ -14,6 +14,7 @@ module tile_control (
   input  logic       raster_active,
 
   input  logic       fifo_empty,
+  input  logic       fifo_full,
 
   output logic       dt_start,
   output logic       dt_seed_slot,
@@ -22,6 +23,8 @@ module tile_control (
   output logic       dt_busy,
 
   input  logic [7:0] probe_tile,
+  input  logic       first_waiting,
+  input  logic       tile_start,
   output logic       map_ready,
   input  logic       lookup,
   input  logic [7:0] lookup_tile,
@@ -56,6 +59,7 @@ module tile_control (
   logic [1:0] dist_state [2];
   logic [7:0] dist_tile  [2];
   logic       dist_cut   [2];
+  logic       dist_older;
 
   // Tile m is older than tile n when (n - m) mod 256 lies in 1 to 127
   function automatic logic is_older(input logic [7:0] tile, input logic [7:0] reference);
@@ -93,6 +97,8 @@ module tile_control (
   logic [1:0] drop_match;
   logic [1:0] found_match;
   logic       held;
+  logic       drawn;
+  logic       blocked;
   logic       newer_held;
   logic       drop_now;
   logic       drop_slot;
@@ -100,21 +106,30 @@ module tile_control (
   logic       found_slot;
   logic       abort_now;
 
+  // A tile that is still drawn or waits in a seed slot cannot get a map
+  // while both distance slots hold newer tiles, because only their own
+  // lookups free them and those queue behind this one. It is then missing.
   always_comb begin
-    held = raster_active && (raster_tile == lookup_tile);
+    held = 1'b0;
+    drawn = raster_active && (raster_tile == lookup_tile);
+    blocked = 1'b1;
     newer_held = raster_active && is_newer(raster_tile, lookup_tile);
     for (int i = 0; i < 2; i++) begin
       drop_match[i] = (dist_state[i] == FULL) && is_older(dist_tile[i], lookup_tile);
       found_match[i] = (dist_state[i] == FULL) && (dist_tile[i] == lookup_tile);
       if (((seed_state[i] == FILLING) || (seed_state[i] == FULL)) && (seed_tile[i] == lookup_tile))
-        held = 1'b1;
+        drawn = 1'b1;
       if ((dist_state[i] == FILLING) && (dist_tile[i] == lookup_tile))
         held = 1'b1;
+      if (!(((dist_state[i] == FILLING) || (dist_state[i] == FULL)) && is_newer(dist_tile[i], lookup_tile)))
+        blocked = 1'b0;
       if (((seed_state[i] == FILLING) || (seed_state[i] == FULL)) && is_newer(seed_tile[i], lookup_tile))
         newer_held = 1'b1;
       if (((dist_state[i] == FILLING) || (dist_state[i] == FULL)) && is_newer(dist_tile[i], lookup_tile))
         newer_held = 1'b1;
     end
+    if (drawn && !blocked)
+      held = 1'b1;
   end
 
   // Tell the extractor when the map of its next tile is ready, or when the
@@ -123,27 +138,35 @@ module tile_control (
   logic probe_found;
   logic probe_older;
   logic probe_held;
+  logic probe_drawn;
+  logic probe_blocked;
   logic probe_newer;
 
   always_comb begin
-    probe_found = 1'b0;
-    probe_older = 1'b0;
-    probe_held  = raster_active && (raster_tile == probe_tile);
-    probe_newer = raster_active && is_newer(raster_tile, probe_tile);
+    probe_found   = 1'b0;
+    probe_older   = 1'b0;
+    probe_held    = 1'b0;
+    probe_drawn   = raster_active && (raster_tile == probe_tile);
+    probe_blocked = 1'b1;
+    probe_newer   = raster_active && is_newer(raster_tile, probe_tile);
     for (int i = 0; i < 2; i++) begin
       if ((dist_state[i] == FULL) && (dist_tile[i] == probe_tile))
         probe_found = 1'b1;
       if ((dist_state[i] == FULL) && is_older(dist_tile[i], probe_tile))
         probe_older = 1'b1;
       if (((seed_state[i] == FILLING) || (seed_state[i] == FULL)) && (seed_tile[i] == probe_tile))
-        probe_held = 1'b1;
+        probe_drawn = 1'b1;
       if ((dist_state[i] == FILLING) && (dist_tile[i] == probe_tile))
         probe_held = 1'b1;
+      if (!(((dist_state[i] == FILLING) || (dist_state[i] == FULL)) && is_newer(dist_tile[i], probe_tile)))
+        probe_blocked = 1'b0;
       if (((seed_state[i] == FILLING) || (seed_state[i] == FULL)) && is_newer(seed_tile[i], probe_tile))
         probe_newer = 1'b1;
       if (((dist_state[i] == FILLING) || (dist_state[i] == FULL)) && is_newer(dist_tile[i], probe_tile))
         probe_newer = 1'b1;
     end
+    if (probe_drawn && !probe_blocked)
+      probe_held = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -156,10 +179,29 @@ module tile_control (
   // Answer at most once, one step a cycle: drop, find, wait or abort
   assign looking    = lookup && !lookup_found && !lookup_abort;
   assign drop_now   = looking && (drop_match != 2'b00);
-  assign drop_slot  = !drop_match[0];
+  assign drop_slot  = (drop_match == 2'b11) ? dist_older : drop_match[1];
   assign found_now  = looking && !drop_now && (found_match != 2'b00);
-  assign found_slot = !found_match[0];
+  assign found_slot = (found_match == 2'b11) ? dist_older : found_match[1];
   assign abort_now  = looking && !drop_now && !found_now && !held && ((fifo_empty && !raster_active) || newer_held);
+
+  // Free the older map when every store is full and no pixel tile waits
+  // for a map. Tiles that no pixel tile asks for would otherwise fill both
+  // maps, both seed slots and the FIFO, and block the trapezoid port for
+  // good, since the host sends a pixel tile only after its header is in.
+  logic pending;
+  logic spill_now;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      pending <= 1'b0;
+    else if (tile_start)
+      pending <= 1'b1;
+    else if (found_now || abort_now)
+      pending <= 1'b0;
+  end
+
+  assign spill_now = fifo_full && seed_full_0 && seed_full_1 && (dist_state[0] == FULL) && (dist_state[1] == FULL)
+                   && !lookup && !pending && !first_waiting;
 
   // Seed slots
   logic [1:0] seed_next [2];
@@ -217,6 +259,8 @@ module tile_control (
         dist_state[dt_dist_slot] <= FULL;
       if (drop_now)
         dist_state[drop_slot] <= EMPTY;
+      if (spill_now)
+        dist_state[dist_older] <= EMPTY;
       if (found_now)
         dist_state[found_slot] <= OWNED;
       if (tile_release)
@@ -229,6 +273,15 @@ module tile_control (
       dist_tile[pick_dist] <= seed_tile[pick_seed];
       dist_cut[pick_dist]  <= seed_cut[pick_seed];
     end
+  end
+
+  // Keep the arrival order of the two maps. Transforms start in arrival
+  // order, so the slot that was not empty at a start arrived first.
+  always_ff @(posedge clk) begin
+    if (reset)
+      dist_older <= 1'b0;
+    else if (start_now)
+      dist_older <= (dist_state[!pick_dist] == EMPTY) ? pick_dist : !pick_dist;
   end
 
   // Transform start and copy of the edge counts
@@ -265,10 +318,12 @@ module tile_control (
     end else begin
       lookup_found <= found_now;
       lookup_abort <= abort_now;
-      drop_event   <= drop_now;
+      drop_event   <= drop_now || spill_now;
       if (found_now) begin
         lookup_slot <= found_slot;
         lookup_cut  <= dist_cut[found_slot];
+      end else if (abort_now) begin
+        lookup_cut  <= 1'b0;
       end
     end
   end

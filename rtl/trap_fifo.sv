@@ -12,7 +12,8 @@ module trap_fifo (
   output logic        fifo_valid,
   input  logic        fifo_ready,
   output logic [45:0] fifo_word,
-  output logic        fifo_empty
+  output logic        fifo_empty,
+  output logic        fifo_full
 );
 
   // Both pointers restart from 0 after a reset of either side. The read
@@ -261,5 +262,12 @@ module trap_fifo (
   assign fifo_word  = entry[entry_head];
   assign fifo_empty = (phase != PHASE_RUN)
                     | (~fifo_valid & ~read_request & ~read_capture & ~words_waiting);
+
+  // The write pointer is seen late, so a full view here is never false
+  logic [5:0] read_pointer_now;
+
+  assign read_pointer_now = to_gray(read_pointer);
+  assign fifo_full = (phase == PHASE_RUN)
+                   & (write_pointer_seen == {~read_pointer_now[5:4], read_pointer_now[3:0]});
 
 endmodule

@@ -33,6 +33,9 @@ module tb_tile_control;
   logic       copy_dist_slot;
   logic       drop_event;
   logic [7:0] probe_tile = 8'd0;
+  logic       fifo_full = 1'b0;
+  logic       first_waiting = 1'b0;
+  logic       tile_start = 1'b0;
   logic       map_ready;
 
   tile_control u_tile_control (.*);

@@ -11,7 +11,8 @@ expect_failure() {
   local what=$1
   local status=$2
   local log=$3
-  if [ "$status" -ne 0 ] && grep -q "FAIL" "$log"; then
+  local pattern=${4:-FAIL}
+  if [ "$status" -ne 0 ] && grep "FAIL" "$log" | grep -q "$pattern"; then
     echo "bad input: $what: failed as it should ($(grep -m 1 'FAIL' "$log" | cut -c1-110))"
   else
     echo "bad input: $what: NOT detected (status $status)"
@@ -21,7 +22,7 @@ expect_failure() {
 
 # every run times out
 rm -rf "$build"
-MEASURE_BUILD=$build MEASURE_RUN_SECONDS=0.05 bash tests/measure/run.sh holds > "$build.run.log" 2>&1
+MEASURE_BUILD=$build MEASURE_RUN_SECONDS=0.05 bash tests/measure/run.sh holds mask_cycles > "$build.run.log" 2>&1
 expect_failure "run.sh with a 0.05 s time-out" $? "$build.run.log"
 if [ ! -x "$build/obj/measure" ]; then
   echo "bad input: FAIL, the harness was not built"
@@ -83,6 +84,48 @@ open(path, "w").write("\n".join(out) + "\n")
 EOF
 python3 tests/measure/summarize.py --data "$build/spoilt/data" --logs "$build/spoilt/logs" --line holds > "$build/formula.log" 2>&1
 expect_failure "trapezoids wider than the measured ones" $? "$build/formula.log"
+
+# a good log of the 20 ns run with the first beat in mask cycles
+cycles=mask_cycles_20ns
+cycles_args=$(grep "^mask_cycles $cycles " "$build/data/runs.txt" | cut -d' ' -f3-)
+# shellcheck disable=SC2086
+timeout 300 "$build/obj/measure" +data="$build/data/$cycles" $cycles_args > "$build/logs/$cycles.log" 2>&1
+python3 tests/measure/summarize.py --data "$build/data" --logs "$build/logs" --line $cycles > "$build/cycles_good.log" 2>&1
+status=$?
+if [ $status -ne 0 ]; then
+  echo "bad input: FAIL, the unspoilt $cycles run does not pass"
+  cat "$build/cycles_good.log"
+  exit 1
+fi
+echo "bad input: unspoilt $cycles run: $(cut -c1-110 "$build/cycles_good.log")"
+
+spoil_cycles() {
+  rm -rf "$build/spoilt"
+  mkdir -p "$build/spoilt/data" "$build/spoilt/logs"
+  cp -r "$build/data/$cycles" "$build/spoilt/data/"
+  grep "^mask_cycles $cycles " "$build/data/runs.txt" > "$build/spoilt/data/runs.txt"
+  cp "$build/logs/$cycles.log" "$build/spoilt/logs/"
+}
+
+spoil_cycles
+python3 tests/measure/summarize.py --data "$build/spoilt/data" --logs "$build/spoilt/logs" --sweep mask_cycles > "$build/cycles_table.log" 2>&1
+status=$?
+if [ $status -ne 0 ]; then
+  echo "bad input: FAIL, the unspoilt $cycles table does not pass"
+  cat "$build/cycles_table.log"
+  exit 1
+fi
+echo "bad input: unspoilt $cycles table: $(grep 'every period' "$build/cycles_table.log")"
+
+# summary: a tile aborted at 4 mask cycles, a tile opened before its map at 5
+sed -i '0,/gap=4 unit=mask/s/^\(MEASURE trial .*gap=4 unit=mask.*\)abort=0$/\1abort=1/' "$build/spoilt/logs/$cycles.log"
+python3 tests/measure/summarize.py --data "$build/spoilt/data" --logs "$build/spoilt/logs" --sweep mask_cycles > "$build/cycles_abort.log" 2>&1
+expect_failure "$cycles log with a tile aborted at 4 mask cycles" $? "$build/cycles_abort.log" "mask cycles or more"
+
+spoil_cycles
+sed -i '0,/gap=5 unit=mask/s/^\(MEASURE trial .*gap=5 unit=mask.*\) open_ns=[0-9.]* /\1 open_ns=0.000 /' "$build/spoilt/logs/$cycles.log"
+python3 tests/measure/summarize.py --data "$build/spoilt/data" --logs "$build/spoilt/logs" --line $cycles > "$build/cycles_early.log" 2>&1
+expect_failure "$cycles log with a tile opened early at 5 mask cycles" $? "$build/cycles_early.log" "mask cycles or more"
 
 if [ $missed -ne 0 ]; then
   echo "bad input: FAIL, $missed bad input(s) not detected"

@@ -19,7 +19,7 @@ DENSITIES = (800, 1000, 1200, 1300, 1400)
 MASK_PERIODS = (1.25, 2, 3, 4, 5, 6, 7, 8, 8.5, 9, 10, 12, 15, 20, 30)
 CORE_GAPS = range(9)
 PHASES_PER_GAP = 4
-MASK_GAP_PERIOD = 20
+MASK_GAP_PERIODS = (1.25, 2, 3, 5, 9, 12, 20, 30)
 MASK_GAPS = range(7)
 PHASES_PER_MASK_GAP = 6
 
@@ -119,13 +119,13 @@ def fill_statistics(trapezoids):
 
 
 class Tile:
-    def __init__(self, number, trapezoids, pixels, gap=0, mask_gap=False, stretch_ps=0, note=""):
+    def __init__(self, number, trapezoids, pixels, gap=0, mask_gap=False, phase_ps=0, note=""):
         self.number = number & 0xFF
         self.trapezoids = trapezoids
         self.pixels = pixels
         self.gap = gap
         self.mask_gap = mask_gap
-        self.stretch_ps = stretch_ps
+        self.phase_ps = phase_ps
         self.note = note
 
 
@@ -172,18 +172,22 @@ def holds_run():
 
 # Each gap is tried at a few mask clock phases. The image has more points
 # than the contour queue holds, so a tile that opens before its map shows
-# as a stall of its pixels. The phase is moved by
-# stretching one low phase of mask_clk before the header, by a share of the
-# core period that spreads the trials over the core cycle.
-def pairing_run(name, period, gaps, phases, mask_gap, note):
+# as a stall of its pixels. The harness stretches one low phase of mask_clk
+# before the header so that its rising edge falls the given time after a
+# core edge, and the times spread the trials over the core cycle.
+def pairing_run(sweep, name, period, gaps, phases, mask_gap, note):
     tiles = []
     trial = 0
     for gap in gaps:
         for _ in range(phases):
-            stretch = int(round(((0.382 + 0.618 * trial) % 1.0) * CORE_NS * 1000))
-            tiles.append(Tile(0x80 + trial, small_design(), three_edge_rows_image(), gap, mask_gap, stretch))
+            phase = int(round(((0.382 + 0.618 * trial) % 1.0) * CORE_NS * 1000))
+            tiles.append(Tile(0x80 + trial, small_design(), three_edge_rows_image(), gap, mask_gap, phase))
             trial += 1
-    return Run("mask_clk", name, f"+mode=pairing +core_ns={CORE_NS} +mask_ns={period}", tiles, note)
+    return Run(sweep, name, f"+mode=pairing +core_ns={CORE_NS} +mask_ns={period}", tiles, note)
+
+
+def period_name(period):
+    return f"{period:g}".replace(".", "p") + "ns"
 
 
 def all_runs():
@@ -214,12 +218,13 @@ def all_runs():
     runs.append(realistic_run(SEED + 100))
     runs.append(holds_run())
     for period in MASK_PERIODS:
-        name = "mask_" + f"{period:g}".replace(".", "p") + "ns"
-        runs.append(pairing_run(name, period, CORE_GAPS, PHASES_PER_GAP, False,
+        runs.append(pairing_run("mask_clk", "mask_" + period_name(period), period, CORE_GAPS, PHASES_PER_GAP, False,
                                 f"mask_clk {period:g} ns, first beat 0 to 8 core cycles after the header"))
-    runs.append(pairing_run(f"mask_cycles_{MASK_GAP_PERIOD}ns", MASK_GAP_PERIOD, MASK_GAPS, PHASES_PER_MASK_GAP,
-                            True, f"mask_clk {MASK_GAP_PERIOD} ns, first beat 0 to {MASK_GAPS[-1]} mask cycles "
-                                  "after the header"))
+    for period in MASK_GAP_PERIODS:
+        runs.append(pairing_run("mask_cycles", "mask_cycles_" + period_name(period), period, MASK_GAPS,
+                                PHASES_PER_MASK_GAP, True,
+                                f"mask_clk {period:g} ns, first beat 0 to {MASK_GAPS[-1]} mask cycles "
+                                "after the header"))
     return runs
 
 
@@ -243,13 +248,13 @@ def write_run(run, folder):
         beats = gen_cases.trap_beats(tile.number, tile.trapezoids)
         pixels.extend(gen_cases.pixel_beats(tile.number, tile.pixels))
         traps.extend(beats)
-        entries.append((tile.stretch_ps << 32) | (int(tile.mask_gap) << 24) | (tile.gap << 16) | len(beats))
+        entries.append((tile.phase_ps << 32) | (int(tile.mask_gap) << 24) | (tile.gap << 16) | len(beats))
         pair_cycles, pairs, single_rows = fill_statistics(tile.trapezoids)
         points = len(model.find_points(tile.pixels, gen_cases.DEFAULT_REGISTERS[1]))
         lines.append(f"tile={tile.number:02x} trapezoids={len(tile.trapezoids)} "
                      f"seed_words={model.seed_words(tile.trapezoids)} pair_cycles={pair_cycles} pairs={pairs} "
                      f"single_rows={single_rows} points={points} gap={tile.gap} "
-                     f"gap_unit={'mask' if tile.mask_gap else 'core'} stretch_ps={tile.stretch_ps}"
+                     f"gap_unit={'mask' if tile.mask_gap else 'core'} phase_ps={tile.phase_ps}"
                      + (f" note={tile.note}" if tile.note else ""))
     write_hex(os.path.join(folder, "tiles.hex"), entries, 12)
     write_hex(os.path.join(folder, "pixels.hex"),
@@ -262,7 +267,7 @@ def write_run(run, folder):
 def main():
     parser = argparse.ArgumentParser(description="Write the measurement runs' tiles")
     parser.add_argument("--out", required=True, help="folder that receives one folder a run and runs.txt")
-    parser.add_argument("--sweep", nargs="*", help="sweeps to write (tile_time, mask_clk, holds)")
+    parser.add_argument("--sweep", nargs="*", help="sweeps to write (tile_time, mask_clk, mask_cycles, holds)")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)

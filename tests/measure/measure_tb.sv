@@ -130,9 +130,11 @@ module measure_tb;
     core_cycle <= core_cycle + 1;
   end
 
-  // mask clock, one low phase stretched on request to move its phase
+  // Mask clock, one low phase stretched on request to move its phase. The
+  // stretch is read at the end of the low phase, because a stretch set at
+  // the falling edge would otherwise miss the delay already scheduled.
+  real mask_high;
   initial begin
-    real mask_high;
     void'($value$plusargs("mask_ns=%f", mask_period));
     void'($value$plusargs("mask_start_ns=%f", mask_start));
     mask_high = $floor(mask_period * 500.0) / 1000.0;
@@ -141,8 +143,11 @@ module measure_tb;
       mask_clk = 1'b1;
       #(mask_high);
       mask_clk = 1'b0;
-      #(mask_period - mask_high + mask_stretch);
-      mask_stretch = 0.0;
+      #(mask_period - mask_high);
+      if (mask_stretch > 0.0) begin
+        #(mask_stretch);
+        mask_stretch = 0.0;
+      end
     end
   end
 
@@ -444,12 +449,18 @@ module measure_tb;
     for (int t = 0; t < tile_count; t++) begin
       int gap = int'(tile_memory[t + 1][23:16]);
       bit mask_gap = tile_memory[t + 1][24];
-      real stretch = real'(tile_memory[t + 1][47:32]) / 1000.0;
+      real phase = real'(tile_memory[t + 1][47:32]) / 1000.0;
+      real edge_phase;
       longint wait_start;
 
       wait_idle();
       @(negedge mask_clk);
-      mask_stretch = stretch;
+
+      // place the next rising edge the phase after a core edge
+      edge_phase = $realtime + mask_period - mask_high - last_core_edge;
+      edge_phase = edge_phase - core_period * $floor(edge_phase / core_period);
+      mask_stretch = phase - edge_phase;
+      if (mask_stretch < 0.0) mask_stretch = mask_stretch + core_period;
       repeat (2) @(posedge mask_clk);
       trap_stop  = trap_first[t + 1];
       pixel_stop = (t + 1) * TILE_BEATS;

@@ -4,16 +4,16 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-usage="usage: tests/measure/run.sh [tile_time] [mask_clk] [holds]"
+usage="usage: tests/measure/run.sh [tile_time] [mask_clk] [mask_cycles] [holds]"
 sweeps=()
 for argument in "$@"; do
   case "$argument" in
-    tile_time|mask_clk|holds) sweeps+=("$argument") ;;
+    tile_time|mask_clk|mask_cycles|holds) sweeps+=("$argument") ;;
     *) echo "$usage"; exit 2 ;;
   esac
 done
 if [ ${#sweeps[@]} -eq 0 ]; then
-  sweeps=(tile_time mask_clk holds)
+  sweeps=(tile_time mask_clk mask_cycles holds)
 fi
 
 build=${MEASURE_BUILD:-build/measure}

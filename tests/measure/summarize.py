@@ -11,6 +11,8 @@ FIRST_INTERVAL = 2
 # the bank phase at the slot claim moves the rasterizer's end by a cycle
 FORMULA_TOLERANCE = 1
 TILE_BEATS = 1024
+# a first beat this many mask cycles after its header must wait for the map
+REQUIRED_MASK_GAP = 4
 
 # Rasterizer cycles from raster_begin to raster_end: a fixed part for the
 # clear (256) and the edge pass with its pipeline and end (556), then for
@@ -48,7 +50,7 @@ def read_tiles(folder):
                 continue
             fields = parse_fields(line)
             for key in ("trapezoids", "seed_words", "pair_cycles", "pairs", "single_rows", "points", "gap",
-                        "stretch_ps"):
+                        "phase_ps"):
                 fields[key] = int(fields[key])
             tiles.append(fields)
     if not tiles:
@@ -296,9 +298,7 @@ def gaps_of(trials, key):
     return ",".join(str(gap) for gap in gaps) if gaps else "-"
 
 
-def pairing_tables(results):
-    periods = [(name, trials) for name, trials in results if trials[0]["unit"] == "core"]
-    cycles = [(name, trials) for name, trials in results if trials[0]["unit"] == "mask"]
+def pairing_tables(periods):
     if periods:
         print()
         print("mask_clk against the pairing, first beat 0 to 8 core cycles after the header's handshake")
@@ -342,27 +342,79 @@ def pairing_tables(results):
                   f"from {min(waited_slack):.3f} ns waited for the map")
         if largest:
             print(f"  largest period without an abort: {largest[0]:g} ns, margin {largest[1]:.3f} ns")
-    for name, trials in cycles:
-        print()
-        print(f"{name}: first beat 0 to {max(t['gap'] for t in trials)} mask cycles after the header's handshake")
-        print()
-        header = f"{'mask cycles':>11} {'trials':>6} {'aborts':>6} {'early':>5} {'waited':>6} {'sample ns':>15}"
-        print(header)
-        print("-" * len(header))
+
+
+# First beat a few mask cycles after the header
+
+def least_gap(trials, keys):
+    # least gap from which on no trial shows any of the keys
+    gaps = sorted({trial["gap"] for trial in trials})
+    for gap in gaps:
+        if not any(trial[key] for trial in trials if trial["gap"] >= gap for key in keys):
+            return gap
+    return None
+
+
+def late_misses(trials):
+    if any(trial["unit"] != "mask" for trial in trials):
+        raise Failure("a trial's gap is not counted in mask cycles")
+    if max(trial["gap"] for trial in trials) < REQUIRED_MASK_GAP:
+        raise Failure(f"no trial at {REQUIRED_MASK_GAP} mask cycles or more")
+    return [trial for trial in trials if trial["gap"] >= REQUIRED_MASK_GAP and (trial["abort"] or trial["early"])]
+
+
+def late_miss_text(misses):
+    aborts = sum(trial["abort"] for trial in misses)
+    gaps = ",".join(str(gap) for gap in sorted({trial["gap"] for trial in misses}))
+    return (f"{aborts} aborted and {len(misses) - aborts} opened before their map at "
+            f"{REQUIRED_MASK_GAP} mask cycles or more (gaps {gaps})")
+
+
+def mask_cycles_tables(results):
+    largest = max(trial["gap"] for _, trials in results for trial in trials)
+    print()
+    print(f"mask_clk periods against the pairing, first beat 0 to {largest} mask cycles after the header's handshake")
+    print()
+    header = (f"{'mask_clk':>8} {'mask cycles':>11} {'trials':>6} {'aborts':>6} {'early':>5} {'waited':>6} "
+              f"{'phase ns':>11} {'sample ns':>15}")
+    print(header)
+    print("-" * len(header))
+    for name, trials in results:
+        period = f"{trials[0]['period']:g} ns"
         for gap in sorted({trial["gap"] for trial in trials}):
             group = [trial for trial in trials if trial["gap"] == gap]
             aborts = sum(trial["abort"] for trial in group)
             early = sum(trial["early"] for trial in group)
             samples = [trial["sample_ns"] for trial in group]
-            print(f"{gap:>11} {len(group):>6} {aborts:>6} {early:>5} {len(group) - aborts - early:>6} "
-                  f"{min(samples):>7.1f}-{max(samples):<7.1f}")
-        safe = [gap for gap in sorted({t["gap"] for t in trials})
-                if all(not t["abort"] for t in trials if t["gap"] >= gap)]
-        waited = [gap for gap in sorted({t["gap"] for t in trials})
-                  if all(not t["abort"] and not t["early"] for t in trials if t["gap"] >= gap)]
-        print()
-        print(f"  least mask cycles without an abort: {safe[0] if safe else 'none in the sweep'}; "
-              f"with the map waited for: {waited[0] if waited else 'none in the sweep'}")
+            phases = [trial["phase_ns"] for trial in group]
+            print(f"{period:>8} {gap:>11} {len(group):>6} {aborts:>6} {early:>5} {len(group) - aborts - early:>6} "
+                  f"{min(phases):>5.2f}-{max(phases):<5.2f} {min(samples):>7.1f}-{max(samples):<7.1f}")
+    print()
+    print("  phase ns: ns from the last core edge to the header's handshake")
+    print("  sample ns: ns from the header's handshake to the core edge that samples the first beat")
+    overall = 0
+    failures = []
+    for name, trials in results:
+        period = trials[0]["period"]
+        safe = least_gap(trials, ("abort",))
+        waited = least_gap(trials, ("abort", "early"))
+        if waited is None or overall is None:
+            overall = None
+        else:
+            overall = max(overall, waited)
+        print(f"  {period:>5g} ns: least mask cycles without an abort "
+              f"{'none in the sweep' if safe is None else safe}, with the map waited for "
+              f"{'none in the sweep' if waited is None else f'{waited} ({waited * period:g} ns)'}")
+        misses = late_misses(trials)
+        if misses:
+            failures.append(f"{name}: {late_miss_text(misses)}")
+    print(f"  every period: least mask cycles with the map waited for "
+          f"{'none in the sweep' if overall is None else overall}")
+    for failure in failures:
+        print(f"summarize: FAIL, {failure}")
+    if not failures:
+        print(f"  no tile aborted or opened before its map at {REQUIRED_MASK_GAP} mask cycles or more")
+    return len(failures)
 
 
 def main():
@@ -370,7 +422,7 @@ def main():
     parser.add_argument("--data", required=True)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--line", help="print one line for this run and check it")
-    parser.add_argument("--sweep", nargs="*", default=["tile_time", "mask_clk", "holds"])
+    parser.add_argument("--sweep", nargs="*", default=["tile_time", "mask_clk", "mask_cycles", "holds"])
     arguments = parser.parse_args()
 
     index = os.path.join(arguments.data, "runs.txt")
@@ -393,8 +445,13 @@ def main():
         try:
             if sweep is None:
                 raise Failure(f"{arguments.line} is not in {index}")
-            if sweep == "mask_clk":
-                print("PASS  " + pairing_line(arguments.line, pairing(folder, log)))
+            if sweep in ("mask_clk", "mask_cycles"):
+                trials = pairing(folder, log)
+                misses = late_misses(trials) if sweep == "mask_cycles" else []
+                if misses:
+                    print(f"FAIL  {arguments.line}: {late_miss_text(misses)}")
+                    return 1
+                print("PASS  " + pairing_line(arguments.line, trials))
             else:
                 text, deviation = run_line(arguments.line, sustained(folder, log))
                 if deviation > FORMULA_TOLERANCE:
@@ -409,6 +466,7 @@ def main():
     tile_time = []
     holds = []
     pairs = []
+    cycles = []
     for sweep, name in runs:
         if sweep not in arguments.sweep:
             continue
@@ -417,6 +475,10 @@ def main():
         try:
             if sweep == "mask_clk":
                 pairs.append((name, pairing(folder, log)))
+            elif sweep == "mask_cycles":
+                trials = pairing(folder, log)
+                late_misses(trials)
+                cycles.append((name, trials))
             elif sweep == "holds":
                 holds.append((name, sustained(folder, log)))
             else:
@@ -435,6 +497,8 @@ def main():
         holds_tables(name, result)
     if pairs:
         pairing_tables(pairs)
+    if cycles:
+        failures += mask_cycles_tables(cycles)
     return 1 if failures else 0
 
 

@@ -225,8 +225,11 @@ synthesized and routed netlists in the whole sign-off of run release_2.
        tile of 1,400 seed words keeps the rasterizer about 2,170 cycles, more
        than the transform.
      - low
-     - The throughput section gives both figures.
-     - run ``workload`` (longest interval and map-to-summary times)
+     - The throughput section gives the EPE unit's figure and the
+       rasterizer's measured rate, with the density above which a tile takes
+       more than 2,200 cycles (a listed miss).
+     - run ``workload`` (longest interval and map-to-summary times);
+       ``make measure`` (tile time against seed words)
    * - L1
      - Revision A's tree steps take every macro clock pin off its net and
        hang it on a copied leaf buffer, which would bypass the macro clock

@@ -143,7 +143,7 @@ short of the placement estimate, because extracted wires make the core tree
 about 25 ps faster while the chain does not change. After the tree the
 constraints are read again, so that port budgets follow the propagated
 clocks, and timing is repaired at the slow and fast corners with margins of
-15 ps for setup and 10 ps for hold.
+15 ps for setup and 20 ps for hold (``flow/cts.mk``).
 
 .. list-table:: Clock trees of the routed layout, extracted, run layout_3
    :header-rows: 1

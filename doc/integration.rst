@@ -224,7 +224,12 @@ pins aligned within 20 ps, because paths between the two domains are timed as
 synchronous paths of one core period and the block's constraints carry exactly
 20 ps of extra uncertainty between them. ``mask_clk`` (800 MHz) may have any
 phase and frequency up to 800 MHz, since it crosses only through the
-trapezoid FIFO.
+trapezoid FIFO. The FIFO shows a header to the core two ``mask_clk`` cycles
+and up to 2.7 ns after its handshake, so leave at least 4 ``mask_clk``
+cycles between a header's handshake and the first pixel beat of its tile at
+every frequency. With less, a tile can open before its map is known and its
+pixels stall halfway, and with ``mask_clk`` slower than about 118 MHz the
+tile can be judged missing.
 
 In scan shift mode all three clock ports carry the 100 MHz shift clock.
 
@@ -240,9 +245,18 @@ the block synchronizes assertion as well as release.
 Host contract
 -------------
 
-* Send a trapezoid tile's header before the first pixel beat of the pixel tile
-  with the same number. In steady state the trapezoid stream runs about two
-  tiles ahead and ``s_trap_tready`` paces it.
+* Send a trapezoid tile's header at least 4 ``mask_clk`` cycles before the
+  first pixel beat of the pixel tile with the same number. In steady state
+  the trapezoid stream runs about two tiles ahead and ``s_trap_tready`` paces
+  it.
+* Trapezoid tiles may come in any order of tile number, and any number of
+  them without a pixel tile. A pixel tile whose trapezoid tile came after
+  newer ones gets its map if that map is finished or being made when the
+  pixel tile is judged, or can still get a distance buffer, and is
+  processed with ``ABORT`` otherwise. Tiles that no pixel tile asks for are
+  dropped and counted in ``DROPS``, by the next newer pixel tile or, while
+  the engine's maps, seed buffers and FIFO are all full, first come first
+  dropped, so ``s_trap_tready`` never stays low for want of a pixel tile.
 * Overlap neighbouring tiles by 8 pixels in both directions. Points come only
   from rows 4 to 27 and columns 4 to 123 of a tile, so an image is covered
   without gaps only with that overlap. A tile then adds 2,880 new image pixels,
@@ -308,8 +322,8 @@ also measured with the two arrays swapped, and its drop moved by less than
      - VSS bumps (um)
      - Revision A
      - Revision B
-   * - x = 10.08 + 50 i (i = 0 to 4), y = 35.14 + 50 j (j = 0 to 2)
-     - x = 35.08 + 50 i (i = 0 to 3), y = 10.14 + 50 j (j = 0 to 3)
+   * - x = 7.97 + 50 i (i = 0 to 4), y = 33.52 + 50 j (j = 0 to 2)
+     - x = 32.97 + 50 i (i = 0 to 3), y = 8.52 + 50 j (j = 0 to 3)
      - 1.55% (10.9 mV) VDD, 1.46% (10.2 mV) VSS
      - 1.55% (10.9 mV) VDD, 1.46% (10.2 mV) VSS
 

@@ -37,7 +37,9 @@ follows AXI4-Lite. Resets are active low and may be asserted at any time.
    * - ``mask_clk``
      - in
      -
-     - Trapezoid clock, 800 MHz, asynchronous to the other two.
+     - Trapezoid clock, at most 800 MHz, asynchronous to the other two.
+       Leave at least 4 of its cycles between a header's handshake and the
+       first pixel beat of the same tile (see "Trapezoid stream").
    * - ``core_rst_n``, ``axil_rst_n``, ``mask_rst_n``
      - in
      - none
@@ -143,10 +145,18 @@ The engine takes the first beat of a tile from its two-entry input buffer only
 after the summary of the previous tile has been queued for the result stream
 and the distance map of the tile's number is finished, or is known to be
 missing (see "Tile pairing"). Until then the beat waits in the buffer, and
-``s_pix_tready`` falls once the buffer is full. A tile's pixels therefore
-never stall halfway for its map, and every tile ends a fixed time after its
-map. The settings registers are sampled at the edge that takes the
-first beat, and that set is used for the whole tile.
+``s_pix_tready`` falls once the buffer is full. While the first beat waits,
+the port takes at most two beats. A tile's pixels therefore never stall
+halfway for its map, and every tile ends a fixed time after its map, as long
+as the host keeps the gap between header and first pixel beat given in
+"Trapezoid stream". The settings registers are sampled at the edge that takes
+the first beat, and that set is used for the whole tile.
+
+Within a tile, a beat that completes three or four contour points holds
+``s_pix_tready`` low for one cycle, since those points take two words of the
+contour queue. A row of 120 points thus holds the input for 24 cycles. The
+input also waits while the contour queue is full (see "Throughput" in the
+specification).
 
 Framing errors are handled as follows. Each sets ``ERRORS.PIXEL_FRAMING`` and
 marks the tile's summary.
@@ -205,10 +215,16 @@ Bits 62:44 of a trapezoid beat are ignored. A trapezoid whose ``y1`` is
 less than its ``y0`` covers nothing. Labels 0 to 63 are all valid feature
 labels. Where trapezoids overlap, the later one's label is kept.
 
-The host must complete a trapezoid tile's header before the first pixel beat
-of the pixel tile with the same number is presented. In steady state the
-trapezoid stream runs about two tiles ahead of the pixel stream, and
-``s_trap_tready`` paces it.
+The host must complete a trapezoid tile's header at least 4 ``mask_clk``
+cycles before the first pixel beat of the pixel tile with the same number is
+presented. The FIFO shows a header to the core two ``mask_clk`` cycles and up
+to 2.7 ns after its handshake. A first beat that comes sooner can open its
+tile before the map is known, so that its pixels stall halfway for it, and
+with ``mask_clk`` slower than about 118 MHz it can find the FIFO still empty
+and have its tile judged missing. In steady state the trapezoid stream runs
+about two tiles ahead of the pixel stream, and ``s_trap_tready`` paces it.
+Trapezoid tiles may come in any order of tile number, and any number of
+them may come without a pixel tile (see "Tile pairing").
 
 Framing is checked on the core side of the trapezoid FIFO. Each error sets
 ``ERRORS.TRAP_FRAMING``.
@@ -251,13 +267,15 @@ starts to judge pixel tile *n*, it looks for the trapezoid tile *n*:
   and ``CUT`` is 0.
   ``ERRORS.TILE_ABORTED`` is set and ``ABORTS`` counts it.
 
-Trapezoid tiles may come in any order of tile number, and any number of them
-may come without a pixel tile. Such tiles are dropped by the next pixel tile
-of a newer number. While no pixel tile waits for its map, the engine also
-drops the finished map that arrived first whenever both maps are finished,
-both seed buffers are full and the trapezoid FIFO is full, so that
-``s_trap_tready`` never stays low for want of a pixel tile. Each of these
-drops sets ``ERRORS.TRAP_DROPPED`` and is counted in ``DROPS``.
+A trapezoid tile without a pixel tile is dropped when a pixel tile of a
+newer number is judged. While no pixel tile waits for its map, the engine
+also drops the finished map that arrived first whenever both maps are
+finished, both seed buffers are full and the trapezoid FIFO is full, so that
+``s_trap_tready`` never stays low for want of a pixel tile. Each drop sets
+``ERRORS.TRAP_DROPPED`` and is counted in ``DROPS``. A trapezoid tile that
+comes after newer ones is used if its map is finished or being made when its
+pixel tile is judged, or can still get a distance buffer; otherwise that
+pixel tile is missing.
 
 Result records
 --------------
@@ -443,14 +461,15 @@ writes. Writing 1 and reading it back therefore tells you which revision you
 have. Like every other setting, a tile uses the value sampled at its first
 pixel beat.
 
-An access to an address above 0x030 completes with ``SLVERR`` and reads 0.
+The low two address bits are ignored. ``SLVERR`` is returned, and reads
+give 0, for word addresses above 0x030.
 A write to a read-only register completes with ``OKAY`` and has no effect.
 
 The counters, ``ERRORS``, ``STATUS`` and ``LAST_TILE`` are held in the core
 clock domain. A read returns their value at the rising ``axil_clk`` edge that
 accepts its address. A write to ``ERRORS`` or ``CONTROL.CLEAR_COUNTS`` acts exactly
-once in the core domain, at the core edge one core cycle after the write
-response's edge. The two clocks' rising edges are aligned, so that edge is
+once in the core domain, at the core edge one core cycle after the
+``axil_clk`` edge that raises ``BVALID``. The two clocks' rising edges are aligned, so that edge is
 always the next core edge.
 
 Where two requests meet on one resource, the outcome is as follows.
@@ -529,11 +548,13 @@ without a request, and the master must ignore every handshake up to edge 2.
    * - ``mask_rst_n``
      - The trapezoid input clears and ``s_trap_tready`` is low. The core side
        empties the FIFO and drops the tile that the rasterizer holds. Tiles
-       that the engine already transformed are kept. Pixel tiles whose
-       trapezoid tile was lost are processed with ``ABORT``.
+       that the rasterizer has finished are kept, in a seed buffer, in the
+       transform or as a map. Pixel tiles whose trapezoid tile was lost are
+       processed with ``ABORT``.
    * - ``axil_rst_n``
-     - The registers return to their reset values and every AXI4-Lite ready
-       and valid is low. A running tile keeps the settings it sampled. The
+     - The settings return to their reset values. The counters, ``ERRORS``
+       and ``LAST_TILE`` are core state and keep theirs. Every AXI4-Lite
+       ready and valid is low. A running tile keeps the settings it sampled. The
        next tile samples the reset values. In revision B this means that
        ``CONTROL.GUARD`` reads 0, a running tile keeps its guard setting and
        the next tile runs without the guard.

@@ -455,30 +455,45 @@ steps in 4 cycles in the backward pass, and the lanes stall.
 Throughput
 ~~~~~~~~~~
 
-A tile's 1,024 pixel beats enter at one beat a cycle, and the distance
-transform (2,084 cycles with 4 lanes) or, for a dense design, the rasterizer
-sets the pace. The longest interval between the ends of two
-summaries in the sustained workload must be at most 2,200 cycles, which is
-4,096 pixels in 2.0 us at 1.1 GHz, or 2.05 Gpixel/s. The speed grade at
-1.2 GHz keeps the same bound in cycles, so a tile takes at most 1.83 us there,
-or 2.23 Gpixel/s. With the 8-pixel overlap
-the host needs between tiles, a tile adds 120 x 24 = 2,880 new image pixels,
-so the host sizes its own rate from that figure.
+The sustained workload is tiles back to back, pixels offered at one beat a
+cycle, the trapezoid stream queued ahead as far as ``s_trap_tready`` lets
+it, results always taken and ``mask_clk`` at 800 MHz. In it, the longest
+interval between the ends of two summaries must be at most 2,200 cycles,
+which is 4,096 pixels in 2.0 us at 1.1 GHz, or 2.05 Gpixel/s. The speed
+grade at 1.2 GHz keeps the same bound in cycles, so a tile takes at most
+1.83 us there, or 2.23 Gpixel/s. With the 8-pixel overlap the host needs
+between tiles, a tile adds 120 x 24 = 2,880 new image pixels, so the host
+sizes its own rate from that figure. The bound holds for tiles of up to
+about 1,800 contour points and up to about 1,130 seed words in rectangles
+of any height and start row (1,275 when every rectangle covers whole row
+pairs). Denser tiles miss it, because the rasterizer then sets the pace.
 
-The rasterizer takes 256 cycles to clear a slot, a cycle for each seed word
-that it fills and about 512 cycles to mark edges, so a tile of 1,400 seed
-words takes about 2,170 cycles, more than the transform. A denser tile, such
-as 64 one-pixel lines at a two-pixel pitch (2,048 words), holds the trapezoid
-input and lengthens the tile.
+The distance transform takes about 2,090 cycles a tile with 4 lanes, and
+sets the pace of sparse tiles. The rasterizer takes 812 cycles a tile (256
+to clear its slot and 556 to mark edges) plus, for each trapezoid, two
+cycles for each seed word of the longer row of every row pair that it
+covers and two cycles for the empty read slot that follows it, at least 8
+cycles a trapezoid. A rectangle that covers whole row pairs therefore costs
+a cycle a seed word, and one that starts on an odd row or has an odd number
+of rows costs two cycles a word on its unpaired rows. A tile that the
+rasterizer paces takes two cycles more than the rasterizer. At 1,400 seed
+words a tile takes up to 2,324 cycles on row pairs and up to 2,508 in
+rectangles of 5 to 12 rows, a tile of 96 one-row lines of 16 words (1,536
+words) takes 4,078 cycles, and the testbench's dense case, 64 one-pixel lines of 32 rows
+(2,048 seed words), ends 3,340 cycles after the tile before it. A dense tile
+also holds the trapezoid input.
 
 The EPE unit takes one point a cycle, also when the window straddles a map
 word. A tile's first points reach it about 190 cycles after its first beat,
 and the classifier's scan of 64 labels follows the last point, so a tile of
 *N* points keeps the EPE unit and the classifier for about *N* + 256 cycles,
 and about 1,800 points fit in the transform's time. The contour queue holds
-256 points. When more are waiting, the queue fills and ``s_pix_tready``
-falls until the EPE unit catches up, which delays the tile's pixels but not
-its end while the total fits.
+128 words. The one or two points that a beat completes take a word, three
+or four take two, and a beat that needs two words holds ``s_pix_tready``
+low for one cycle. The queue thus holds up to 256 points, fewer when beats
+complete single points. While it is full, ``s_pix_tready`` falls until the
+EPE unit catches up, which delays the tile's pixels but not its end while
+the total fits.
 
 Unit interfaces
 ---------------

@@ -4,14 +4,17 @@ Stonewall-EPE implementation
 Floorplan size
 --------------
 
-The block is a rectangle 1.3 times as wide as it is tall. Its core is sized
-so that the synthesized standard cells and the 16 macros fill 52% of it.
+The block is a rectangle 1.3 times as wide as it is tall. Its core was
+sized so that the synthesized standard cells and the 16 macros fill 52% of
+it, which gave release 1.0's die of 215.945 x 167.034 um with a 2 um margin.
 Scan flops, taps and the buffers of timing repair come later and add to that
-figure. The layout computes the size from the synthesized netlist at every
-run (``CORE_UTILIZATION`` and ``CORE_ASPECT_RATIO`` in ``flow/config.mk``),
-so you need not change anything when the RTL grows. The floorplan check
+figure. The die, the core and every pin are now held at release 1.0's
+(``DIE_AREA``, ``CORE_AREA`` and ``FOOTPRINT_TCL`` in ``flow/config.mk``,
+with the pin places in ``flow/grade_1200/pin_places.tcl``), so that a change
+of the RTL keeps the block's place on the chip. The floorplan check
 (``scripts/check_floorplan.tcl``) recomputes the share from the netlist and
-the placed DEF and fails outside 51 to 53%.
+the placed DEF and fails outside 51 to 53%, so a design that grows past that
+band needs a new outline.
 
 .. list-table:: Area at the start of the layout, trial placement run
    :header-rows: 1
@@ -174,18 +177,12 @@ Speed grade at 1.2 GHz
 
 The speed grade is built by ``make grade-1200`` into build/synth_1200 and
 build/flow_1200. It runs the same flow scripts as revision A with the
-settings in flow/grade_1200, which differ in three ways:
-
-* Synthesis and every timing step read the constraints with
-  ``CORE_CLK_PERIOD`` at 833 ps (``flow/grade_1200/period.mk``). The core and
-  register clocks, the reset and crossing bounds and the interpolator's
-  layout bound follow it (``constraints/periods.sdc``).
-* The die and core are given as revision A's (215.945 x 167.034 um die, 2 um
-  margin), instead of being sized from the synthesized area, which is 0.5%
-  larger at 833 ps.
-* The pins are not placed by the pin placer but put where revision A has
-  them (``flow/grade_1200/pin_places.tcl``). Regenerate that file with
-  ``make grade-1200-pins`` if revision A's pins ever move.
+settings in flow/grade_1200. Synthesis and every timing step read the
+constraints with ``CORE_CLK_PERIOD`` at 833 ps (``flow/grade_1200/period.mk``).
+The core and register clocks, the reset and crossing bounds and the
+interpolator's layout bound follow it (``constraints/periods.sdc``). The die,
+core and pins are revision A's, although the synthesized area is 0.5% larger
+at 833 ps.
 
 The macros, the power grid, the clock tree settings and the repair margins
 (15 ps setup, 20 ps hold) are those of revision A. ``make

@@ -84,7 +84,7 @@ The compact derivative has the low-power variant's function, registers,
 cycle counts, ``ID``, ports and port timing, in a die of its own for the
 next spin of the chip: 212.040 x 164.031 um (34,781 um2), sized from its
 cells by revision A's rule (52% at the start, core 1.3 times as wide as
-tall, 2 um margin). Its edges carry the same interfaces as revision A's
+tall, 2 um margin) in release 1.3 and held since. Its edges carry the same interfaces as revision A's
 (pixels west, trapezoids and the register port north, results east,
 ``core_clk`` and ``core_rst_n`` south through the middle bank channel), but
 every bus now lies in bit order along its edge, on the free stretch beside

@@ -20,13 +20,16 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: 52% of the core for cells and macros, 1.3 times as wide as tall
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.76923
-export CORE_MARGIN       = 2
+# floorplan: release 1.0's die and core, which 52% of the core for cells and
+# macros and a core 1.3 times as wide as tall gave the design then, and every
+# pin at its release 1.0 place. The outline and pins are held so that a
+# change of the netlist keeps the block's place on the chip: sized again
+# from the cells, the die grew by 0.04 um and the pins moved.
+export DIE_AREA          = 0 0 215.945 167.034
+export CORE_AREA         = 2 2 213.945 165.034
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export FOOTPRINT_TCL       = $(PROJECT)/flow/pins.tcl
+export FOOTPRINT_TCL       = $(PROJECT)/flow/grade_1200/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/floorplan.tcl
 export PDN_TCL             = $(PROJECT)/flow/pdn.tcl

@@ -1,10 +1,13 @@
 # Compact derivative: layout settings
 
-# Revision A's settings are the base, and with them its rule for the die:
-# CORE_UTILIZATION 52, the core 1.3 times as wide as tall, a 2 um margin.
-# The die follows from the derivative's own cells. The lines below
-# override the rest.
+# Revision A's settings are the base. The lines below override them.
 include $(PROJECT)/flow/config.mk
+
+# Release 1.3's die and core, which 52% of the core for the derivative's own
+# cells, a core 1.3 times as wide as tall and a 2 um margin gave, held so
+# that the chip's next spin keeps the derivative's outline and pins.
+export DIE_AREA  = 0 0 212.040 164.031
+export CORE_AREA = 2 2 210.040 162.031
 
 COMPACT_SYNTH ?= build/synth_compact
 export SYNTH_NETLIST_FILES = $(PROJECT)/$(COMPACT_SYNTH)/stonewall_epe.v

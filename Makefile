@@ -6,7 +6,7 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/stonewall_epe.toml
 BUILD    := build
 
-.PHONY: all ci configs-check model-test cases cases-check unit bench tile-pairing measure signoff-ci signoff early help
+.PHONY: all ci configs-check model-test cases cases-check unit bench tile-pairing measure tile-control-mutants signoff-ci signoff early help
 
 all: ci
 
@@ -18,6 +18,7 @@ help:
 	@echo "make bench         top-level testbench runs on the RTL"
 	@echo "make tile-pairing  directed top-level tests of tile pairing"
 	@echo "make measure       tile time, trapezoid-to-pixel timing and pixel holds, measured on the RTL"
+	@echo "make tile-control-mutants  mutants of tile_control's pairing logic against its unit test"
 	@echo "make synth         synthesis"
 	@echo "make place         floorplan and global placement"
 	@echo "make equivalence   equivalence of the placed netlist with the RTL"
@@ -60,6 +61,10 @@ tile-pairing:
 measure:
 	bash tests/measure/run.sh
 	bash tests/measure/bad_input.sh
+
+# single-line mutants of tile_control's pairing logic against its unit test
+tile-control-mutants:
+	bash tests/unit/tile_control/mutants.sh
 
 # the five sign-off configurations read without error
 configs-check:

@@ -153,6 +153,7 @@ module tb_tile_control;
         cut = lookup_cut;
       end else if (lookup_abort) begin
         outcome = ABORTED;
+        cut = lookup_cut;
       end
       @(posedge clk) #1;
       cycles++;
@@ -174,6 +175,57 @@ module tb_tile_control;
     step();
   endtask
 
+  // Fill a seed slot and run its transform to the end
+  task automatic transform_tile(input logic [7:0] tile, input bit cut, output bit dist_slot);
+    bit seed_slot;
+    bit fill_slot;
+    raster_fill(tile, cut, fill_slot);
+    expect_start(seed_slot, dist_slot, $sformatf("tile %0d", tile));
+    check(seed_slot == fill_slot, $sformatf("tile %0d transformed from its seed slot", tile));
+    finish_transform(2);
+  endtask
+
+  // Registered answer to probe_tile, two edges after the probe is set
+  task automatic expect_map_ready(input logic [7:0] tile, input bit ready, input string message);
+    probe_tile = tile;
+    step(2);
+    check(map_ready == ready, message);
+  endtask
+
+  // Spill checks against a mark of the drop and start counters
+  int drops_mark;
+  int starts_mark;
+
+  task automatic mark_store();
+    drops_mark = drops;
+    starts_mark = dt_starts;
+  endtask
+
+  task automatic hold_store(input int cycles, input string message);
+    step(cycles);
+    check((drops == drops_mark) && !drop_event, {"no drop: ", message});
+    check((dt_starts == starts_mark) && !dt_start, {"no transform start: ", message});
+  endtask
+
+  task automatic expect_spill(input bit first_slot, input string message);
+    int wait_cycles;
+    int drops_before;
+    bit seed_slot;
+    bit dist_slot;
+    drops_before = drops;
+    wait_cycles = 0;
+    while (!drop_event && wait_cycles < 5) begin
+      step();
+      wait_cycles++;
+    end
+    check(drop_event, {"drop_event: ", message});
+    step();
+    check(!drop_event, {"drop_event is one cycle: ", message});
+    expect_start(seed_slot, dist_slot, message);
+    check(dist_slot == first_slot, $sformatf("slot %0d of the first map taken by the next start: %s", first_slot, message));
+    check(drops == drops_before + 1, $sformatf("one drop, %0d seen: %s", drops - drops_before, message));
+  endtask
+
   task automatic reset_all();
     reset = 1'b1;
     raster_begin = 1'b0;
@@ -188,6 +240,10 @@ module tb_tile_control;
     lookup_tile = 8'd0;
     tile_release = 1'b0;
     release_slot = 1'b0;
+    fifo_full = 1'b0;
+    first_waiting = 1'b0;
+    tile_start = 1'b0;
+    probe_tile = 8'd0;
     step(3);
     reset = 1'b0;
     step();
@@ -442,6 +498,265 @@ module tb_tile_control;
     check(outcome == FOUND && slot == 1'b0, "tile 74 in slot 0");
     release_tile(1'b0);
     check(dt_starts == 5 && copies == 5, $sformatf("%0d starts, %0d copies", dt_starts, copies));
+
+    $display("tile_control: a tile in a seed slot behind two newer maps is missing");
+    reset_all();
+    fifo_empty = 1'b0;
+    transform_tile(8'd21, 1'b0, dist_slot);
+    raster_fill(8'd22, 1'b0, slot_a);
+    expect_start(seed_slot, dist_slot, "tile 22");
+    raster_fill(8'd20, 1'b0, slot_b);
+    check(!seed_free, "tiles 22 and 20 in the seed slots");
+    expect_map_ready(8'd20, 1'b1, "map_ready for tile 20 behind tile 21 finished and tile 22 in transform");
+    do_lookup(8'd20, 10, outcome, slot, cut, dropped);
+    check(outcome == ABORTED && dropped == 0, "tile 20 aborted behind tile 21 finished and tile 22 in transform");
+    finish_transform(2);
+    expect_map_ready(8'd20, 1'b1, "map_ready for tile 20 behind two finished newer maps");
+    do_lookup(8'd20, 10, outcome, slot, cut, dropped);
+    check(outcome == ABORTED && dropped == 0, "tile 20 aborted behind two finished newer maps");
+
+    $display("tile_control: a drawn tile behind two newer maps is missing");
+    raster_active = 1'b1;
+    raster_tile = 8'd19;
+    expect_map_ready(8'd19, 1'b1, "map_ready for tile 19 drawn behind two newer maps");
+    do_lookup(8'd19, 10, outcome, slot, cut, dropped);
+    check(outcome == ABORTED && dropped == 0, "tile 19 aborted while drawn behind two newer maps");
+    check(seed_free, "a seed slot free for tile 19");
+    raster_begin = 1'b1;
+    step();
+    raster_begin = 1'b0;
+    expect_map_ready(8'd19, 1'b1, "map_ready for tile 19 filling a seed slot behind two newer maps");
+    do_lookup(8'd19, 10, outcome, slot, cut, dropped);
+    check(outcome == ABORTED && dropped == 0, "tile 19 aborted while it fills a seed slot behind two newer maps");
+    raster_end = 1'b1;
+    step();
+    raster_end = 1'b0;
+    raster_active = 1'b0;
+    step(3);
+    check(!dt_start && !dt_busy, "no transform start without an empty distance slot");
+
+    $display("tile_control: a tile in a seed slot behind one newer map waits for a free slot");
+    reset_all();
+    fifo_empty = 1'b0;
+    transform_tile(8'd19, 1'b0, dist_slot);
+    do_lookup(8'd19, 5, outcome, slot, cut, dropped);
+    check(outcome == FOUND && slot == 1'b0, "tile 19 found in slot 0 and owned");
+    transform_tile(8'd21, 1'b0, dist_slot);
+    check(dist_slot == 1'b1, "tile 21 to distance slot 1");
+    raster_fill(8'd20, 1'b0, slot_a);
+    expect_map_ready(8'd20, 1'b0, "no map_ready for tile 20 behind one newer map and an owned slot");
+    fork
+      do_lookup(8'd20, 40, outcome, slot, cut, dropped);
+      begin
+        step(8);
+        check(!map_ready, "no map_ready for tile 20 while slot 0 is owned");
+        release_tile(1'b0);
+        expect_start(seed_slot, dist_slot, "tile 20 after the release");
+        check(dist_slot == 1'b0, "tile 20 to the released slot 0");
+        finish_transform(3);
+      end
+    join
+    check(outcome == FOUND && slot == 1'b0 && dropped == 0, "tile 20 waited and was found in slot 0");
+    release_tile(1'b0);
+
+    $display("tile_control: a drawn tile behind one newer map waits for its map");
+    reset_all();
+    fifo_empty = 1'b0;
+    transform_tile(8'd21, 1'b0, dist_slot);
+    raster_active = 1'b1;
+    raster_tile = 8'd20;
+    expect_map_ready(8'd20, 1'b0, "no map_ready for tile 20 drawn behind one newer map");
+    fork
+      do_lookup(8'd20, 40, outcome, slot, cut, dropped);
+      begin
+        step(6);
+        raster_begin = 1'b1;
+        step();
+        raster_begin = 1'b0;
+        step(4);
+        raster_end = 1'b1;
+        step();
+        raster_end = 1'b0;
+        raster_active = 1'b0;
+        expect_start(seed_slot, dist_slot, "tile 20 after its fill");
+        check(dist_slot == 1'b1, "tile 20 to distance slot 1");
+        finish_transform(3);
+      end
+    join
+    check(outcome == FOUND && slot == 1'b1 && dropped == 0, "tile 20 waited and was found in slot 1");
+    release_tile(1'b1);
+
+    $display("tile_control: of two maps of one tile the first to arrive is found first");
+    reset_all();
+    transform_tile(8'd30, 1'b1, dist_slot);
+    check(dist_slot == 1'b0, "first tile 30 to slot 0");
+    transform_tile(8'd30, 1'b0, dist_slot);
+    check(dist_slot == 1'b1, "second tile 30 to slot 1");
+    do_lookup(8'd30, 5, outcome, slot, cut, dropped);
+    check(outcome == FOUND && slot == 1'b0 && cut, "first lookup of tile 30 finds slot 0 with its cut flag");
+    do_lookup(8'd30, 5, outcome, slot, cut, dropped);
+    check(outcome == FOUND && slot == 1'b1 && !cut, "second lookup of tile 30 finds slot 1");
+    check(dropped == 0, "nothing dropped");
+    release_tile(1'b0);
+    release_tile(1'b1);
+
+    $display("tile_control: of two maps of one tile the first to arrive is found first from slot 1");
+    reset_all();
+    transform_tile(8'd29, 1'b0, dist_slot);
+    do_lookup(8'd29, 5, outcome, slot, cut, dropped);
+    check(outcome == FOUND && slot == 1'b0, "tile 29 found in slot 0 and owned");
+    transform_tile(8'd30, 1'b1, dist_slot);
+    check(dist_slot == 1'b1, "first tile 30 to slot 1");
+    release_tile(1'b0);
+    transform_tile(8'd30, 1'b0, dist_slot);
+    check(dist_slot == 1'b0, "second tile 30 to slot 0");
+    do_lookup(8'd30, 5, outcome, slot, cut, dropped);
+    check(outcome == FOUND && slot == 1'b1 && cut, "first lookup of tile 30 finds slot 1 with its cut flag");
+    do_lookup(8'd30, 5, outcome, slot, cut, dropped);
+    check(outcome == FOUND && slot == 1'b0 && !cut, "second lookup of tile 30 finds slot 0");
+    check(dropped == 0, "nothing dropped");
+    release_tile(1'b1);
+    release_tile(1'b0);
+
+    $display("tile_control: two older maps are dropped in arrival order");
+    reset_all();
+    transform_tile(8'd40, 1'b0, dist_slot);
+    check(dist_slot == 1'b0, "tile 40 to slot 0");
+    transform_tile(8'd41, 1'b0, dist_slot);
+    check(dist_slot == 1'b1, "tile 41 to slot 1");
+    raster_fill(8'd42, 1'b0, slot_a);
+    fork
+      do_lookup(8'd42, 30, outcome, slot, cut, dropped);
+      begin
+        expect_start(seed_slot, dist_slot, "tile 42 after the first drop");
+        check(dist_slot == 1'b0, "tile 40 in slot 0 dropped first");
+        finish_transform(3);
+      end
+    join
+    check(outcome == FOUND && slot == 1'b0 && dropped == 2, $sformatf("tiles 40 and 41 dropped, tile 42 found, %0d drops", dropped));
+    release_tile(1'b0);
+
+    $display("tile_control: two older maps are dropped in arrival order from slot 1");
+    reset_all();
+    transform_tile(8'd39, 1'b0, dist_slot);
+    do_lookup(8'd39, 5, outcome, slot, cut, dropped);
+    check(outcome == FOUND && slot == 1'b0, "tile 39 found in slot 0 and owned");
+    transform_tile(8'd40, 1'b0, dist_slot);
+    check(dist_slot == 1'b1, "tile 40 to slot 1");
+    release_tile(1'b0);
+    transform_tile(8'd41, 1'b0, dist_slot);
+    check(dist_slot == 1'b0, "tile 41 to slot 0");
+    raster_fill(8'd42, 1'b0, slot_a);
+    fork
+      do_lookup(8'd42, 30, outcome, slot, cut, dropped);
+      begin
+        expect_start(seed_slot, dist_slot, "tile 42 after the first drop");
+        check(dist_slot == 1'b1, "tile 40 in slot 1 dropped first");
+        finish_transform(3);
+      end
+    join
+    check(outcome == FOUND && slot == 1'b1 && dropped == 2, $sformatf("tiles 40 and 41 dropped, tile 42 found, %0d drops", dropped));
+    release_tile(1'b1);
+
+    $display("tile_control: no spill while the FIFO is not full");
+    reset_all();
+    fifo_empty = 1'b0;
+    mark_store();
+    transform_tile(8'd50, 1'b0, dist_slot);
+    check(dist_slot == 1'b0, "tile 50 to slot 0");
+    transform_tile(8'd51, 1'b0, dist_slot);
+    check(dist_slot == 1'b1, "tile 51 to slot 1");
+    raster_fill(8'd52, 1'b0, slot_a);
+    raster_fill(8'd53, 1'b0, slot_b);
+    check(!seed_free, "tiles 52 and 53 in the seed slots");
+    mark_store();
+    hold_store(8, "every store full but the FIFO");
+
+    $display("tile_control: spill of the first map once the FIFO is full");
+    fifo_full = 1'b1;
+    expect_spill(1'b0, "tile 50 spilled with the FIFO full");
+    finish_transform(2);
+
+    $display("tile_control: no spill while a seed slot is empty or filling");
+    mark_store();
+    hold_store(8, "a seed slot empty");
+    raster_active = 1'b1;
+    raster_tile = 8'd54;
+    step();
+    raster_begin = 1'b1;
+    step();
+    raster_begin = 1'b0;
+    hold_store(6, "a seed slot filling");
+    raster_end = 1'b1;
+    step();
+    raster_end = 1'b0;
+    raster_active = 1'b0;
+    expect_spill(1'b1, "tile 51 in slot 1 spilled once both seed slots are full");
+
+    $display("tile_control: no spill while a transform runs, nor with seed slot 1 empty");
+    mark_store();
+    hold_store(8, "a distance slot filling");
+    finish_transform(2);
+    check(seed_free && (seed_free_slot == 1'b1), "seed slot 1 free after the transform of tile 53");
+    hold_store(8, "seed slot 1 empty");
+    first_waiting = 1'b1;
+
+    $display("tile_control: no spill while a first pixel beat waits");
+    raster_fill(8'd55, 1'b0, slot_a);
+    hold_store(8, "a first beat waiting");
+    first_waiting = 1'b0;
+    expect_spill(1'b0, "tile 52 in slot 0 spilled once the first beat is taken");
+    finish_transform(2);
+
+    $display("tile_control: no spill in the cycles of a lookup");
+    first_waiting = 1'b1;
+    raster_fill(8'd56, 1'b0, slot_a);
+    mark_store();
+    first_waiting = 1'b0;
+    do_lookup(8'd45, 5, outcome, slot, cut, dropped);
+    check(outcome == ABORTED && dropped == 0, "tile 45 aborted and nothing spilled while its lookup is raised");
+    expect_spill(1'b1, "tile 53 in slot 1 spilled after the lookup falls");
+    finish_transform(2);
+
+    $display("tile_control: no spill of a found map, nor with a slot owned");
+    first_waiting = 1'b1;
+    raster_fill(8'd57, 1'b0, slot_a);
+    mark_store();
+    first_waiting = 1'b0;
+    do_lookup(8'd54, 5, outcome, slot, cut, dropped);
+    check(outcome == FOUND && slot == 1'b0 && dropped == 0, "tile 54 found in slot 0 and nothing spilled");
+    hold_store(8, "a distance slot owned");
+    release_tile(1'b0);
+    expect_start(seed_slot, dist_slot, "tile 56 after the release");
+    check(dist_slot == 1'b0 && drops == drops_mark, "tile 56 to the released slot 0, nothing dropped");
+    finish_transform(2);
+
+    $display("tile_control: no spill between tile_start and the lookup's answer");
+    first_waiting = 1'b1;
+    raster_fill(8'd58, 1'b0, slot_a);
+    mark_store();
+
+    // The extractor raises tile_start while the first beat still waits, and
+    // first_waiting falls in the next cycle.
+    tile_start = 1'b1;
+    step();
+    tile_start = 1'b0;
+    first_waiting = 1'b0;
+    hold_store(10, "an opened tile waiting for its lookup");
+    do_lookup(8'd46, 5, outcome, slot, cut, dropped);
+    check(outcome == ABORTED && dropped == 0, "tile 46 aborted and nothing spilled while its lookup is raised");
+    expect_spill(1'b1, "tile 55 in slot 1 spilled after the answer");
+    finish_transform(2);
+    fifo_full = 1'b0;
+
+    $display("tile_control: an aborted tile reports CUT 0");
+    reset_all();
+    transform_tile(8'd60, 1'b1, dist_slot);
+    do_lookup(8'd60, 5, outcome, slot, cut, dropped);
+    check(outcome == FOUND && cut, "tile 60 found with its cut flag");
+    do_lookup(8'd58, 5, outcome, slot_a, cut, dropped);
+    check(outcome == ABORTED && !cut, "lookup_cut clear with the abort of tile 58");
+    release_tile(slot);
 
     $display("tile_control: %0d passed, %0d failed", passed, failed);
     if (failed != 0)

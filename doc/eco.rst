@@ -242,7 +242,10 @@ guard output takes over a register's loads, the guard drives the net that
 holds them, so that its wiring to the loads stays, and the register's
 output and scan load move to a new net. Where a net keeps wiring from V5
 up that served only a pin that left it, that wiring stays and the net's
-new driver reaches the foot of its via stack. A spare whose pins the
+new driver reaches the foot of its via stack. A net that keeps no wiring
+above M5 is routed whole where trimming would end its metal inside its old
+wire, since that line end sits beside wires spaced for a wire running past
+and breaks corner and end-of-line spacing. A spare whose pins the
 router can't reach is named on an ``avoid`` line of the recipe with its
 reason, and the mapping takes the next spare of its type.
 

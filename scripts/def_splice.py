@@ -620,6 +620,25 @@ class Wiring:
                     changed = True
         return [index for index in range(count) if not alive[index]]
 
+    def line_ends(self, elements, gone):
+        """Points where kept metal would end inside its old wire: an end of a
+        kept segment or via that meets a removed segment of the same layer,
+        as (layer, point)."""
+        removed = set()
+        for index in gone:
+            element = elements[index]
+            if element.kind == 'segment':
+                removed.add((element.layer,) + element.start[:2])
+                removed.add((element.layer,) + element.end[:2])
+        found = set()
+        for index, element in enumerate(elements):
+            if index in gone or element.kind == 'rect':
+                continue
+            for layer, point, _ in self.ends(element):
+                if (layer,) + point in removed:
+                    found.add((layer, point))
+        return sorted(found, key=lambda end: (self.technology.order[end[0]], end[1]))
+
     def dangling_ends(self, elements, pins, gone, held, links=None):
         """Ends of held elements that meet nothing left and no pin, after
         the elements in 'gone' are removed: (index, layer, point, boxes)."""
@@ -887,6 +906,8 @@ def trim(arguments):
     high_cuts = []
     stub_ends = []
     short_of_pins = []
+    whole = []
+    kept_line_ends = []
     totals = collections.Counter()
     for name, (text, pins, statements, elements, high) in sorted(chosen.items()):
         shapes = pin_shapes(pins, cells, port_boxes, macros)
@@ -896,6 +917,16 @@ def trim(arguments):
         above = [pieces[index] for index in sorted(gone & high)]
         if above and arguments.high_stubs == 'stop':
             high_cuts.append((name, above))
+            continue
+
+        # A cut inside a wire leaves a line end where the old metal went on,
+        # beside neighbours that were spaced for a wire running past, so it
+        # can break end-of-line and corner spacing to untouched nets. Such a
+        # net stays whole for the router to replace, unless it has wiring
+        # above the held layer, which must stay.
+        line_ends = wiring.line_ends(pieces, gone)
+        if line_ends and not high:
+            whole.append((name, line_ends))
             continue
 
         # Keep the wiring above the held layer and note where it now ends
@@ -916,6 +947,9 @@ def trim(arguments):
                 cut_points.append((layer, point, box))
             totals['stubs'] += 1
             totals['cut_points'] += len(cut_points)
+        line_ends = wiring.line_ends(pieces, gone)
+        cut_set = {(layer,) + point for layer, point, _ in cut_points}
+        kept_line_ends.extend((name, layer, point) for layer, point in line_ends if (layer,) + point not in cut_set)
         patches = wiring.patches(pieces, gone, shapes, [(layer,) + point for layer, point, _ in cut_points]) \
             if gone else []
         kept = [piece for index, piece in enumerate(pieces) if index not in gone]
@@ -1035,6 +1069,17 @@ def trim(arguments):
           % (totals['nets'], lost, totals['high'], arguments.held_above, totals['pruned']))
     print('def_splice: after trimming, %d nets have their pins in several groups, %d have no wiring left'
           % (totals['open'], totals['bare']))
+    print('def_splice: %d nets that lose pins are left whole for the router, since trimming would end their '
+          'kept metal inside their old wire' % len(whole))
+    for name, line_ends in whole:
+        layer, point = line_ends[0]
+        print('def_splice: %s is routed whole: trimming would leave %d line ends in its old wire, the first on %s '
+              'at (%d %d)' % (name, len(line_ends), layer, point[0], point[1]))
+    if kept_line_ends:
+        print('def_splice: %d line ends stay in the old wire of nets with wiring above %s, where a branch does '
+              'not end' % (len(kept_line_ends), arguments.held_above))
+        for name, layer, point in kept_line_ends[:40]:
+            print('def_splice: %s keeps a line end on %s at (%d %d)' % (name, layer, point[0], point[1]))
     print('def_splice: %d patches bring the metal left at cuts to its minimum area' % totals['patches'])
     if totals['stubs']:
         print('def_splice: %d nets keep wiring above %s that serves no remaining pin, as stubs with %d cut points'

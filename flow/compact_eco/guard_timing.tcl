@@ -23,8 +23,14 @@ set path_delay [expr {$corner eq "slow" ? "max" : "min"}]
 set report $::env(REPORTS_DIR)/eco_${corner}_paths.rpt
 report_checks -path_delay $path_delay -corner $corner -through $outputs -group_path_count 100 \
     -endpoint_path_count 1 -fields {slew cap fanout} > $report
-puts [format "guard timing: worst %s slack through the change %.1f ps" $path_delay \
-    [sta::time_sta_ui [[lindex [find_timing_paths -path_delay $path_delay -corner $corner -through $outputs] 0] slack]]]
+# take the worst of every path group's worst, since the groups come in no
+# order of slack
+set worst {}
+foreach path [find_timing_paths -path_delay $path_delay -corner $corner -through $outputs -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+}
+puts [format "guard timing: worst %s slack through the change %.1f ps" $path_delay $worst]
 puts [format "guard timing: design %s, setup %.1f ps, hold %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 

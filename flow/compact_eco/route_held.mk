@@ -10,10 +10,17 @@ HELD_DIR      ?= $(BUILD)/compact_eco/held
 HELD_TOP      ?= M5
 HELD_THREADS  ?= 8
 
+# Every anchor that the router refuses costs a route. The branch of net223
+# by the register block refused four in turn before input223/Y took it,
+# and closed on the seventh route, so six were too few.
+HELD_ATTEMPTS ?= 10
+
 # Nets that lose pins are trimmed (all) or, with high, only those with
-# wiring above HELD_TOP, the others being routed whole. Where trimming
-# reaches wiring above HELD_TOP, that wiring stays as a stub and a new pin
-# of the net is branched to its cut point (branch), or the run stops (stop).
+# wiring above HELD_TOP, the others being routed whole. With all, a net
+# with no wiring above HELD_TOP is routed whole too where trimming would
+# end its metal inside its old wire. Where trimming reaches wiring above
+# HELD_TOP, that wiring stays as a stub and a new pin of the net is
+# branched to its cut point (branch), or the run stops (stop).
 HELD_TRIM       ?= all
 HELD_HIGH_STUBS ?= branch
 
@@ -23,7 +30,7 @@ HELD_LEFS      = $(foreach vt,R L SL,$(HELD_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
                  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(HELD_LEF_DIR)/$(macro).lef)
 HELD_LEF_ARGS  = --tech-lef $(HELD_TECH_LEF) $(foreach lef,$(HELD_LEFS),--lef $(lef))
 HELD_ENV       = ECO_TECH_LEF=$(HELD_TECH_LEF) ECO_LEFS="$(HELD_LEFS)" ECO_THREADS=$(HELD_THREADS) \
-                 ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=$(HELD_TOP)
+                 ECO_ROUTE_ATTEMPTS=$(HELD_ATTEMPTS) ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=$(HELD_TOP)
 
 .PHONY: compact-eco-held def-compare-test
 

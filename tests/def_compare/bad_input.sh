@@ -151,6 +151,26 @@ expect_failure trim_m6 compare_trimmed "$work/trim_m6.def"
 EXPECTED="net net_tree (trimmed): 2 pieces of its wiring serve no pin"
 expect_failure trim_dangling compare_trimmed "$here/trim_patched.def"
 
+# A net on M2 alone that loses the load at the far end of its wire would
+# keep its M2 ending at u_a's via, inside the old wire, so it stays whole
+# for the router.
+sed '/NEW M2 ( 5027 1215 ) VIA23/,/NEW M1 ( 14027 1215 ) VIA12 ;/d; s/NEW M1 ( 9027 1215 ) VIA12$/& ;/;
+     s/( u_a A ) ( u_far A )/( u_a A )/' "$here/trim_patched.def" > "$work/trim_line_end.def"
+rm -f "$work/trimmed.txt"
+if trim "$work/trim_line_end.def" "$work/trim_line_end_out.def" > "$work/trim_line_end.log" 2>&1 &&
+   grep -q "^# net pieces" "$work/trimmed.txt" &&
+   grep -q "net_tree is routed whole: trimming would leave 1 line ends in its old wire, the first on M2 at (5027 1215)" \
+       "$work/trim_line_end.log" &&
+   ! grep -q "^net_tree " "$work/trimmed.txt" &&
+   grep -q "ROUTED M2 ( 2135 1215 ) ( 9027 \* )" "$work/trim_line_end_out.def"; then
+    echo "def_compare test trim_line_end: passed"
+    passed=$((passed + 1))
+else
+    echo "def_compare test trim_line_end: FAIL, the net was trimmed to a line end in its old wire"
+    tail -n 3 "$work/trim_line_end.log"
+    failed=$((failed + 1))
+fi
+
 # trimming that would cut the M6 wire to a removed far pin stops
 edit trim_far_pin 's/( u_drv Y ) ( u_a A ) ( u_far A )/( u_drv Y ) ( u_a A ) ( u_b A )/; /eco_move/,/;$/d; s/^NETS 2 ;/NETS 1 ;/' \
     "$here/trim_patched.def"

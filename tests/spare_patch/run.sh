@@ -51,15 +51,15 @@ expect_failure() {
 }
 
 # a recipe that names a net the netlist lacks
-sed 's/A2=net242 /A2=net242_missing /' "$recipe" > "$work/missing_net.txt"
-expect_failure missing_net "$work/missing_net.txt" "no net net242_missing in the netlist"
+sed 's/A2=net223 /A2=net223_missing /' "$recipe" > "$work/missing_net.txt"
+expect_failure missing_net "$work/missing_net.txt" "no net net223_missing in the netlist"
 
 # a second read data gate of the same type, which the islands near the
 # register block can't hold
 cp "$recipe" "$work/extra_ao22.txt"
 # island 41, the only island within 25 um of the register block, holds one AO22
 for index in 1 2; do
-    echo "cell read_spare_$index AO22 island u_registers.s_axil_rdata[2]\$_SDFFE_PP0P_ 25 A1=_018616_ A2=+read_guard_n B1=_018707_ B2=_018707_ Y=+read_spare_$index" \
+    echo "cell read_spare_$index AO22 island u_registers.s_axil_rdata[2]\$_SDFFE_PP0P_ 25 A1=_018555_ A2=+read_guard_n B1=_018650_ B2=_018650_ Y=+read_spare_$index" \
         >> "$work/extra_ao22.txt"
 done
 expect_failure extra_ao22 "$work/extra_ao22.txt" "read_spare_2 finds no free AO22 spare in island within 25 um"

@@ -86,8 +86,8 @@ signoff-ci:
 # build of the derivative's revision B fails the target but stops none of
 # the others. The memory
 # in use is logged every 15 s and its peak printed at the end. The own
-# checks run even when sign-off fails, and the target fails if any part
-# does. SIGNOFF_FLAGS=--record updates runs/signoff.csv.
+# checks run even when sign-off fails, each even when another fails, and
+# the target fails if any part does. SIGNOFF_FLAGS=--record updates runs/signoff.csv.
 ECO_CONFIG    := signoff/stonewall_epe_eco.toml
 GRADE_CONFIG  := signoff/stonewall_epe_1200.toml
 LOW_POWER_CONFIG := signoff/stonewall_epe_low_power.toml
@@ -121,7 +121,7 @@ signoff: compact-views
 	    kill $$monitor; \
 	    for run in compact full grade_1200 eco low_power compact_eco; do echo "== $$run"; tail -n 4 $(BUILD)/signoff/$$run.log; done; \
 	    echo "memory in use at most $$(sort -n $(BUILD)/signoff/memory_mb.log | tail -n 1) MB during the builds and sign-off runs"; \
-	    $(MAKE) --no-print-directory checks targets-check checks-eco targets-check-eco \
+	    $(MAKE) --no-print-directory -k checks targets-check checks-eco targets-check-eco \
 	        checks-1200 targets-check-1200 checks-low-power targets-check-low-power macro-gates-check checks-all-compact; checked=$$?; \
 	    if [ $$compact_eco_built -eq 0 ]; then $(MAKE) --no-print-directory checks-all-compact-eco || checked=1; \
 	    else echo "signoff: the derivative's revision B's own checks did not run, since it did not build"; checked=1; fi; \

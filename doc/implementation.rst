@@ -116,9 +116,9 @@ Scan chains
 Flops are swapped for scan flops after the floorplan and stitched by
 location after the first global placement (``flow/scan_swap.tcl`` and
 ``flow/scan_stitch.tcl``). Each chain stays in one clock domain: fourteen
-``core_clk`` chains of 1,176 or 1,177 flops, one ``axil_clk`` chain of 84 and
-one ``mask_clk`` chain of 173, whose pins are on the north edge next to their
-flops. No chain ends on the first stage of a synchronizer. Where one net
+``core_clk`` chains of 1,072 or 1,073 flops, one ``axil_clk`` chain of 84 and
+one ``mask_clk`` chain of 173 in run layout2, whose pins are on the north
+edge next to their flops. No chain ends on the first stage of a synchronizer. Where one net
 still drives many scan enables after stitching, a buffer is added at the
 centre of each group of enables, so ``scan_en`` reaches the flops as a tree.
 ``make scan-shift`` shifts a pattern through every chain of the placed
@@ -148,7 +148,7 @@ constraints are read again, so that port budgets follow the propagated
 clocks, and timing is repaired at the slow and fast corners with margins of
 15 ps for setup and 20 ps for hold (``flow/cts.mk``).
 
-.. list-table:: Clock trees of the routed layout, extracted, run layout_3
+.. list-table:: Clock trees of the routed layout, extracted, run layout2
    :header-rows: 1
 
    * - Clock
@@ -156,17 +156,17 @@ clocks, and timing is repaired at the slow and fast corners with margins of
      - Insertion, slow and fast (ps)
      - Skew, slow and fast (ps)
    * - ``core_clk``
-     - 16,499
-     - 350.8 and 187.5
-     - 23.4 and 17.5
+     - 15,040
+     - 349.9 and 190.8
+     - 23.3 and 14.2
    * - ``axil_clk``
      - 86
-     - 352.0 and 184.4
-     - 0.9 and 1.2
+     - 353.4 and 184.6
+     - 1.9 and 0.8
    * - ``mask_clk``
      - 193
-     - 108.2 and 59.6
-     - 4.0 and 5.7
+     - 142.5 and 75.4
+     - 2.4 and 3.0
 
 ``make targets-check`` measures these figures on the routed DEF and the
 extracted parasitics of the views. It requires ``axil_clk`` to lie within

@@ -24,8 +24,9 @@ revision A. Software can tell the two apart by writing 1 to ``GUARD`` and
 reading it back. ``ID`` is the same in both.
 
 Revision B was made as an ECO on revision A's routed layout: two flip-flops
-and 137 other cells were added, seven gates that fed only the old read data
-were removed, and no cell of revision A moved (run release_2). Each
+and 143 other cells were added, seven gates that fed only the old read data
+and a buffer that fed one of them were removed, and no cell of revision A
+moved (run layout2). Each
 revision has its own sign-off run and its own hand-off views, which
 ``make views`` (revision A) and ``make views-eco`` (revision B) write into
 build/views/revision_a and build/views/revision_b: GDS, LEF abstract, Liberty
@@ -142,8 +143,11 @@ GDS files layer by layer). It uses 118 spare cells (the guard's 102 gates
 in the guard cluster, one ``axil_clk`` and one ``core_clk`` spare flop as the
 guard bit and its tile-start copy, and gates of islands 16, 17 and 41),
 takes no cell out of function, and reroutes only the nets that it touches.
-Its timing, limits and ports are the derivative's; the guard's paths meet
-setup at SS by 0.8 ps. ``make compact-eco-views`` writes its GDS, LEF
+Its timing, limits and ports are the derivative's. On release 1.3's
+derivative the guard's paths met setup at SS by 0.8 ps (run
+compact_eco_record); on the derivative's layout of run layout2 they miss
+it by 13.7 ps and one via spacing stands (run ceco1), so that revision is
+not ready for the next spin yet. ``make compact-eco-views`` writes its GDS, LEF
 abstract, Liberty at the slow, typical and fast corners, netlist, SPEF at
 each corner, functional SDC, the spare list with the used spares marked
 and the list of changed masks into build/views/compact_eco. The spare
@@ -187,15 +191,20 @@ Which build to take:
      - Revision B of the compact derivative
      - build/views/compact_eco
 
-All five builds come from release 1.3 (tag ``v1.3``), whose clean ``make
-signoff`` (run release_7) signed off the first four (SIGNOFF PASS) and the
-compact derivative with its die goal open (SIGNOFF OPEN, the goal pending).
-Revisions A and B give the same sign-off figures as in release 1.0, the
-speed grade the same as in release 1.1 and the low-power variant the same
-as in release 1.2. Revision B of the compact derivative is in no release
-yet; its figures come from its clean sign-off with ``--record`` (run
-compact_eco_record, commit 3d9f3d2), SIGNOFF OPEN with only the
-derivative's die goal pending.
+Release 1.3 (tag ``v1.3``, run release_7) holds revisions A and B, the
+speed grade, the low-power variant and the compact derivative built from
+the RTL before commit 649bddb, which has four faults of tile pairing: a
+pixel tile whose trapezoid tile came after two newer ones, or six
+trapezoid tiles that no pixel tile asks for, can stop the engine for good,
+the second of two maps of one tile number can be used first, and an
+aborted tile can report ``CUT``. Commit 649bddb mends them in the RTL of
+every build. Run layout2 (commit 27423ae) laid out every build again from
+that RTL in the same outlines, with the same pins, straps and bumps, and
+signed off revision A, the speed grade and the low-power variant (SIGNOFF
+PASS) and the compact derivative (SIGNOFF OPEN, its die goal pending).
+Revision B's sign-off on that layout is in runs/tile_pairing.rst, and so
+is the state of the derivative's revision B. No release holds these
+layouts yet.
 
 The speed grade has no label guard. Its scan chains have the lengths of
 revision A's (1,072 or 1,073 flops on chains 0 to 13, 84 on chain 14, 173
@@ -315,7 +324,7 @@ the drop will be higher than these figures. An earlier 8-lane layout was
 also measured with the two arrays swapped, and its drop moved by less than
 0.2 points (runs/ir_drop.rst).
 
-.. list-table:: Static drop at the workload's power, typical corner, run release_2 (estimates)
+.. list-table:: Static drop at the workload's power, typical corner, run layout2 (estimates)
    :header-rows: 1
 
    * - VDD bumps (um)
@@ -344,7 +353,7 @@ The kit's scan flip-flop has only an inverted output, so the flops of a chain
 alternate in polarity. In revision A each chain ends in an inverter or a
 buffer chosen so that ``scan_out`` follows ``scan_in`` without inversion.
 Chains 0 to 13 hold 1,072 or 1,073 flops, chain 14 holds 84 and chain 15
-holds 173. Revision B inserts its two new flops into chain 9 (1,073 flops)
+holds 173. Revision B inserts its two new flops into chain 8 (1,074 flops)
 and chain 14 (85 flops), whose ``scan_out`` is then the inverse of the
 shifted bit, so the tester's patterns differ for those two chains. These
-figures come from the scan shift simulation of run release_2.
+figures come from the scan shift simulation of run layout2.

@@ -418,8 +418,82 @@ Layout picture, with the change's spares and new nets marked
 
 .. image:: ../doc/images/change_compact_eco.png
 
+Port to the derivative's layout of commit 27423ae
+-------------------------------------------------
+
+The tile pairing mend (commit 649bddb) changed the RTL of the derivative
+too, and run layout2 laid the derivative out again in release 1.3's die
+(runs/tile_pairing.rst). The recipe named generated nets and cells of the
+old routed netlist, and the new one gives those names to other signals
+(``_018707_`` now drives ``s_axil_rdata[4]``'s D), so ``make compact-eco``
+stopped at the patch. Commit 77755b6 ports it:
+
+* Every generated name was traced to its driver and loads on the new
+  netlist: ``_044969_`` -> ``_045219_``, ``_044971_`` -> ``_045221_``,
+  ``net242`` -> ``net223`` (input buffer of ``s_axil_wdata[2]``), ``net29`` ->
+  ``net22`` (reset), ``_018642_`` -> ``_018583_``, ``_018707_`` ->
+  ``_018650_``, ``_018616_`` -> ``_018555_``, ``_061436_`` -> ``_061893_``,
+  ``tree:_020210_`` -> ``tree:net1584`` and ``tree:_020207_`` ->
+  ``tree:_020208_``; the scan loads of the nearest bits are now
+  ``u_epe.result_label[1]`` and ``u_epe.u_interpolator.product_carry_q[74]``.
+  Read data bit 2's D comes through the hold buffer ``hold13379``, which now
+  takes the new next state, so the guard's read path also gets its delay
+  at FF.
+* The old avoid lines gave geometric reasons on the old layout and were
+  dropped; each new one comes from a failing held route on this layout.
+* Held routing left three corner-spacing violations where the trim had cut
+  a net inside its old wire (``_002951_``, ``_003001_``, ``_002946_``): the
+  new line ends stood 18 nm from untouched neighbours against the 20 nm
+  rule, and the router can move neither. A net with no wiring above M5 that
+  the trim would cut so is now routed whole (``scripts/def_splice.py``;
+  tests/def_compare ``trim_line_end`` fails on the old script). The branch
+  of ``net223`` refused four anchors and closed on the seventh route, so the
+  held route may take 10.
+
+The held routing then closed: 220 touched nets (38 trimmed, 31 routed
+whole, 35 branched, 116 new), 0 opens, 0 dead ends, 0 violations; 64,100
+untouched nets identical on every layer; masks M1 to M5 and V1 to V4 only.
+The stage's own timing read the guard paths at -37.3 ps at SS.
+
+Run ceco1, a fresh clone of 77755b6 with ``make compact-views
+compact-eco-views`` and sign-off with ``--record``, ended SIGNOFF FAIL
+(26 passed; failed: drc, slack; open: goals)::
+
+  fail setup/func/SS: -0.013743 ns (at least 0), u_epe.window_pixel[0]$_DFF_P_/QN to u_epe.u_interpolator.product_sum_q[53]$_DFF_P_/D; 14 of 32329 endpoints miss, by 0.07248 ns in all
+  fail rule/V1.S.3: 1 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' at (185.23, 144.08) in stonewall_epe; stock blocks have none
+
+Hold is +11.8 ps at FF, power 67.0 mW, drop 0.53% and 0.68%, and every
+other check passed, the frozen checks of a change in metal alone among
+them. The V1 pair is the old via of ``_045219_`` at (185.247, 144.063) and
+the via of the guard's new branch of that net at (185.220, 144.099).
+
+One attempt on the setup miss ran after ceco1, not committed: the
+interpolator gate and scan load of label bits 0 and 5 moved to spare
+buffers of island 17 (island 16 has none left), so that the registers
+drive only the guard and the buffer::
+
+  move _061892_ A2 _002936_ +pixel_0_loads
+  move u_epe.window_pixel[28]$_DFF_P_ SI _002936_ +pixel_0_loads
+  move _061907_ A2 _002941_ +pixel_5_loads
+  move u_epe.window_pixel[21]$_DFF_P_ SI _002941_ +pixel_5_loads
+  cell pixel_0_loads BUFx4|BUFx3|BUFx2 guard,island u_epe.window_pixel[0]$_DFF_P_ 30 A=_002936_ Y=+pixel_0_loads
+  cell pixel_5_loads BUFx4|BUFx3|BUFx2 guard,island u_epe.window_pixel[5]$_DFF_P_ 30 A=_002941_ Y=+pixel_5_loads
+
+Held routing stayed clean (222 touched nets) and the stage's worst setup
+moved from -37.3 to -32.1 ps (41 failing endpoints to 28, TNS -621.0 to
+-327.7 ps), all from bit 0: its two original loads are within 1.7 um, and
+the load that counts is the guard's own four inputs and about 40 um of
+wire. Sign-off was not run on it. By an estimate with placement wires, the
+guard's inverter of bit 0, on a spare 12 um from its only load, costs 26
+ps; the free inverter beside that load is of another threshold voltage and
+outside the guard cluster, which the spare mapping does not take. That is
+the next step, with a way round the V1 pair.
+
 What was not met or not checked
 -------------------------------
+
+* On the derivative's layout of 27423ae, sign-off fails on setup (-13.7
+  ps) and one V1 spacing (run ceco1), above.
 
 * The die goal: 34,781 against 34,300 um2, the derivative's die
   (signoff/pending, row of its own).

@@ -71,3 +71,12 @@ compact_eco_route_3,a4a25f4,held routing,,,,0,0,,,five guard spares and one isla
 compact_eco_timing_1,a4a25f4+worktree,routed (flow extraction),-24.7,,14.7,0,0,,,window_nearest[1] QN 12.7 fF 200 ps into the guard's BUFx8
 compact_eco_timing_2,a4a25f4,routed (flow extraction),-19.1,,14.7,0,0,,,weights re-driven by island buffers; label bit window_pixel[4] QN 14 fF to the cluster limits
 compact_eco_slack,a4a25f4,routed (sign-off slack frozen goals),0.8,0.0,14.6,0,,,,slack 36/36 frozen 15/15; same path +0.7 ps in the stage with sign-off's SS parasitics
+layout1_a,649bddb,detailed route (clean make signoff --record),,,,0,416,,,revision A sized again from its cells: die 215.984 x 167.064 um and pins moved; 416 violations on M4 at the contour queue's east pins against the supply wires; final report stopped on 2 shorts (RCX-0577); run stopped; record in tile_pairing.rst
+layout2_place,27423ae,global placement,25.7,0.0,-9.0,,,,,revision A in release 1.0's die and pins: the layout report at global placement with ideal clocks; record in tile_pairing.rst
+layout2_a,27423ae,routed (clean make signoff --record),26.8,0.0,10.6,1,0,20174,65748,revision A: SIGNOFF PASS (28); 119.6 mW; drop 1.55% VDD 1.46% VSS; record in tile_pairing.rst
+layout2_b,27423ae,ECO routed (clean make signoff --record),25.7,0.0,10.7,,0,,65885,revision B: SIGNOFF FAIL on frozen (stale exception names) and equiv (scaled_q[13] undecided); 145 cells added 0 moved 8 removed
+layout2_eco,77755b6,ECO routed (signoff on layout2's build),25.7,0.0,10.7,,0,,65885,revision B: SIGNOFF OPEN (28 passed; equiv under a tool: row, make equivalence-eco EQUIVALENT)
+layout2_1200,27423ae,routed (clean make signoff --record),28.3,0.0,10.2,1,0,20181,66184,speed grade: SIGNOFF PASS (28); 127.6 mW; own target epe_density 61.2% missed (at most 60)
+layout2_low_power,27423ae,routed (clean make signoff --record),33.0,0.0,11.8,,0,,65330,low-power variant: SIGNOFF PASS (28); 65.7 mW; drop 0.43% VDD 0.71% VSS
+layout2_compact,27423ae,routed (clean make signoff --record),36.7,0.0,11.8,0,0,10126,62373,compact derivative in release 1.3's die: SIGNOFF OPEN (27 passed; die goal pending); 66.9 mW; drop 0.53% VDD 0.68% VSS
+ceco1,77755b6,held routing and sign-off (fresh clone),-13.7,-72.5,11.8,0,1,,,derivative's revision B on the new layout: SIGNOFF FAIL on slack (14 endpoints from window_pixel[0]) and drc (V1.S.3 at 185.23 144.08); 220 touched nets 0 opens 0 violations in the held routing

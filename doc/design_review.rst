@@ -222,8 +222,7 @@ synthesized and routed netlists in the whole sign-off of run release_2.
    * - T7
      - The throughput text predated the change: about 2,000 points a tile
        is more than the EPE unit and classifier fit (*N* + 256 cycles), and a
-       tile of 1,400 seed words keeps the rasterizer about 2,170 cycles, more
-       than the transform.
+       dense tile keeps the rasterizer longer than the transform.
      - low
      - The throughput section gives the EPE unit's figure and the
        rasterizer's measured rate, with the density above which a tile takes

@@ -126,6 +126,25 @@ def read_def(path, wanted_nets=None):
     return places, masters, nets
 
 
+def read_pin_places(path):
+    """Places (um) of the ports in a DEF's PINS section."""
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"spare_assignment: no PINS in {path}")
+    for entry in section.group(1).split(";"):
+        fields = entry.split()
+        if len(fields) < 2 or fields[0] != "-":
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", entry)
+        if place:
+            places[fields[1].replace("\\", "")] = (int(place.group(1)) / units, int(place.group(2)) / units)
+    return places
+
+
 def read_spares(path):
     spares = []
     with open(path) as handle:
@@ -200,6 +219,7 @@ def assign(args):
     c_places, c_masters, c_nets = read_def(args.layout_def)
     c_drivers, c_loads = directions(library, c_masters, c_nets)
     c_net_of_output = {driver: net for net, driver in c_drivers.items()}
+    c_ports = read_pin_places(args.layout_def)
     spares = read_spares(args.spares)
     print(f"spare_assignment: {len(spares)} spares in {args.spares}")
 
@@ -232,14 +252,20 @@ def assign(args):
     def shared_register(inst):
         return b_masters.get(inst, "").startswith(("SDF", "DFF")) and c_masters.get(inst, "").startswith(("SDF", "DFF"))
 
+    # A cell that touches only ports and other added cells, such as a hold
+    # buffer that revision B's repair put at an input, stands at its ports.
     anchors = {}
     for name in added:
         points = []
+        ports = []
         for net, pins in b_nets.items():
             if not any(inst == name for inst, _pin in pins):
                 continue
             for inst, pin in pins:
-                if inst == "PIN" or inst in added:
+                if inst == "PIN":
+                    ports.append(c_ports.get(pin))
+                    continue
+                if inst in added:
                     continue
                 if shared_register(inst):
                     points.append(c_places[inst])
@@ -247,7 +273,8 @@ def assign(args):
                 register = register_of(a_net_of.get((inst, pin)), a_drivers, a_masters, a_net_of)
                 if register is not None:
                     points.extend(compact_readers(register) or [c_places.get(register)] if register in c_places else [])
-        anchors[name] = [point for point in points if point is not None]
+        anchors[name] = [point for point in points if point is not None] \
+            or [point for point in ports if point is not None]
 
     # Each added cell without a place of its own sits among its neighbours.
     neighbours = {name: set() for name in added}

@@ -178,7 +178,32 @@ signoff/pending, with that check in its place.
 The speed grade's EPE unit came out at 61.2% density in the box that holds
 the middle 90% of its cells, above the 60% that the target check keeps for
 a later change; revision A's is 58.4%, and the speed grade's was 54.7% in
-release 1.1.
+release 1.1. Commit b6c7b9a places the speed grade at a target density of
+0.60. Run grade1 is ``make grade-1200-views``, its sign-off with
+``--record`` and ``make targets-check-1200 checks-1200`` in a fresh clone of
+b6c7b9a::
+
+  SIGNOFF PASS stonewall_epe_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  pass  epe_density            56.4% in 48.1 x 35.1 um around 968 cells of u_epe (at most 60%)
+  measure: all targets met
+  xcheck: 24 passed, 0 failed
+  scan_shift: 17 passed, 0 failed
+
+Setup is +34.9 ps at SS (+28.3 ps at 0.62), hold +12.3 ps at FF, 127.6 mW,
+drop 1.63% and 1.55%. An earlier start of this sign-off was killed by the
+machine when three sign-off runs and a layout run stood side by side.
+
+The low-power variant's and the derivative's own checks did not run in
+layout2, since the recipe stopped at the speed grade's failed target check.
+They ran afterwards on layout2's build: reset X 24 of 24 and scan shift 17
+of 17 on both, targets met, macro gates 20 of 20 on both, every functional
+input of the derivative captured within 20 um. The derivative's spare
+assignment check could not place revision B's hold buffer hold12925,
+which touches only a port and an input buffer; with the port as its anchor
+(commit 75eae4f) it stops because revision B's ECO now uses an AND5x1
+(``eco_cone_6``), for which the derivative has no spare type::
+
+  spare_assignment: FAIL 1 cells need a spare AND5x2_ASAP7_75t_R, the layout has 0
 
 Revision B of the compact derivative
 ------------------------------------

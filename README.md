@@ -31,32 +31,36 @@ doc/integration.rst says which to take.
 
 ## Targets and results
 
-The latest release is 1.3 (tag `v1.3`, commit 2d5df37, run release_7):
-one clean run of `make signoff SIGNOFF_FLAGS=--release` on a fresh clone
-with an empty build folder, in which every sign-off ended as planned and
-the own checks of all five configurations passed (runs/release.rst).
-Figures come from that run unless another run is named. Paths and power
-that touch the macros rest on their typical-only views, so timing, power
-and drop figures are estimates.
+The RTL that every configuration shares was changed at commit 649bddb to
+mend four faults of tile pairing (two hangs, the wrong map for a repeated
+tile number, and `CUT` on an aborted tile; runs/tile_pairing.rst). Run
+layout2 is `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
+commit 27423ae with an empty build folder: it laid out every configuration
+again from that RTL, in the released outlines, and signed off each that
+built. Figures come from that run unless another run is named. Paths and
+power that touch the macros rest on their typical-only views, so timing,
+power and drop figures are estimates. No release holds this RTL yet; the
+latest release, 1.3 (tag `v1.3`, commit 2d5df37, run release_7), has the
+faults.
 
 The requirements' targets, for the two revisions:
 
 | Target | Limit | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | release_7 |
-| Core clock setup, slow corner, extracted | 0.909 ns with 5% derates and 30 ps uncertainty | +40.6 ps | +40.5 ps | release_7 |
-| Hold, fast corner, extracted | met, 8 ps uncertainty | +11.6 ps | +9.3 ps | release_7 |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles (straddle case 2,089) | 2,180 cycles | release_7 |
-| Cells at first synthesis | about 55,000 | 54,916 (65,782 placed) | 55,452 (65,914 placed) | release_7 |
+| Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (28 checks) | SIGNOFF OPEN: 28 checks passed, equiv's one undecided register under a `tool:` row | layout2; layout2_eco (commit 77755b6) |
+| Core clock setup, slow corner, extracted | 0.909 ns with 5% derates and 30 ps uncertainty | +26.8 ps | +25.7 ps | layout2 |
+| Hold, fast corner, extracted | met, 8 ps uncertainty | +10.6 ps | +10.7 ps | layout2 |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles on the testbench's workload (tiles of 300 to 1,000 seed words); missed above about 1,130 seed words (1,275 on row pairs): up to 2,508 cycles at 1,400 words, 3,340 in the dense case | same | layout2; `make measure` |
+| Cells at first synthesis | about 55,000 | 54,879 (65,748 placed) | 56,363 | layout2 |
 | `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | |
-| Starting utilization | 52% | 52.10% (58.6% at the end) | same layout | release_7 |
-| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 215.9 x 167.0 um (36,070 um2) | same | release_7 |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.8 mW | 1.55%, 1.46% at 119.9 mW | release_7 |
-| Signal layers, monitor keep-out | M1 to M7; no cells or wires on M1 to M4 in 15 um | met | met | release_7 |
-| DRC and LVS | clean | 0 violations in six draws; LVS clean (connectivity, no device deck) | same | release_7, drc-seeds |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.06%, 98.34%; 29 of 30, 19 of 20 | 99.06%, 98.35%; 29 of 30, 19 of 20 | release_7 |
-| ECO size | at most 150 cells added, 300 moved | | 139 added, 0 moved, 7 removed | release_7 |
-| Placed setup slack, ideal clocks | within about 5% of the period | -46.3 ps (5.1%), TNS -141.0 ps | same layout | release_7 |
+| Starting utilization | 52% | 52.12% in release 1.0's outline (58.5% at the end) | same layout | layout2 |
+| Outline | rectangle, 1.3:1, die at most 37,500 um2 | 215.9 x 167.0 um (36,070 um2), release 1.0's | same | layout2 |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.6 mW | 1.55%, 1.46% at 119.6 mW | layout2 |
+| Signal layers, monitor keep-out | M1 to M7; no cells or wires on M1 to M4 in 15 um | met | met | layout2 |
+| DRC and LVS | clean | 0 violations in one draw; LVS clean (connectivity, no device deck) | same | layout2 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 98.96%, 98.00%; 29 of 30, 18 of 20 | 98.97%, 98.00%; 29 of 30, 18 of 20 | layout2 |
+| ECO size | at most 150 cells added, 300 moved | | 145 added, 0 moved, 8 removed | layout2 |
+| Placed setup slack, ideal clocks | within about 5% of the period | +25.7 ps, TNS 0 | same layout | layout2 |
 
 The later builds, each with its own limits (runs/speed_1200.rst,
 runs/low_power.rst, runs/compact.rst and runs/compact_eco.rst hold their
@@ -64,29 +68,47 @@ own targets in full):
 
 | Build | Sign-off | Setup SS | Hold FF | Power | IR drop VDD, VSS | Die | Run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Speed grade, 1.2 GHz | SIGNOFF PASS (29 checks) | +26.5 ps at 0.833 ns | +11.2 ps | 127.8 mW | 1.62%, 1.55% | release 1.0's | release_7 |
-| Low-power variant | SIGNOFF PASS (29 checks) | +34.5 ps | +11.4 ps | 66.2 mW (at most 100) | 0.43%, 0.72% | release 1.0's | release_7 |
-| Compact derivative | SIGNOFF OPEN: 28 checks passed, die goal pending | +32.5 ps | +14.2 ps | 66.6 mW (at most 70) | 0.53%, 0.68% | 34,781 um2 (at most 34,300, pending) | release_7 (record compact_record_2) |
-| Compact derivative, revision B (label guard in metal alone) | SIGNOFF OPEN: 28 checks passed, die goal pending | +0.8 ps | +14.6 ps | 66.6 mW (at most 70) | 0.53%, 0.68% | the derivative's | compact_eco_record (commit 3d9f3d2) |
+| Speed grade, 1.2 GHz | SIGNOFF PASS (28 checks) | +34.9 ps at 0.833 ns | +12.3 ps | 127.6 mW | 1.63%, 1.55% | release 1.0's | grade1 (commit b6c7b9a) |
+| Low-power variant | SIGNOFF PASS (28 checks) | +33.0 ps | +11.8 ps | 65.7 mW (at most 100) | 0.43%, 0.71% | release 1.0's | layout2 |
+| Compact derivative | SIGNOFF OPEN: 27 checks passed, die goal pending | +36.7 ps | +11.8 ps | 66.9 mW (at most 70) | 0.53%, 0.68% | 34,781 um2, release 1.3's (at most 34,300, pending) | layout2 |
+| Compact derivative, revision B (label guard in metal alone) | SIGNOFF FAIL: 26 checks passed, slack and drc failed, die goal pending | -13.7 ps (14 endpoints) | +11.8 ps | 67.0 mW (at most 70) | 0.53%, 0.68% | the derivative's | ceco1 (commit 77755b6) |
 
-The compact derivative's placed setup slack, ideal clocks, is -313.0 ps on
-the scan enable's paths before its tree is repaired, and -60.3 ps (6.6% of
-the period, TNS -92.0 ps) on the functional paths, with the scan ports held
-at 0 (`make compact-placed-slack` on release_7's placed database), on a
-path in the classifier (`u_classifier.s1_needed_high[0]` to `s2_needed[16]`).
+The compact derivative's placed setup slack, ideal clocks, is -314.9 ps on
+the scan enable's paths before its tree is repaired, and -77.9 ps (8.6% of
+the period, TNS -372.9 ps) on the functional paths, with the scan ports
+held at 0 (`make compact-placed-slack` on the placed database of commit
+27423ae, the same layout as run layout2's), on the delay bound of the core
+reset's crossing into `mask_clk` (`u_reset.u_core_sync.stage2` to
+`u_reset.u_core_to_mask.stage1`).
 
 ## Status
 
-Revision B of the compact derivative (runs/compact_eco.rst) puts the
-label guard onto the derivative's routed layout in the metal and via
-layers alone: 118 spare cells taken into function, no cell added, moved,
-removed or resized, 234 nets rerouted on M1 to M5, and only the masks of
-M1 to M5 and V1 to V4 changed. Its clean sign-off with `--record` (run
-compact_eco_record, commit 3d9f3d2) ended SIGNOFF OPEN with 28 checks
-passed and only the derivative's die goal pending, and its own checks
-passed (the spare patch script's test after a fix in commit 918a4d0). It
-is not in a release yet: release 1.4, the clean `make signoff` of six
-configurations, has not run.
+The tile pairing mend (commit 649bddb, runs/tile_pairing.rst) is in the
+RTL of every configuration. In run layout2, revision A, the speed grade
+and the low-power variant ended SIGNOFF PASS and the compact derivative
+SIGNOFF OPEN with only its die goal pending. Revision B ended SIGNOFF FAIL
+on two checks: the frozen check's exceptions still named the read-mux gates
+of the earlier synthesis, and equiv left one register of the
+interpolator's multiplier undecided. Commit 842a57a names the new gates and
+puts the undecided register under a `tool:` row in signoff/pending, where
+the project's own equivalence check (`make equivalence-eco`, EQUIVALENT on
+the same routed netlist) stands in. Its sign-off again on run layout2's
+layout with that configuration (run layout2_eco, commit 77755b6) ended
+SIGNOFF OPEN with 28 checks passed and only that row open.
+
+Revision B of the compact derivative was put onto the derivative's new
+layout again (commit 77755b6): the recipe's generated names were mapped to
+the new netlist, and the held routing closes (220 touched nets, 0 opens, 0
+violations, untouched nets identical, masks M1 to M5 and V1 to V4 only).
+Its sign-off (run ceco1, fresh clone of 77755b6) ended SIGNOFF FAIL: the
+guard paths miss setup at SS by 13.7 ps on 14 endpoints, from
+`u_epe.window_pixel[0]`, whose output drives 12 fF with a 196 ps slew
+from a register clocked 56 ps after the product registers, and sign-off's
+DRC found one V1 corner spacing (rule V1.S.3, at 185.23, 144.08 um,
+between the old via of `_045219_` and the via of the guard's new branch of
+that net), which the router's own check does not know. Its last passing sign-off, on release 1.3's derivative, is run
+compact_eco_record (commit 3d9f3d2); that layout has the tile pairing
+faults. Release 1.4, which was to add it, has not run.
 
 Release 1.3 (tag `v1.3`, commit 2d5df37, run release_7) signs off
 revision A and revision B at 1.1 GHz, the speed grade at 1.2 GHz and the
@@ -103,23 +125,27 @@ with revision A's pins, straps and bumps. Release 1.1 (tag `v1.1`, commit 3e5e83
 three, and release 1.0 (tag `v1.0`, commit b6f20d7, run release_2) both
 revisions.
 
-Closed: the RTL (frozen, see below) and its testbench (12 runs, `BENCH PASS`
-on RTL and on the synthesized and routed netlists of both revisions, the
-speed grade, the low-power variant and the compact derivative),
-coverage and mutants, equivalence of the placed, routed and ECO netlists with
-their RTL, clock-domain crossings, timing in both modes at the slow, typical
-and fast corners, placement, routing, DRC and LVS, the ECO's frozen checks,
-and the project's own scan shift, reset X and target checks for all five,
-with the macro clock gate check of the variant and the derivative; for the
-derivative's revision B, the frozen checks of a change in metal alone and
-its own checks (run compact_eco_record).
+Closed on the new layouts of run layout2: the RTL (frozen, see below) and
+its testbench (12 runs, `BENCH PASS` on RTL and on the synthesized and
+routed netlists of both revisions, the speed grade, the low-power variant
+and the compact derivative), the directed tile pairing tests and the
+unit test of tile pairing with its 18 mutants, coverage and mutants,
+equivalence of the routed netlists with their synthesis (revision B's by
+the project's own check, above), clock-domain crossings, timing in both
+modes at the slow, typical and fast corners, placement, routing, DRC and
+LVS on one draw each, revision B's frozen checks, and the project's own
+scan shift, reset X and target checks of revision A, revision B and the
+speed grade. The low-power variant's and the derivative's own checks,
+which the run's stop on the speed grade's density target left out, ran on
+layout2's build afterwards and passed (reset X, scan shift, targets, macro
+gates, every functional input captured within 20 um), but for the
+derivative's spare assignment check (below).
 
 The compact derivative (runs/compact.rst) has the low-power variant's
-function in its own die of 212.040 x 164.031 um with every bus in bit
-order and every functional input captured within 20 um of its pin, 934
-spare cells and a clock balance stage after routing: setup +32.5 ps at SS,
-hold +14.2 ps at FF, 66.6 mW, 6,275 hold buffers, no global-route overflow,
-and six DRC draws clean.
+function in its own die of 212.040 x 164.031 um, held from release 1.3,
+with every bus in bit order and every functional input captured within
+20 um of its pin, 934 spare cells and a clock balance stage after routing:
+setup +36.7 ps at SS, hold +11.8 ps at FF, 66.9 mW (run layout2).
 
 Open for the compact derivative (each with its attempts in
 runs/compact.rst):
@@ -128,34 +154,42 @@ runs/compact.rst):
   register could be stored inverted, because sign-off's rtl check and the
   equivalence job matched none of the trial's 173, and the other attempts
   each conflict with a plan item.
-- `core_clk` skew 33.1 ps at SS against 25 ps (21.3 ps at FF).
-- The two north distance banks' clock pins arrive 33.4 and 23.2 ps after
-  their request registers at SS against about 10 ps (the other macros'
-  within 17.0 ps).
+- `core_clk` skew 41.2 ps at SS against 25 ps (29.5 ps at FF), from its
+  target check on layout2's build (33.1 and 21.3 ps in release 1.3).
+- In release 1.3 the two north distance banks' clock pins arrived 33.4
+  and 23.2 ps after their request registers at SS against about 10 ps;
+  `make compact-clock-report` has not run on the new layout.
 - The spare cells are 1.9% of the cells against about 1.2%: the plan's
   island mix at 25 um and a guard cluster of twice revision B's cells do
   not fit in 1.2%.
 - No down-sizing pass: three forms were tried, and each gave back no area
   once hold was repaired again, or overflowed global routing.
-- The label guard's spare assignment keeps at least 36.6 of revision B's
-  80.3 ps on every guard path (estimated with half-perimeter wires).
+- In release 1.3 the label guard's spare assignment kept at least 36.6 of
+  revision B's 80.3 ps on every guard path (estimated with half-perimeter
+  wires); on the new layouts it does not run (below).
+- The derivative's spare assignment check, which maps revision B's ECO
+  cells onto the derivative's spare types, fails on the new layouts:
+  revision B's ECO now uses an AND5x1 (`eco_cone_6`), for which the
+  derivative has no spare type, and the check's own test stops on that
+  too in its slack case. Its revision B in metal alone does not use that
+  cell (it has its own recipe), but the spare mix no longer covers every
+  cell type of revision B.
 
-Open for the derivative's revision B (runs/compact_eco.rst):
+Open for the derivative's revision B (runs/compact_eco.rst and
+runs/tile_pairing.rst):
 
+- Sign-off fails on the new layout (run ceco1): the guard paths miss setup
+  at SS by 13.7 ps on 14 endpoints, and one V1 corner spacing stands on the
+  guard's new branch of `_045219_`. The stage's own timing reads the
+  guard paths about 24 ps worse than sign-off.
 - The die goal, as the derivative's (its own row in signoff/pending).
-- Its guard paths meet setup at SS by 0.8 ps only: the label bits reach
-  the guard cluster 20 um away from SDFHx1 outputs, and no spare buffer is
-  free near the window register.
 - Sign-off's equiv holds the routed netlist to the patched netlist before
-  routing; against the patched RTL's own synthesis one interpolator
-  register was left undecided. rtl and gate simulation hold the function
-  to the patched RTL.
-- The change's own timing reads the guard paths 20 ps worse than sign-off,
-  from its extraction; DRC ran on one draw only, and `make drc-seeds` has
-  not run on it.
+  routing; rtl and gate simulation hold the function to the patched RTL.
+- The ten line ends that the trim leaves on nets with wiring above M5 are
+  clean in this layout, but no check guards them.
 
-The compact derivative's functional setup at global placement is -60.3
-ps, 6.6% of the period, beyond the 5% of the placed-slack target.
+The compact derivative's functional setup at global placement is -77.9
+ps, 8.6% of the period, beyond the 5% of the placed-slack target.
 
 Open for the released builds, and listed here because no check fails on
 them:
@@ -169,34 +203,44 @@ them:
   (seeds 1 to 5, `make drc-seeds`) passed as well. Draws may overlap, and
   windows outside the six draws are unchecked (runs/release.rst). No
   current-density limit was judged, because the kit has none.
-- Hold is met at the fast corner by +11.6 ps (revision A), +9.3 ps
-  (revision B) and +11.2 ps (speed grade), with no margin kept for a level
-  above the block.
-- Mutants that survive: a lane reset held at 1 in the feeder's clock-gate enable (`rtl/chamfer_feeder.sv`) and `item_gate` held at 1 in the classifier (`rtl/classifier.sv`), in both revisions, the speed grade and the low-power variant. Each changes only when a clock
-  gate opens or a register clear that the interface allows, by reasoning
-  and not by a proof.
-- Setup after global placement, the layout's own estimate with ideal
-  clocks and before the repair that follows placement, is -46.3 ps in run
-  release_5, as in release_2 and release_3. That is 0.8 ps beyond 5% of the period
-  (45.5 ps), on a path
-  through a divider of the extractor
-  (`u_extractor.g_divide[2].u_divider.remainder_first[11]`). Repair after
-  placement and after the tree closes it, and sign-off's setup slack is
-  +40.6 ps.
-- Global routing leaves one track of overflow on one gcell edge, in
-  revision A on M4 at the top of the south bank row and in the speed grade
-  too, and two tracks in the low-power variant; the detailed router clears
-  them.
+- Hold is met at the fast corner by +10.6 ps (revision A), +10.7 ps
+  (revision B) and +12.3 ps (speed grade), with no margin kept for a
+  level above the block.
+- Mutants that survive sign-off's run on the locked testbench: a lane
+  reset held at 1 in the feeder's clock-gate enable (`rtl/chamfer_feeder.sv`)
+  and `item_gate` held at 1 in the classifier (`rtl/classifier.sv`), each
+  changing only when a clock gate opens or a register clear that the
+  interface allows, by reasoning and not by a proof; and the clear
+  condition of tile_control's `pending` flag inverted, which no testbench
+  entry reaches (no entry fills every store while a tile opens) and which
+  the unit test of tile_control kills (`make tile-control-mutants`).
+- The tile time target is missed for dense tiles: the rasterizer takes a
+  cycle a seed word on whole row pairs, two on a row without its partner
+  and two more after each trapezoid (812 cycles a tile besides), so tiles
+  of more than about
+  1,130 seed words in rectangles of any height and start row (1,275 on row
+  pairs) take more than 2,200 cycles, up to 2,508 at 1,400 words, and the
+  testbench's dense case 3,340 (specification, "Throughput"; `make
+  measure`). The testbench's sustained workload has tiles of 300 to 1,000
+  seed words only.
+- A host must leave 4 `mask_clk` cycles between a header's handshake and
+  the first pixel beat of its tile (measured need 3 at every period from
+  1.25 to 30 ns); the design does not enforce it.
+- With every store full and no pixel tile waiting, the engine drops the
+  first finished map, so a host that runs more than five tiles ahead and
+  then pauses its pixels loses that tile's map (the pixel tile gets
+  `ABORT`).
+- Global routing leaves one track of overflow on one gcell edge in
+  revision A and in the speed grade; the detailed router clears it.
 - LVS traces metal and vias to the cell pins; the kit has no device deck.
-- In revision B, scan chains 9 and 14 each carry one more flop and their
+- In revision B, scan chains 8 and 14 each carry one more flop and their
   scan_out is the inverse of revision A's.
-- The speed grade's worst setup path is the port path from `m_res_tready`
-  into the result output (+26.5 ps at SS), where the 450 ps budget outside
-  the block leaves 353 ps of the 833 ps period inside it. Its 8.0 mW more
-  than revision A follow the clock rate (runs/low_power.rst): its workload
-  takes 2.3% less energy in 8.4% less time.
+- The speed grade is placed at a density of 0.60 against revision A's
+  0.62, to keep its EPE unit at 56.4% (61.2% at 0.62 in run layout2). Its
+  worst setup path (+34.9 ps at SS, run grade1) is in the interpolator.
 - The low-power variant's register clock gates raise the hold buffers from
-  6,794 to 11,564 and the skew at SS from 17.4 to 46.1 ps. The EPE unit's
+  6,794 to 11,564 and the skew at SS from 17.4 to 46.1 ps on release 1.2's
+  layouts. The EPE unit's
   reads of zero-weight window words (about 0.6 mW) are kept for the label
   guard, and no down-sizing pass was run. Its removed macro accesses rest on
   the point window of rows 4 to 27 and columns 4 to 123. It is not
@@ -208,13 +252,17 @@ them:
   access counts is seen to fail on its own only on logs that its test
   writes, not on a design whose changed outputs the bench accepts.
 
-signoff/pending holds two rows: the die goal of the compact derivative and
-of its revision B.
+signoff/pending holds three rows: the die goal of the compact derivative
+and of its revision B, and revision B's undecided equiv register
+(`tool:`).
 
 ## RTL freeze
 
-The RTL of revision A is frozen at commit dab8f7b, with `LANES` = 4 and
-the skewed distance banks. Revision B's RTL is eco/rtl.patch on top of it,
+The RTL of revision A is frozen at commit 649bddb, with `LANES` = 4 and
+the skewed distance banks. That commit mended four faults of tile pairing
+(tests/tile_pairing) in the RTL that every configuration shares; releases
+1.0 to 1.3 were built from the freeze before it, commit dab8f7b. Revision
+B's RTL is eco/rtl.patch on top of it,
 the speed grade uses revision A's RTL unchanged, and the low-power variant's
 RTL is low_power/rtl.patch on top of it (macro clock gates, unused accesses
 left out, a read-data check), made for the power report of
@@ -237,19 +285,23 @@ It runs the reference model's self-test, the case check, the test of the
 read-data hold check's comparison, the low-power variant's source-tree
 check, the compact derivative's pin table check, the revision B patches and
 those of the derivative's revision B, the tests of the mask list and the
-layout compare on bad inputs, the unit testbenches, sign-off's lock, design, bench, coverage and
-mutant checks, the flow through global placement with its floorplan check,
+layout compare on bad inputs, the unit testbenches, the directed tile
+pairing tests (`make tile-pairing`), the tile time, header-to-pixel and
+pixel hold measurements with their bad inputs (`make measure`), sign-off's
+lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan check,
 equivalence of the placed netlist with the RTL, sign-off's early checks on
 the placed DEF, and the reset X and scan shift checks.
 
-`make signoff` builds the compact derivative, its revision B and their
-views first and signs off the derivative while it builds revision A to
-GDS, makes revision B by the ECO on revision A's routed database, and
-builds the speed grade at 1.2 GHz and the low-power variant with their
-views; then it signs off four, two side by side, then the derivative's
-revision B, and runs the project's own checks on each (five configurations
-took 2 h 54 min in run release_7, with up to 36,055 MB in use; six have not
-run together yet). Both revisions of the derivative are signed off without
+`make signoff` builds the compact derivative and its views first and
+signs off the derivative while it builds the derivative's revision B,
+revision A to GDS, revision B by the ECO on revision A's routed database,
+and the speed grade at 1.2 GHz and the low-power variant with their views;
+then it signs off four, two side by side, then the derivative's revision B,
+and runs the project's own checks on each, every check even when another
+fails. A derivative's revision B that does not build fails the target but
+stops none of the others. Run layout2 took 1 h 57 min with up to 35,091 MB
+in use; run more than two sign-offs side by side and the machine runs out
+of memory (a third was killed in run grade1). Both revisions of the derivative are signed off without
 the release bars while their die goal stands in signoff/pending.
 `make compact-eco-views` makes the derivative's revision B and writes its
 views, spare list with the used spares marked and list of changed masks

@@ -200,8 +200,10 @@ the second of two maps of one tile number can be used first, and an
 aborted tile can report ``CUT``. Commit 649bddb mends them in the RTL of
 every build. Run layout2 (commit 27423ae) laid out every build again from
 that RTL in the same outlines, with the same pins, straps and bumps, and
-signed off revision A, the speed grade and the low-power variant (SIGNOFF
-PASS) and the compact derivative (SIGNOFF OPEN, its die goal pending).
+signed off revision A and the low-power variant (SIGNOFF PASS) and the
+compact derivative (SIGNOFF OPEN, its die goal pending); the speed grade's
+layout of run grade1 (commit b6c7b9a, SIGNOFF PASS) is placed at a lower
+density.
 Revision B's sign-off on that layout is in runs/tile_pairing.rst, and so
 is the state of the derivative's revision B. No release holds these
 layouts yet.

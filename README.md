@@ -21,12 +21,12 @@ with the same outline, pins, macros, power grid and clock tree. A speed
 grade lays out revision A's RTL again for ``core_clk`` at 1.2 GHz, in the
 same die with the same pins, straps and bump array. The low-power variant
 has revision A's function at 1.1 GHz, in the same place on the chip, with
-each macro port clocked only when it is enabled (66.2 mW against 119.8 mW).
+each macro port clocked only when it is enabled (65.7 mW against 119.6 mW).
 The compact derivative, for the chip's next spin, has the low-power
-variant's function in a die of its own sized from its cells, with every bus
-in bit order and spare cells for changes in the metal layers alone; it is
-in release 1.3 (tag `v1.3`) with its die goal open. Its revision B adds the
-label guard in the metal and via layers alone, through those spares.
+variant's function in a die of its own sized from its cells in release 1.3,
+with every bus in bit order and spare cells for changes in the metal layers
+alone; its die goal is open. Its revision B adds the label guard in the
+metal and via layers alone, through those spares.
 doc/integration.rst says which to take.
 
 ## Targets and results
@@ -86,7 +86,10 @@ reset's crossing into `mask_clk` (`u_reset.u_core_sync.stage2` to
 The tile pairing mend (commit 649bddb, runs/tile_pairing.rst) is in the
 RTL of every configuration. In run layout2, revision A, the speed grade
 and the low-power variant ended SIGNOFF PASS and the compact derivative
-SIGNOFF OPEN with only its die goal pending. Revision B ended SIGNOFF FAIL
+SIGNOFF OPEN with only its die goal pending. The speed grade failed its own
+EPE density target there and was laid out again at a placement density of
+0.60 (commit b6c7b9a), which run grade1 signed off (SIGNOFF PASS, own
+checks passed). Revision B ended SIGNOFF FAIL
 on two checks: the frozen check's exceptions still named the read-mux gates
 of the earlier synthesis, and equiv left one register of the
 interpolator's multiplier undecided. Commit 842a57a names the new gates and
@@ -106,7 +109,8 @@ guard paths miss setup at SS by 13.7 ps on 14 endpoints, from
 from a register clocked 56 ps after the product registers, and sign-off's
 DRC found one V1 corner spacing (rule V1.S.3, at 185.23, 144.08 um,
 between the old via of `_045219_` and the via of the guard's new branch of
-that net), which the router's own check does not know. Its last passing sign-off, on release 1.3's derivative, is run
+that net), which the router's own check does not know. Its last passing
+sign-off, on release 1.3's derivative, is run
 compact_eco_record (commit 3d9f3d2); that layout has the tile pairing
 faults. Release 1.4, which was to add it, has not run.
 

@@ -247,3 +247,21 @@ pair is the old via of ``_045219_`` (the CONTROL write strobe) at
 (185.220, 144.099); the router's own check passed it, since its rules lack
 V1.S.3. Revision B of the derivative therefore stays open on
 the new layout.
+
+DRC draws
+---------
+
+Sign-off's DRC reads a fifth of the die's 10 um windows in a run. ``make
+drc-seeds`` ran the other draws (seeds 2 to 5) on layout2's build::
+
+  drc-seeds: seed 2 exit 0: PASS  drc          3 of 3 items passed, 806 s
+  drc-seeds: seed 3 exit 0: PASS  drc          3 of 3 items passed, 824 s
+  drc-seeds: seed 4 exit 0: PASS  drc          3 of 3 items passed, 795 s
+  drc-seeds: seed 5 exit 0: PASS  drc          3 of 3 items passed, 797 s
+
+Revision A's layout has thus passed five draws of 75 of its 374 windows.
+Seeds 2 to 5 of revision B's layout (1,330 to 1,371 s each) and of the
+compact derivative's (1,276 to 1,334 s each, 8 draws side by side at -j 2)
+passed as well. The low-power variant's and the speed grade's layouts, and
+the derivative's revision B, have one draw each; draws may overlap, and
+windows outside the draws are unchecked.

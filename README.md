@@ -57,7 +57,7 @@ The requirements' targets, for the two revisions:
 | Outline | rectangle, 1.3:1, die at most 37,500 um2 | 215.9 x 167.0 um (36,070 um2), release 1.0's | same | layout2 |
 | Static IR drop | 3% per rail | 1.55% VDD, 1.46% VSS at 119.6 mW | 1.55%, 1.46% at 119.6 mW | layout2 |
 | Signal layers, monitor keep-out | M1 to M7; no cells or wires on M1 to M4 in 15 um | met | met | layout2 |
-| DRC and LVS | clean | 0 violations in one draw; LVS clean (connectivity, no device deck) | same | layout2 |
+| DRC and LVS | clean | 0 violations in five draws; LVS clean (connectivity, no device deck) | same | layout2, drc-seeds |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 98.96%, 98.00%; 29 of 30, 18 of 20 | 98.97%, 98.00%; 29 of 30, 18 of 20 | layout2 |
 | ECO size | at most 150 cells added, 300 moved | | 145 added, 0 moved, 8 removed | layout2 |
 | Placed setup slack, ideal clocks | within about 5% of the period | +25.7 ps, TNS 0 | same layout | layout2 |
@@ -203,10 +203,11 @@ them:
   3.1 mW, above the requirements' 2 mW assumption, and the drop is met with
   that figure.
 - Sign-off's DRC deck runs on a sample of the die's windows of 10 um (a
-  fifth of them in each run). Five more draws of each of the five layouts
-  (seeds 1 to 5, `make drc-seeds`) passed as well. Draws may overlap, and
-  windows outside the six draws are unchecked (runs/release.rst). No
-  current-density limit was judged, because the kit has none.
+  fifth of them in each run). On the new layouts, revisions A and B and
+  the compact derivative passed five draws each (seeds 2 to 5 with `make
+  drc-seeds`, runs/tile_pairing.rst); the low-power variant and the speed
+  grade have one draw each. Draws may overlap, and windows outside them are
+  unchecked. No current-density limit was judged, because the kit has none.
 - Hold is met at the fast corner by +10.6 ps (revision A), +10.7 ps
   (revision B) and +12.3 ps (speed grade), with no margin kept for a
   level above the block.

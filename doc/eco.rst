@@ -247,7 +247,14 @@ above M5 is routed whole where trimming would end its metal inside its old
 wire, since that line end sits beside wires spaced for a wire running past
 and breaks corner and end-of-line spacing. A spare whose pins the
 router can't reach is named on an ``avoid`` line of the recipe with its
-reason, and the mapping takes the next spare of its type.
+reason, and the mapping takes the next spare of its type. A ``guard`` line
+puts one cell of the guard on a named spare of its function, at any drive
+and threshold voltage and outside the guard cluster, where the cluster's
+spares of its type stand far from its loads. A branch meets its net on the
+nearest wired pin; a pin that the router's rules can't judge (the V1
+corner spacing of the rule deck, beside a held via on that pin) is listed
+in HELD_REFUSED_ANCHORS of flow/compact_eco/route_held.mk with its reason,
+and the branch takes the next pin.
 
 signoff/stonewall_epe_compact_eco.toml holds the derivative's locked
 limits and a ``[frozen]`` table from the derivative's 6_final.def: ports,

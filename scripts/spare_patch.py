@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_patch import Netlist, functional_loads, read_directions  # noqa: E402
 from netlist import Library  # noqa: E402
-from spare_assignment import drive_steps, read_spares, spare_type  # noqa: E402
+from spare_assignment import MASTER, drive_steps, read_spares, spare_type  # noqa: E402
 
 FLOP = re.compile(r"^(SDF|DFF)")
 TIE = re.compile(r"^TIE(LO|HI)x")
@@ -87,6 +87,7 @@ class Recipe:
         self.cells = []
         self.moves = []
         self.avoid = {}
+        self.guard_places = {}
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.split("#")[0].split()
@@ -97,6 +98,10 @@ class Recipe:
                     self.cells.append(self.cell(words, where))
                 elif words[0] == "avoid" and len(words) >= 3:
                     self.avoid[words[1]] = " ".join(words[2:])
+                elif words[0] == "guard" and len(words) >= 4:
+                    if words[1] in self.guard_places:
+                        fail(f"{where}: guard cell {words[1]} placed twice")
+                    self.guard_places[words[1]] = (words[2], " ".join(words[3:]), where)
                 elif words[0] == "move" and len(words) == 5:
                     _kind, cell, pin, old, new = words
                     self.moves.append({"cell": cell, "pin": pin, "old": old, "new": new, "where": where})
@@ -501,8 +506,9 @@ def guard_ports(args, design, patch, guard, recipe_spares, inverted, recipe_cell
     return port_nets, fixed
 
 
-def map_guard(args, design, patch, recipe_spares, steps, inverted, recipe_cells=None):
-    """Each guard cell on a free spare of its family in the guard cluster."""
+def map_guard(args, design, patch, recipe_spares, steps, inverted, recipe_cells=None, placed=None):
+    """Each guard cell on a free spare of its family in the guard cluster, or
+    on the spare that a guard line of the recipe names."""
     print(f"spare_patch: reading {args.guard}")
     with contextlib.redirect_stdout(io.StringIO()):
         guard = Netlist(args.guard, design.directions)
@@ -541,6 +547,23 @@ def map_guard(args, design, patch, recipe_spares, steps, inverted, recipe_cells=
         stronger = spare_type(master, steps)
         wanted[name] = [stronger] if stronger == master else [stronger, master]
 
+    # A guard line puts a cell on a named spare of its function, of any drive
+    # or threshold voltage and in any group.
+    placed = placed or {}
+    chosen = {}
+    for name, (spare, reason, where) in sorted(placed.items()):
+        if name not in guard.cells:
+            fail(f"{where}: the guard has no cell {name}")
+        if spare not in design.free or spare in patch.used:
+            fail(f"{where}: {spare} is no free spare")
+        function = MASTER.match(guard.cells[name][0])
+        spare_function = MASTER.match(design.spares[spare]["master"])
+        if not function or not spare_function or function.group(1) != spare_function.group(1):
+            fail(f"{where}: spare {spare} ({design.spares[spare]['master']}) is not of the function of "
+                 f"guard cell {name} ({guard.cells[name][0]})")
+        chosen[name] = design.spares[spare]
+        print(f"spare_patch: guard cell {name} on {spare} {design.spares[spare]['master']}: {reason}")
+
     targets = {name: centroid(fixed[name]) if fixed[name] else None for name in cells}
     for _round in range(40):
         for name in cells:
@@ -552,11 +575,11 @@ def map_guard(args, design, patch, recipe_spares, steps, inverted, recipe_cells=
         fail(f"guard cell {lost[0]} and {len(lost) - 1} more reach no port")
 
     def assign(targets):
-        taken, result = set(), {}
+        taken, result = {spare["name"] for spare in chosen.values()}, dict(chosen)
         pools = {name: [spare for kind in wanted[name]
                         for spare in patch.free_spares([kind], ["guard"]) if spare["master"] == kind]
-                 for name in cells}
-        for name in sorted(cells, key=lambda item: (len(pools[item]), item)):
+                 for name in cells if name not in chosen}
+        for name in sorted(pools, key=lambda item: (len(pools[item]), item)):
             choice = None
             for kind in wanted[name]:
                 free = [spare for spare in pools[name] if spare["master"] == kind and spare["name"] not in taken]
@@ -819,7 +842,8 @@ def main():
     for cell in recipe.cells:
         if cell in early:
             place_recipe_cell(patch, cell, recipe_spares)
-    guard_roles, guard_wire = map_guard(args, design, patch, recipe_spares, steps, inverted, early)
+    guard_roles, guard_wire = map_guard(args, design, patch, recipe_spares, steps, inverted, early,
+                                        recipe.guard_places)
     for cell in recipe.cells:
         if cell not in early:
             place_recipe_cell(patch, cell, recipe_spares)

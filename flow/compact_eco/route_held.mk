@@ -15,6 +15,15 @@ HELD_THREADS  ?= 8
 # and closed on the seventh route, so six were too few.
 HELD_ATTEMPTS ?= 10
 
+# Anchors that the held route must not take. The branch of _045219_ to
+# guard_hold_n anchored on its driver's output, and the router set the
+# branch's V1 diagonally beside the held V1 on that pin: corner to corner
+# 20 nm, where the rule deck's V1.S.3 wants 30 nm for vias without an M2
+# end cap. The router's rules have no such corner rule, and it reads a
+# branch against its own net as no violation, so the layout check saw it
+# only at sign-off.
+HELD_REFUSED_ANCHORS ?= _079267_/Y
+
 # Nets that lose pins are trimmed (all) or, with high, only those with
 # wiring above HELD_TOP, the others being routed whole. With all, a net
 # with no wiring above HELD_TOP is routed whole too where trimming would
@@ -30,7 +39,7 @@ HELD_LEFS      = $(foreach vt,R L SL,$(HELD_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
                  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(HELD_LEF_DIR)/$(macro).lef)
 HELD_LEF_ARGS  = --tech-lef $(HELD_TECH_LEF) $(foreach lef,$(HELD_LEFS),--lef $(lef))
 HELD_ENV       = ECO_TECH_LEF=$(HELD_TECH_LEF) ECO_LEFS="$(HELD_LEFS)" ECO_THREADS=$(HELD_THREADS) \
-                 ECO_ROUTE_ATTEMPTS=$(HELD_ATTEMPTS) ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=$(HELD_TOP)
+                 ECO_ROUTE_ATTEMPTS=$(HELD_ATTEMPTS) ECO_REFUSED_ANCHORS="$(HELD_REFUSED_ANCHORS)" ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=$(HELD_TOP)
 
 .PHONY: compact-eco-held def-compare-test
 

@@ -744,6 +744,31 @@ proc write_branches {} {
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 set dbu [$tech getDbUnitsPerMicron]
 set refused {}
+
+# Anchors that the make file refuses, each for a reason given there, are
+# replaced before the first route. One that anchors no branch is stale.
+set refused_at_start [env_or ECO_REFUSED_ANCHORS ""]
+set anchored {}
+foreach branch_name $branches {
+  if {$branch_anchor($branch_name) ne ""} {
+    set pin [pin_name $branch_anchor($branch_name)]
+    if {$pin in $refused_at_start} {
+      lappend anchored $branch_name
+    }
+  }
+}
+foreach pin $refused_at_start {
+  if {![info exists anchor_of($pin)]} {
+    fail "the refused anchor $pin anchors no branch"
+  }
+  lappend refused $pin
+}
+foreach branch_name $anchored {
+  set pin [pin_name $branch_anchor($branch_name)]
+  if {![move_anchor $branch_name]} {
+    fail "branch $branch_name of $branch_parent($branch_name): no wired pin is left to anchor it once $pin is refused"
+  }
+}
 set previous {}
 set attempts [env_or ECO_ROUTE_ATTEMPTS 6]
 for {set attempt 1} {1} {incr attempt} {

@@ -64,5 +64,15 @@ for index in 1 2; do
 done
 expect_failure extra_ao22 "$work/extra_ao22.txt" "read_spare_2 finds no free AO22 spare in island within 25 um"
 
+# a guard line that puts the label inverter on a buffer spare, on a spare
+# that an avoid line keeps free, and on a cell that the guard lacks
+sed 's/^guard _085_ spare_island_17_002 /guard _085_ spare_island_17_005 /' "$recipe" > "$work/guard_function.txt"
+expect_failure guard_function "$work/guard_function.txt" \
+    "spare spare_island_17_005 (BUFx4_ASAP7_75t_R) is not of the function of guard cell _085_ (INVx1_ASAP7_75t_L)"
+sed 's/^guard _085_ spare_island_17_002 /guard _085_ spare_registers_00_000 /' "$recipe" > "$work/guard_avoided.txt"
+expect_failure guard_avoided "$work/guard_avoided.txt" "spare_registers_00_000 is no free spare"
+sed 's/^guard _085_ /guard _985_ /' "$recipe" > "$work/guard_missing.txt"
+expect_failure guard_missing "$work/guard_missing.txt" "the guard has no cell _985_"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

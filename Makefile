@@ -98,6 +98,8 @@ SIGNOFF_FLAGS ?=
 # in signoff/pending for both of its revisions: they are signed off without
 # them.
 COMPACT_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
+# Revision B's equiv register stands there too, under a tool: row.
+ECO_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 signoff: compact-views
 	@mkdir -p $(BUILD)/signoff
 	( while sleep 15; do free -m | awk '/^Mem:/ {print $$3}'; done ) > $(BUILD)/signoff/memory_mb.log & monitor=$$!; \
@@ -109,7 +111,7 @@ signoff: compact-views
 	    $(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/full.log 2>&1 & first=$$!; \
 	    $(SIGNOFF) run $(GRADE_CONFIG) --out $(BUILD)/signoff/grade_1200 -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/grade_1200.log 2>&1 & second=$$!; \
 	    wait $$first; revision_a=$$?; wait $$second; grade_1200=$$?; \
-	    $(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/eco.log 2>&1 & first=$$!; \
+	    $(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 4 $(ECO_SIGNOFF_FLAGS) > $(BUILD)/signoff/eco.log 2>&1 & first=$$!; \
 	    $(SIGNOFF) run $(LOW_POWER_CONFIG) --out $(BUILD)/signoff/low_power -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/low_power.log 2>&1 & second=$$!; \
 	    wait $$first; revision_b=$$?; wait $$second; low_power=$$?; \
 	    if [ $$compact_eco_built -eq 0 ]; then \

@@ -139,15 +139,13 @@ via layers alone: its base layers, V5 to M9, pins, outline, bump array and
 clock tree are the derivative's, so a chip whose base masks came from
 release 1.3 takes it with new masks for M1 to M5 and V1 to V4 only
 (build/views/compact_eco/stonewall_epe_masks.txt lists them, from the two
-GDS files layer by layer). It uses 118 spare cells (the guard's 102 gates
-in the guard cluster, one ``axil_clk`` and one ``core_clk`` spare flop as the
-guard bit and its tile-start copy, and gates of islands 16, 17 and 41),
-takes no cell out of function, and reroutes only the nets that it touches.
-Its timing, limits and ports are the derivative's. On release 1.3's
-derivative the guard's paths met setup at SS by 0.8 ps (run
-compact_eco_record); on the derivative's layout of run layout2 they miss
-it by 13.7 ps and one via spacing stands (run ceco1), so that revision is
-not ready for the next spin yet. ``make compact-eco-views`` writes its GDS, LEF
+GDS files layer by layer). It uses 120 spare cells (101 of the guard's 102 gates in the guard
+cluster and its inverter of label bit 0 in island 17, one ``axil_clk`` and
+one ``core_clk`` spare flop as the guard bit and its tile-start copy, and
+gates of islands 16, 17 and 41), takes no cell out of function, and
+reroutes only the nets that it touches. Its timing, limits and ports are
+the derivative's. On the derivative's layout of run layout2 it meets setup
+at SS by 2.4 ps and hold at FF by 11.8 ps (run ceco2, commit 9cdd106). ``make compact-eco-views`` writes its GDS, LEF
 abstract, Liberty at the slow, typical and fast corners, netlist, SPEF at
 each corner, functional SDC, the spare list with the used spares marked
 and the list of changed masks into build/views/compact_eco. The spare
@@ -155,13 +153,15 @@ flops that it uses were already in their chains, so the chains keep their
 lengths and order; the two flops now hold the guard bits.
 
 A later change in metal alone can still use the spares that the list marks
-free: 738 of 856, among them 169 of the guard cluster's 274 gates
+free: 736 of 856, among them 170 of the guard cluster's 274 gates
 (including all its AND3, AO332, OA211, OR3 and NOR2 spares, 40 AO21 and
-14 BUFx3), three of its four ``core_clk`` flops, one ``axil_clk`` flop
-beside the control register, and the islands, 45 of which are untouched. Five spares of the
-guard cluster and one of island 16 are left free because the router can't
-reach their pins under the derivative's wiring (compact_eco/registers.txt
-names them); avoid them too.
+14 BUFx3), three of its four ``core_clk`` flops, and the islands, 45 of
+which are untouched. Seven spares of the guard cluster and the
+``axil_clk`` flop beside the control register are left free because the
+router can't reach their pins under the derivative's wiring or leaves
+violations on them (compact_eco/registers.txt names them); avoid them
+too. The worst path through the guard, from label bit 1, keeps 2.4 ps of
+setup at SS, so a later change on the label bits' paths has little room.
 
 Which build to take:
 
@@ -204,9 +204,10 @@ signed off revision A and the low-power variant (SIGNOFF PASS) and the
 compact derivative (SIGNOFF OPEN, its die goal pending); the speed grade's
 layout of run grade1 (commit b6c7b9a, SIGNOFF PASS) is placed at a lower
 density.
-Revision B's sign-off on that layout is in runs/tile_pairing.rst, and so
-is the state of the derivative's revision B. No release holds these
-layouts yet.
+Revision B's sign-off on that layout (SIGNOFF OPEN, one equiv register
+under a ``tool:`` row) and that of the derivative's revision B on the new
+derivative (run ceco2, commit 9cdd106: SIGNOFF OPEN, its die goal pending)
+are in runs/tile_pairing.rst. No release holds these layouts yet.
 
 The speed grade has no label guard. Its scan chains have the lengths of
 revision A's (1,072 or 1,073 flops on chains 0 to 13, 84 on chain 14, 173

@@ -467,43 +467,98 @@ other check passed, the frozen checks of a change in metal alone among
 them. The V1 pair is the old via of ``_045219_`` at (185.247, 144.063) and
 the via of the guard's new branch of that net at (185.220, 144.099).
 
-One attempt on the setup miss ran after ceco1, not committed: the
-interpolator gate and scan load of label bits 0 and 5 moved to spare
-buffers of island 17 (island 16 has none left), so that the registers
-drive only the guard and the buffer::
+Closing the guard paths and the V1 pair (commit 9cdd106)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-  move _061892_ A2 _002936_ +pixel_0_loads
-  move u_epe.window_pixel[28]$_DFF_P_ SI _002936_ +pixel_0_loads
-  move _061907_ A2 _002941_ +pixel_5_loads
-  move u_epe.window_pixel[21]$_DFF_P_ SI _002941_ +pixel_5_loads
-  cell pixel_0_loads BUFx4|BUFx3|BUFx2 guard,island u_epe.window_pixel[0]$_DFF_P_ 30 A=_002936_ Y=+pixel_0_loads
-  cell pixel_5_loads BUFx4|BUFx3|BUFx2 guard,island u_epe.window_pixel[5]$_DFF_P_ 30 A=_002941_ Y=+pixel_5_loads
+Each change below was judged on the stage's own timing (``make
+compact-eco-timing``) and, for the last, on sign-off's slack and drc
+groups alone, before the clean run.
 
-Held routing stayed clean (222 touched nets) and the stage's worst setup
-moved from -37.3 to -32.1 ps (41 failing endpoints to 28, TNS -621.0 to
--327.7 ps), all from bit 0: its two original loads are within 1.7 um, and
-the load that counts is the guard's own four inputs and about 40 um of
-wire. Sign-off was not run on it. By an estimate with placement wires, the
-guard's inverter of bit 0, on a spare 12 um from its only load, costs 26
-ps; the free inverter beside that load is of another threshold voltage and
-outside the guard cluster, which the spare mapping does not take. That is
-the next step, with a way round the V1 pair.
+1. Label bits 0 and 5 drive the guard's heaviest input nets. Their
+   interpolator gate and scan load moved to spare buffers of island 17
+   (island 16 has none left), so that each register drives only the guard
+   and the buffer::
+
+     move _061892_ A2 _002936_ +pixel_0_loads
+     move u_epe.window_pixel[28]$_DFF_P_ SI _002936_ +pixel_0_loads
+     move _061907_ A2 _002941_ +pixel_5_loads
+     move u_epe.window_pixel[21]$_DFF_P_ SI _002941_ +pixel_5_loads
+     cell pixel_0_loads BUFx4|BUFx3|BUFx2 guard,island u_epe.window_pixel[0]$_DFF_P_ 30 A=_002936_ Y=+pixel_0_loads
+     cell pixel_5_loads BUFx4|BUFx3|BUFx2 guard,island u_epe.window_pixel[5]$_DFF_P_ 30 A=_002941_ Y=+pixel_5_loads
+
+   Held routing stayed clean (222 touched nets) and the stage's worst
+   setup went from -37.3 to -32.1 ps (41 failing endpoints to 28, TNS
+   -621.0 to -327.7 ps), all from bit 0. Its worst path read 11.5 fF on
+   the register's output (188 ps of slew, 170 ps of delay); the load that
+   counts is the guard's four inputs and the wire to them.
+2. The guard's inverter of bit 0 (``_085_``) sat on a guard cluster
+   INVx2 at (167.9, 55.1), 12 um east of its only load and at the far end
+   of the bit's wire, since the cluster's inverters of its threshold
+   voltage all stand there. A new recipe line, ``guard _085_
+   spare_island_17_002``, puts it on the island's INVx1 beside that load
+   (scripts/spare_patch.py takes a named spare of the cell's function at
+   any drive and threshold voltage; tests/spare_patch fails it on a spare
+   of another function, on an avoided spare and on a cell that the guard
+   lacks). Bit 0's net lost about 10 um of wire.
+3. The branch of ``_045219_`` to ``guard_hold_n`` had anchored on its
+   driver's output ``_079267_/Y``, and the router set the branch's V1
+   diagonally beside the held V1 on that pin, 20 nm corner to corner
+   against V1.S.3's 30 nm. The router's rules have no such corner rule and
+   it reads a branch against its own net as no violation, so the held
+   route's checks passed it. flow/compact_eco/route_held.mk now lists
+   refused anchors (``HELD_REFUSED_ANCHORS = _079267_/Y``, with the
+   reason); route_held.tcl moves such a branch to the next wired pin
+   before the first route and stops on a listed pin that anchors no branch
+   (seen once, on a made-up pin). The branch took ``_079269_/A``.
+
+With all three, held routing closed on its seventh route (222 touched
+nets: 32 rerouted whole, 39 trimmed, 33 branched, 118 new; 0 opens, 0
+dead ends, 0 violations of the router's rules; wiring above M5
+identical), and the stage read -16.8 ps at SS, now from bit 1 (bits 0 to
+5: -2.6, -16.8, -12.7, -9.5, -11.3 and +4.2 ps; the nearest sample's bits
++29.0 and +9.2 ps). Sign-off's slack group alone on that build read +2.4
+ps, and its drc group passed on the draw where ceco1 had failed.
+
+Run ceco2 is ``make compact-views compact-eco-views`` and ``signoff run
+signoff/stonewall_epe_compact_eco.toml -j 8 --record`` in a fresh clone of
+9cdd106 (its DEFs are byte for byte those of the trial build)::
+
+  PASS  frozen       15 of 15 items passed, 214 s
+  PASS  slack        36 of 36 items passed, 288 s
+        pass setup/func/SS: 0.002388 ns (at least 0), u_epe.window_pixel[1]$_DFF_P_/QN to u_epe.u_interpolator.product_sum_q[53]$_DFF_P_/D
+        pass hold/func/FF: 0.01184 ns (at least 0), u_classifier.s2_needed[15]$_DFFE_PP_/QN to u_classifier.s1_edges[5]$_DFFE_PP_/SI
+  PASS  drc          3 of 3 items passed, 1487 s
+  OPEN  goals        6 of 7 items passed, 0 s
+        fail goals/die_area_um2: 34781 (at most 34300)
+  SIGNOFF OPEN stonewall_epe_compact_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Power is 67.0 mW, drop 0.53% (VDD) and 0.68% (VSS), 0 cells added, moved,
+removed or resized, and the changed masks are M1 to M5 and V1 to V4 only
+(scripts/mask_diff.py: 1 polygon on M1, 1,246 on M2, 280 on M5). Of the
+856 spares, 120 are used and 736 free. The stage read the worst path 19.2
+ps worse than sign-off (-16.8 against +2.4 ps). The own checks, ``make -k
+checks-all-compact-eco`` on ceco2's build, passed: reset X 24 of 24, scan
+shift 17 of 17 (longest chain 1,077 flops), ``measure: all targets met``,
+the spare patch test 6 of 6, the DEF compare tests 24 of 24 and the mask
+list test.
 
 What was not met or not checked
 -------------------------------
 
-* On the derivative's layout of 27423ae, sign-off fails on setup (-13.7
-  ps) and one V1 spacing (run ceco1), above.
-
+* On the derivative's layout of 27423ae, the guard paths meet setup at SS
+  by 2.4 ps only (run ceco2); the label bits' registers are SDFHx1 cells
+  about 25 um from the guard cluster, and no spare buffer is left near
+  them.
+* The check that sets the router's vias against held vias on the same pin
+  is sign-off's DRC alone: the held route has no V1 corner rule, and the
+  refused anchor was found at sign-off.
 * The die goal: 34,781 against 34,300 um2, the derivative's die
   (signoff/pending, row of its own).
-* The guard meets setup at SS by 0.8 ps only. No spare buffer is free near
-  the window register to drive the label bits; island 16's two are taken or
-  unreachable. A later change has little room on these paths.
-* The stage's own timing reads the guard paths 20 ps worse than sign-off
-  (-19.1 against +0.8 ps), because the flow's extraction of the spliced
-  layout differs from sign-off's; with sign-off's parasitics the two agree
-  within 0.1 ps.
+* The stage's own timing reads the guard paths 19.2 ps worse than
+  sign-off on the new layout (-16.8 against +2.4 ps; on release 1.3's,
+  -19.1 against +0.8 ps), because the flow's extraction of the spliced
+  layout differs from sign-off's; with sign-off's parasitics the two
+  agreed within 0.1 ps on release 1.3's layout (not run on the new one).
 * equiv holds the routed netlist to the patched netlist before routing. Against
   the patched RTL's own synthesis it left one interpolator register
   undecided (trial compact_eco_trial), and the equivalence job was

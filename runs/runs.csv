@@ -81,3 +81,4 @@ layout2_low_power,27423ae,routed (clean make signoff --record),33.0,0.0,11.8,,0,
 layout2_compact,27423ae,routed (clean make signoff --record),36.7,0.0,11.8,0,0,10126,62373,compact derivative in release 1.3's die: SIGNOFF OPEN (27 passed; die goal pending); 66.9 mW; drop 0.53% VDD 0.68% VSS
 ceco1,77755b6,held routing and sign-off (fresh clone),-13.7,-72.5,11.8,0,1,,,derivative's revision B on the new layout: SIGNOFF FAIL on slack (14 endpoints from window_pixel[0]) and drc (V1.S.3 at 185.23 144.08); 220 touched nets 0 opens 0 violations in the held routing
 grade1,b6c7b9a,routed (fresh clone),34.9,0.0,12.3,1,0,20256,66677,speed grade at density 0.60: SIGNOFF PASS (28); 127.6 mW; epe_density 56.4%; own checks passed
+ceco2,9cdd106,held routing and sign-off (fresh clone),2.4,0.0,11.8,0,0,,,derivative's revision B on the new layout: SIGNOFF OPEN (28 passed; die goal pending); 67.0 mW; 222 touched nets 0 opens 0 violations in the held routing; stage read -16.8 ps; record in compact_eco.rst

@@ -58,11 +58,11 @@ stonewall_epe_compact_eco,exceptions,14
 stonewall_epe_compact_eco,hold_slack_ns,0.01184
 stonewall_epe_compact_eco,max_delays_ns,3.977
 stonewall_epe_compact_eco,period_ns,0.909
-stonewall_epe_compact_eco,power_mw,66.9704
-stonewall_epe_compact_eco,setup_slack_ns,-0.013743
+stonewall_epe_compact_eco,power_mw,66.9698
+stonewall_epe_compact_eco,setup_slack_ns,0.002388
 stonewall_epe_compact_eco,synth_cells,62373
 stonewall_epe_compact_eco,timed_endpoints,64901
-stonewall_epe_compact_eco,wire_length_um,418543
+stonewall_epe_compact_eco,wire_length_um,418554
 stonewall_epe_eco,bench_dense_tile_cycles,3340
 stonewall_epe_eco,bench_straddle_tile_cycles,2089
 stonewall_epe_eco,bench_tile_cycles,2180

@@ -173,7 +173,12 @@ byte layout2's) proved it equivalent to revision B's patched RTL::
   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
 
 The undecided register therefore stands under a ``tool:`` row in
-signoff/pending, with that check in its place.
+signoff/pending, with that check in its place. The check was tried again
+in a later session with sign-off 1.6d on layout2's build, once as
+configured and once with patience = 16 (again a configuration outside the
+tree): both left the same register undecided, in 78 and 81 s::
+
+  error registers: 1 of 15321 registers' next states are undecided: u_epe.u_interpolator.scaled_q[13]
 
 The speed grade's EPE unit came out at 61.2% density in the box that holds
 the middle 90% of its cells, above the 60% that the target check keeps for
@@ -245,8 +250,20 @@ The stage's own timing read -37.3 ps for it, sign-off -13.7 ps. The V1
 pair is the old via of ``_045219_`` (the CONTROL write strobe) at
 (185.247, 144.063) and the via of the guard's new branch of that net at
 (185.220, 144.099); the router's own check passed it, since its rules lack
-V1.S.3. Revision B of the derivative therefore stays open on
-the new layout.
+V1.S.3.
+
+Commit 9cdd106 closes both (runs/compact_eco.rst): the loads of label bits
+0 and 5 other than the guard moved behind island-17 buffers, the guard's
+inverter of bit 0 moved to the island inverter beside its load, and the
+branch of ``_045219_`` no longer anchors on its driver's pin. Run ceco2,
+the same commands in a fresh clone of 9cdd106::
+
+  PASS  slack        36 of 36 items passed, 288 s
+  PASS  drc          3 of 3 items passed, 1487 s
+  SIGNOFF OPEN stonewall_epe_compact_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +2.4 ps at SS (from ``u_epe.window_pixel[1]``), hold +11.8 ps at
+FF, 67.0 mW; only the die goal stays open, under its row.
 
 DRC draws
 ---------

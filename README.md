@@ -71,7 +71,7 @@ own targets in full):
 | Speed grade, 1.2 GHz | SIGNOFF PASS (28 checks) | +34.9 ps at 0.833 ns | +12.3 ps | 127.6 mW | 1.63%, 1.55% | release 1.0's | grade1 (commit b6c7b9a) |
 | Low-power variant | SIGNOFF PASS (28 checks) | +33.0 ps | +11.8 ps | 65.7 mW (at most 100) | 0.43%, 0.71% | release 1.0's | layout2 |
 | Compact derivative | SIGNOFF OPEN: 27 checks passed, die goal pending | +36.7 ps | +11.8 ps | 66.9 mW (at most 70) | 0.53%, 0.68% | 34,781 um2, release 1.3's (at most 34,300, pending) | layout2 |
-| Compact derivative, revision B (label guard in metal alone) | SIGNOFF FAIL: 26 checks passed, slack and drc failed, die goal pending | -13.7 ps (14 endpoints) | +11.8 ps | 67.0 mW (at most 70) | 0.53%, 0.68% | the derivative's | ceco1 (commit 77755b6) |
+| Compact derivative, revision B (label guard in metal alone) | SIGNOFF OPEN: 28 checks passed, die goal pending | +2.4 ps | +11.8 ps | 67.0 mW (at most 70) | 0.53%, 0.68% | the derivative's | ceco2 (commit 9cdd106) |
 
 The compact derivative's placed setup slack, ideal clocks, is -314.9 ps on
 the scan enable's paths before its tree is repaired, and -77.9 ps (8.6% of
@@ -101,18 +101,17 @@ SIGNOFF OPEN with 28 checks passed and only that row open.
 
 Revision B of the compact derivative was put onto the derivative's new
 layout again (commit 77755b6): the recipe's generated names were mapped to
-the new netlist, and the held routing closes (220 touched nets, 0 opens, 0
-violations, untouched nets identical, masks M1 to M5 and V1 to V4 only).
-Its sign-off (run ceco1, fresh clone of 77755b6) ended SIGNOFF FAIL: the
-guard paths miss setup at SS by 13.7 ps on 14 endpoints, from
-`u_epe.window_pixel[0]`, whose output drives 12 fF with a 196 ps slew
-from a register clocked 56 ps after the product registers, and sign-off's
-DRC found one V1 corner spacing (rule V1.S.3, at 185.23, 144.08 um,
-between the old via of `_045219_` and the via of the guard's new branch of
-that net), which the router's own check does not know. Its last passing
-sign-off, on release 1.3's derivative, is run
-compact_eco_record (commit 3d9f3d2); that layout has the tile pairing
-faults. Release 1.4, which was to add it, has not run.
+the new netlist, and the held routing closes. Its first sign-off there
+(run ceco1) failed on setup at SS (-13.7 ps, from the label bits' heavily
+loaded register outputs) and on one V1 corner spacing between a held via
+and the guard's new branch beside it, which the router's own rules do not
+know. Commit 9cdd106 moves the label bits' other loads behind spare
+buffers, puts the guard's inverter of bit 0 on the spare beside its load,
+and keeps that branch off its driver's pin. Run ceco2 (fresh clone of
+9cdd106) ended SIGNOFF OPEN with 28 checks passed and only the die goal
+pending: setup +2.4 ps at SS, hold +11.8 ps at FF, 67.0 mW, 120 spares
+used, no cell added or moved, masks M1 to M5 and V1 to V4 only. Release
+1.4, which was to add it, has not run.
 
 Release 1.3 (tag `v1.3`, commit 2d5df37, run release_7) signs off
 revision A and revision B at 1.1 GHz, the speed grade at 1.2 GHz and the
@@ -182,10 +181,12 @@ runs/compact.rst):
 Open for the derivative's revision B (runs/compact_eco.rst and
 runs/tile_pairing.rst):
 
-- Sign-off fails on the new layout (run ceco1): the guard paths miss setup
-  at SS by 13.7 ps on 14 endpoints, and one V1 corner spacing stands on the
-  guard's new branch of `_045219_`. The stage's own timing reads the
-  guard paths about 24 ps worse than sign-off.
+- The guard paths meet setup at SS by 2.4 ps only (run ceco2): the label
+  bits' registers are SDFHx1 cells about 25 um from the guard cluster,
+  with no spare buffer left near them. The stage's own timing reads them
+  19.2 ps worse than sign-off.
+- A via of the change beside a held via on the same pin is judged by
+  sign-off's DRC alone; the router's rules have no V1 corner rule.
 - The die goal, as the derivative's (its own row in signoff/pending).
 - Sign-off's equiv holds the routed netlist to the patched netlist before
   routing; rtl and gate simulation hold the function to the patched RTL.

@@ -565,8 +565,8 @@ What was not met or not checked
   inconclusive on the patched database; rtl and gate simulation hold the
   function to the patched RTL, with 19 compare points on random cycles as
   in the derivative.
-* DRC ran on one draw of windows; ``make drc-seeds`` was not run on this
-  layout.
+* DRC ran on five draws of 75 of the die's 374 windows (run ceco2 and
+  seeds 2 to 5 on its build); windows outside them are unchecked.
 * The reset X check runs on the patched RTL's synthesis, as revision B's
   does. On the patched netlist itself every functional output is known
   after reset, and only ``scan_out``, at the ends of the unreset chains, is

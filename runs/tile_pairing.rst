@@ -210,6 +210,19 @@ which touches only a port and an input buffer; with the port as its anchor
 
   spare_assignment: FAIL 1 cells need a spare AND5x2_ASAP7_75t_R, the layout has 0
 
+``make compact-clock-report`` ran on layout2's build in a later session
+(both corners, one a session). The derivative's macro clock pins against
+their request registers at SS::
+
+  u_distance_buffer.u_slot0_bank0.u_macro/clk    slow        395.7     367.2     +28.5      73.7
+  u_seed_buffer.u_slot1_bank0.u_macro/clk        slow        384.4     363.1     +21.3      73.7
+  macro clocks: largest offset from the request register +28.5 ps, largest transition 83.7 ps
+  window bound: worst slack 394.5 ps at the slow corner
+
+The other distance banks stand 2.0 to 14.1 ps after their registers, the
+seed banks 11.2 to 21.3 ps. At the fast corner the ``core_clk`` sinks
+spread over 33.3 ps (180.0 to 213.3 ps, the latest a distance macro).
+
 Revision B of the compact derivative
 ------------------------------------
 
@@ -279,6 +292,14 @@ drc-seeds`` ran the other draws (seeds 2 to 5) on layout2's build::
 Revision A's layout has thus passed five draws of 75 of its 374 windows.
 Seeds 2 to 5 of revision B's layout (1,330 to 1,371 s each) and of the
 compact derivative's (1,276 to 1,334 s each, 8 draws side by side at -j 2)
-passed as well. The low-power variant's and the speed grade's layouts, and
-the derivative's revision B, have one draw each; draws may overlap, and
-windows outside the draws are unchecked.
+passed as well. In a later session seeds 2 to 5 passed on the low-power
+variant's layout (layout2's build, 1,543 to 1,582 s each at -j 2), on the
+speed grade's (grade1's build, 1,309 to 1,342 s) and on the derivative's
+revision B (ceco2's build, 2,448 to 2,549 s at -j 1), each four side by
+side::
+
+  drc-seeds: seed 2 exit 0: PASS  drc          3 of 3 items passed, 2448 s
+  drc-seeds: seed 5 exit 0: PASS  drc          3 of 3 items passed, 2475 s
+
+Every configuration's layout has thus passed five draws of 75 windows
+each; draws may overlap, and windows outside them are unchecked.

@@ -135,8 +135,9 @@ and the compact derivative), the directed tile pairing tests and the
 unit test of tile pairing with its 18 mutants, coverage and mutants,
 equivalence of the routed netlists with their synthesis (revision B's by
 the project's own check, above), clock-domain crossings, timing in both
-modes at the slow, typical and fast corners, placement, routing, DRC and
-LVS on one draw each, revision B's frozen checks, and the project's own
+modes at the slow, typical and fast corners, placement, routing, DRC (one
+draw in the run, four more by `make drc-seeds`) and LVS, revision B's
+frozen checks, and the project's own
 scan shift, reset X and target checks of revision A, revision B and the
 speed grade. The low-power variant's and the derivative's own checks,
 which the run's stop on the speed grade's density target left out, ran on
@@ -159,9 +160,10 @@ runs/compact.rst):
   each conflict with a plan item.
 - `core_clk` skew 41.2 ps at SS against 25 ps (29.5 ps at FF), from its
   target check on layout2's build (33.1 and 21.3 ps in release 1.3).
-- In release 1.3 the two north distance banks' clock pins arrived 33.4
-  and 23.2 ps after their request registers at SS against about 10 ps;
-  `make compact-clock-report` has not run on the new layout.
+- Macro clock pins arrive up to 28.5 ps after their request registers at
+  SS against about 10 ps (distance bank 0 of slot 0; the seed banks 20.4
+  to 21.3 ps), from `make compact-clock-report` on run layout2's build (in
+  release 1.3, 33.4 and 23.2 ps on the two north distance banks).
 - The spare cells are 1.9% of the cells against about 1.2%: the plan's
   island mix at 25 um and a guard cluster of twice revision B's cells do
   not fit in 1.2%.
@@ -204,10 +206,9 @@ them:
   3.1 mW, above the requirements' 2 mW assumption, and the drop is met with
   that figure.
 - Sign-off's DRC deck runs on a sample of the die's windows of 10 um (a
-  fifth of them in each run). On the new layouts, revisions A and B and
-  the compact derivative passed five draws each (seeds 2 to 5 with `make
-  drc-seeds`, runs/tile_pairing.rst); the low-power variant and the speed
-  grade have one draw each. Draws may overlap, and windows outside them are
+  fifth of them in each run). On the new layouts, every configuration
+  passed five draws (seeds 2 to 5 with `make drc-seeds`,
+  runs/tile_pairing.rst). Draws may overlap, and windows outside them are
   unchecked. No current-density limit was judged, because the kit has none.
 - Hold is met at the fast corner by +10.6 ps (revision A), +10.7 ps
   (revision B) and +12.3 ps (speed grade), with no margin kept for a

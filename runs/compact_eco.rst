@@ -574,5 +574,7 @@ What was not met or not checked
 * 28 nets keep 539 um of M6 and M7 that now carry the guard's output from
   the far end of the span; antennas are not judged (the kit's LEF has no
   antenna rules).
-* No whole ``make signoff`` of six configurations has run yet, so the
-  change is in no release.
+* Run release_8 (commit 8ba7dad) built and signed off it with the other
+  five from a fresh clone (SIGNOFF OPEN, die goal only; figures equal to
+  ceco2's), but ended without a release, since the derivative's spare test
+  fails (runs/release.rst); the change is in no release.

@@ -1,6 +1,68 @@
 Release runs
 ============
 
+Run release_8, no release (commit 8ba7dad)
+------------------------------------------
+
+Release 1.4 is to add the derivative's revision B, and to carry the tile
+pairing mend (commit 649bddb) in every configuration. Run release_8 is
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 8ba7dad
+with an empty build folder, beside the locked set, started at 13:17 UTC
+and ended at 16:28 UTC with ``make signoff`` exit 2 (3 h 11 min wall
+clock). The derivative's two revisions ran without the release bars, since
+their die goal stands in signoff/pending, and so did revision B, whose
+undecided equiv register stands there under a ``tool:`` row (commit
+607b1a8). Memory in use was at most 40,705 MB.
+
+Every sign-off ended as expected: revision A, the speed grade and the
+low-power variant SIGNOFF PASS with the release bars; revision B SIGNOFF
+OPEN with only that register open; the derivative and its revision B
+SIGNOFF OPEN with only their die goal open. The record check passed in all
+six, so every figure equals the rows of runs/signoff.csv from runs
+layout2, grade1, layout2_eco and ceco2, and every final DEF is byte for
+byte the DEF of those runs' builds (so the DRC draws 2 to 5 on those
+builds stand for this layout too)::
+
+  SIGNOFF OPEN stonewall_epe_compact (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN stonewall_epe_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN stonewall_epe_compact_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s   (each of the six)
+  figures (revision A): synth_cells=54879 cell_area_um2=10687 power_mw=119.57 setup_slack_ns=0.02681 hold_slack_ns=0.010583
+  figures (revision B): synth_cells=56363 cell_area_um2=10702 power_mw=119.59 setup_slack_ns=0.025714 hold_slack_ns=0.010663
+  figures (speed grade): synth_cells=55524 cell_area_um2=10769 power_mw=127.65 period_ns=0.833 setup_slack_ns=0.034937 hold_slack_ns=0.012309
+  figures (variant): synth_cells=49884 cell_area_um2=10309 power_mw=65.737 setup_slack_ns=0.032986 hold_slack_ns=0.011755
+  figures (derivative): synth_cells=50818 die_area_um2=34781 cell_area_um2=10126 power_mw=66.935 setup_slack_ns=0.036723 hold_slack_ns=0.01184
+  figures (derivative, revision B): synth_cells=62373 die_area_um2=34781 cell_area_um2=10126 power_mw=66.97 setup_slack_ns=0.002388 hold_slack_ns=0.01184
+
+The own checks ran with ``make -k``. Those of revision A, revision B, the
+speed grade, the low-power variant and the derivative's revision B passed,
+and the derivative's but for one: reset X 24 of 24 and scan shift 17 of 17
+in each of the six (with their bad-input cases failing as they must),
+``measure: all targets met`` six times with the target script's tests,
+every functional input of the derivative captured within 20 um, the macro
+gate check 20 of 20 on the variant and the derivative (20 failures on
+revision A's layout, as it must), and the derivative's revision B's spare
+patch test (6 of 6), DEF compare tests (24 of 24) and mask list test. The
+derivative's spare test failed in its slack case, because the spare
+assignment stops on revision B's AND5x1 first, as on layout2's build
+(runs/tile_pairing.rst), so make did not reach the spare assignment
+itself::
+
+  spare test barred_plan: passed, the check failed as it should
+  spare test missing_type: passed, the check failed as it should
+  spare test small_slack: FAIL, the check stopped for another reason:
+  spare_assignment: FAIL 1 cells need a spare AND5x2_ASAP7_75t_R, the layout has 0
+  make: *** [Makefile:105: signoff] Error 1
+
+``make signoff`` therefore ended with exit 2, and no tag was set: release
+1.4 needs that check's miss settled (the derivative's spare mix, planned
+from revision B's cells of release 1.3, has no AND5 type, and its base
+layers are frozen) or accepted, and one clean run.
+
+
 Release 1.3: run release_7, tag v1.3
 ------------------------------------
 

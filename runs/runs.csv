@@ -75,10 +75,11 @@ layout1_a,649bddb,detailed route (clean make signoff --record),,,,0,416,,,revisi
 layout2_place,27423ae,global placement,25.7,0.0,-9.0,,,,,revision A in release 1.0's die and pins: the layout report at global placement with ideal clocks; record in tile_pairing.rst
 layout2_a,27423ae,routed (clean make signoff --record),26.8,0.0,10.6,1,0,20174,65748,revision A: SIGNOFF PASS (28); 119.6 mW; drop 1.55% VDD 1.46% VSS; record in tile_pairing.rst
 layout2_b,27423ae,ECO routed (clean make signoff --record),25.7,0.0,10.7,,0,,65885,revision B: SIGNOFF FAIL on frozen (stale exception names) and equiv (scaled_q[13] undecided); 145 cells added 0 moved 8 removed
-layout2_eco,77755b6,ECO routed (signoff on layout2's build),25.7,0.0,10.7,,0,,65885,revision B: SIGNOFF OPEN (28 passed; equiv under a tool: row, make equivalence-eco EQUIVALENT)
+layout2_eco,77755b6,ECO routed (signoff on layout2's build),25.7,0.0,10.7,,0,,65885,revision B: SIGNOFF OPEN (28 passed; equiv under a tool: row; make equivalence-eco EQUIVALENT)
 layout2_1200,27423ae,routed (clean make signoff --record),28.3,0.0,10.2,1,0,20181,66184,speed grade: SIGNOFF PASS (28); 127.6 mW; own target epe_density 61.2% missed (at most 60)
 layout2_low_power,27423ae,routed (clean make signoff --record),33.0,0.0,11.8,,0,,65330,low-power variant: SIGNOFF PASS (28); 65.7 mW; drop 0.43% VDD 0.71% VSS
 layout2_compact,27423ae,routed (clean make signoff --record),36.7,0.0,11.8,0,0,10126,62373,compact derivative in release 1.3's die: SIGNOFF OPEN (27 passed; die goal pending); 66.9 mW; drop 0.53% VDD 0.68% VSS
 ceco1,77755b6,held routing and sign-off (fresh clone),-13.7,-72.5,11.8,0,1,,,derivative's revision B on the new layout: SIGNOFF FAIL on slack (14 endpoints from window_pixel[0]) and drc (V1.S.3 at 185.23 144.08); 220 touched nets 0 opens 0 violations in the held routing
 grade1,b6c7b9a,routed (fresh clone),34.9,0.0,12.3,1,0,20256,66677,speed grade at density 0.60: SIGNOFF PASS (28); 127.6 mW; epe_density 56.4%; own checks passed
 ceco2,9cdd106,held routing and sign-off (fresh clone),2.4,0.0,11.8,0,0,,,derivative's revision B on the new layout: SIGNOFF OPEN (28 passed; die goal pending); 67.0 mW; 222 touched nets 0 opens 0 violations in the held routing; stage read -16.8 ps; record in compact_eco.rst
+release_8,8ba7dad,routed (release run; no release),,,,,0,,,all six built and signed off: revision A / speed grade / low-power variant SIGNOFF PASS with the release bars; revision B OPEN (tool: row); derivative and its revision B OPEN (die goal); record check passed in all six; own checks all passed but the derivative's spare test (AND5x1 has no spare type); make signoff exit 2; no tag; 3 h 11 min; 40705 MB; record in release.rst

@@ -39,9 +39,13 @@ commit 27423ae with an empty build folder: it laid out every configuration
 again from that RTL, in the released outlines, and signed off each that
 built. Figures come from that run unless another run is named. Paths and
 power that touch the macros rest on their typical-only views, so timing,
-power and drop figures are estimates. No release holds this RTL yet; the
-latest release, 1.3 (tag `v1.3`, commit 2d5df37, run release_7), has the
-faults.
+power and drop figures are estimates. Run release_8, `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit 8ba7dad, gave every
+configuration the same final DEF and, by its record check, the same
+figures as those runs (runs/release.rst). No release holds this RTL yet:
+release_8 ended without a tag, since one own check of the derivative
+fails (below). The latest release, 1.3 (tag `v1.3`, commit 2d5df37, run
+release_7), has the faults.
 
 The requirements' targets, for the two revisions:
 
@@ -110,8 +114,16 @@ buffers, puts the guard's inverter of bit 0 on the spare beside its load,
 and keeps that branch off its driver's pin. Run ceco2 (fresh clone of
 9cdd106) ended SIGNOFF OPEN with 28 checks passed and only the die goal
 pending: setup +2.4 ps at SS, hold +11.8 ps at FF, 67.0 mW, 120 spares
-used, no cell added or moved, masks M1 to M5 and V1 to V4 only. Release
-1.4, which was to add it, has not run.
+used, no cell added or moved, masks M1 to M5 and V1 to V4 only.
+
+Run release_8 (commit 8ba7dad, 3 h 11 min, at most 40,705 MB) built and
+signed off all six from a fresh clone: revision A, the speed grade and the
+low-power variant SIGNOFF PASS with the release bars, revision B SIGNOFF
+OPEN with only its `tool:` row, the derivative and its revision B SIGNOFF
+OPEN with only their die goal, the record check passing in all six. Every
+own check passed but the derivative's spare test, whose slack case stops
+on revision B's AND5x1 (below), so `make signoff` ended with exit 2 and
+no `v1.4` tag was set.
 
 Release 1.3 (tag `v1.3`, commit 2d5df37, run release_7) signs off
 revision A and revision B at 1.1 GHz, the speed grade at 1.2 GHz and the
@@ -178,7 +190,8 @@ runs/compact.rst):
   derivative has no spare type, and the check's own test stops on that
   too in its slack case. Its revision B in metal alone does not use that
   cell (it has its own recipe), but the spare mix no longer covers every
-  cell type of revision B.
+  cell type of revision B. This is the one own check that kept run
+  release_8's `make signoff` from a clean exit.
 
 Open for the derivative's revision B (runs/compact_eco.rst and
 runs/tile_pairing.rst):

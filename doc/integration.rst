@@ -264,11 +264,15 @@ Host contract
 * Trapezoid tiles may come in any order of tile number, and any number of
   them without a pixel tile. A pixel tile whose trapezoid tile came after
   newer ones gets its map if that map is finished or being made when the
-  pixel tile is judged, or can still get a distance buffer, and is
-  processed with ``ABORT`` otherwise. Tiles that no pixel tile asks for are
-  dropped and counted in ``DROPS``, by the next newer pixel tile or, while
-  the engine's maps, seed buffers and FIFO are all full, first come first
-  dropped, so ``s_trap_tready`` never stays low for want of a pixel tile.
+  pixel tile is judged, or if, drawn or waiting in a seed buffer, it can
+  still get a distance buffer; if it is still in the FIFO behind a newer
+  one, the pixel tile is processed with ``ABORT``, as it is otherwise.
+  A tile that no pixel tile asked for is dropped and counted in ``DROPS``
+  when a newer pixel tile is judged. While no pixel tile waits for its map
+  and the engine's maps, seed buffers and FIFO are all full, the finished
+  map that arrived first is dropped and counted, whether or not its pixel
+  tile comes later; that pixel tile is then processed with ``ABORT``. So ``s_trap_tready`` never stays low for want
+  of a pixel tile.
 * Overlap neighbouring tiles by 8 pixels in both directions. Points come only
   from rows 4 to 27 and columns 4 to 123 of a tile, so an image is covered
   without gaps only with that overlap. A tile then adds 2,880 new image pixels,

@@ -274,8 +274,9 @@ finished, both seed buffers are full and the trapezoid FIFO is full, so that
 ``s_trap_tready`` never stays low for want of a pixel tile. Each drop sets
 ``ERRORS.TRAP_DROPPED`` and is counted in ``DROPS``. A trapezoid tile that
 comes after newer ones is used if its map is finished or being made when its
-pixel tile is judged, or can still get a distance buffer; otherwise that
-pixel tile is missing.
+pixel tile is judged, or if, drawn or waiting in a seed buffer, it can still
+get a distance buffer; a tile still in the FIFO behind a newer one is
+missing.
 
 Result records
 --------------

@@ -225,10 +225,10 @@ synthesized and routed netlists in the whole sign-off of run release_2.
        dense tile keeps the rasterizer longer than the transform.
      - low
      - The throughput section gives the EPE unit's figure and the
-       rasterizer's measured rate, with the density above which a tile takes
-       more than 2,200 cycles (a listed miss).
+       rasterizer's time for a tile's trapezoids, with the condition under
+       which a tile meets 2,200 cycles (a listed miss beyond it).
      - run ``workload`` (longest interval and map-to-summary times);
-       ``make measure`` (tile time against seed words)
+       ``make measure`` (tile time against the rasterizer's formula)
    * - L1
      - Revision A's tree steps take every macro clock pin off its net and
        hang it on a copied leaf buffer, which would bypass the macro clock

@@ -463,25 +463,31 @@ which is 4,096 pixels in 2.0 us at 1.1 GHz, or 2.05 Gpixel/s. The speed
 grade at 1.2 GHz keeps the same bound in cycles, so a tile takes at most
 1.83 us there, or 2.23 Gpixel/s. With the 8-pixel overlap the host needs
 between tiles, a tile adds 120 x 24 = 2,880 new image pixels, so the host
-sizes its own rate from that figure. The bound holds for tiles of up to
-about 1,800 contour points and up to about 1,130 seed words in rectangles
-of any height and start row (1,275 when every rectangle covers whole row
-pairs). Denser tiles miss it, because the rasterizer then sets the pace.
+sizes its own rate from that figure.
 
 The distance transform takes about 2,090 cycles a tile with 4 lanes, and
-sets the pace of sparse tiles. The rasterizer takes 812 cycles a tile (256
-to clear its slot and 556 to mark edges) plus, for each trapezoid, two
-cycles for each seed word of the longer row of every row pair that it
-covers and two cycles for the empty read slot that follows it, at least 8
-cycles a trapezoid. A rectangle that covers whole row pairs therefore costs
-a cycle a seed word, and one that starts on an odd row or has an odd number
-of rows costs two cycles a word on its unpaired rows. A tile that the
-rasterizer paces takes two cycles more than the rasterizer. At 1,400 seed
-words a tile takes up to 2,324 cycles on row pairs and up to 2,508 in
-rectangles of 5 to 12 rows, a tile of 96 one-row lines of 16 words (1,536
-words) takes 4,078 cycles, and the testbench's dense case, 64 one-pixel lines of 32 rows
-(2,048 seed words), ends 3,340 cycles after the tile before it. A dense tile
-also holds the trapezoid input.
+sets the pace of sparse tiles. The rasterizer takes
+
+   812 + sum over the tile's trapezoids of max(8, 2 + *F*)
+
+cycles, the last trapezoid counted as 2 + *F* without the floor. The 812
+cycles clear the tile's slot (256) and mark edges (556). For each trapezoid,
+*F* is two cycles for each seed word of the longer row of every row pair
+that it covers, and the 2 are the empty read slot that follows it; the floor
+of 8 is the edge setup. A seed word holds the eight pixels of one row at
+columns 8\ *w* to 8\ *w* + 7. A rectangle that covers whole row pairs
+therefore costs a cycle a seed word, and one that starts on an odd row or
+has an odd number of rows costs two cycles a word on its unpaired rows. A
+tile that the rasterizer paces takes two cycles more than the rasterizer,
+and one more at some bank phases of its start. A tile therefore meets the
+2,200-cycle bound when the rasterizer's sum is at most 2,197 cycles and its
+contour points fit the EPE unit's time (below); no tile of more than 173
+trapezoids meets it, however few their words. Tiles with a larger sum miss
+it. In ``make measure``, 96 one-row lines of 16 words (1,536 seed words)
+take 4,078 cycles a tile, 192 blocks of 8 rows and one word 2,734, and 192
+one-row words 2,346; the testbench's dense case, 64 one-pixel lines of 32
+rows (2,048 seed words), ends 3,340 cycles after the tile before it. A dense
+tile also holds the trapezoid input.
 
 The EPE unit takes one point a cycle, also when the window straddles a map
 word. A tile's first points reach it about 190 cycles after its first beat,

@@ -54,7 +54,7 @@ The requirements' targets, for the two revisions:
 | Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (28 checks) | SIGNOFF OPEN: 28 checks passed, equiv's one undecided register under a `tool:` row | layout2; layout2_eco (commit 77755b6) |
 | Core clock setup, slow corner, extracted | 0.909 ns with 5% derates and 30 ps uncertainty | +26.8 ps | +25.7 ps | layout2 |
 | Hold, fast corner, extracted | met, 8 ps uncertainty | +10.6 ps | +10.7 ps | layout2 |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles on the testbench's workload (tiles of 300 to 1,000 seed words); missed above about 1,130 seed words (1,275 on row pairs): up to 2,508 cycles at 1,400 words, 3,340 in the dense case | same | layout2; `make measure` |
+| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles on the testbench's workload (tiles of 300 to 1,000 seed words); missed for tiles whose rasterizer sum, 812 cycles plus each trapezoid's, exceeds 2,197 (specification, "Throughput"); 4,078 cycles for 96 one-row lines of 16 words, 3,340 in the testbench's dense case | same | layout2; `make measure` |
 | Cells at first synthesis | about 55,000 | 54,879 (65,748 placed) | 56,363 | layout2 |
 | `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | |
 | Starting utilization | 52% | 52.12% in release 1.0's outline (58.5% at the end) | same layout | layout2 |
@@ -234,15 +234,16 @@ them:
   condition of tile_control's `pending` flag inverted, which no testbench
   entry reaches (no entry fills every store while a tile opens) and which
   the unit test of tile_control kills (`make tile-control-mutants`).
-- The tile time target is missed for dense tiles: the rasterizer takes a
-  cycle a seed word on whole row pairs, two on a row without its partner
-  and two more after each trapezoid (812 cycles a tile besides), so tiles
-  of more than about
-  1,130 seed words in rectangles of any height and start row (1,275 on row
-  pairs) take more than 2,200 cycles, up to 2,508 at 1,400 words, and the
-  testbench's dense case 3,340 (specification, "Throughput"; `make
-  measure`). The testbench's sustained workload has tiles of 300 to 1,000
-  seed words only.
+- The tile time target is missed for tiles with more rasterizer work than
+  the bound allows. The rasterizer takes 812 cycles a tile plus, for each
+  trapezoid, two cycles for each seed word of the longer row of every row
+  pair that it covers and two more, at least 8; a tile meets 2,200 cycles
+  only while that sum stays within 2,197 cycles (so at most 173
+  trapezoids) and its points fit the EPE unit's time (specification,
+  "Throughput"). In `make measure`, 96 one-row lines of 16 words take
+  4,078 cycles a tile, and the testbench's dense case ends 3,340 cycles
+  after the tile before it. The testbench's sustained workload has tiles
+  of 300 to 1,000 seed words only.
 - A host must leave 4 `mask_clk` cycles between a header's handshake and
   the first pixel beat of its tile (measured need 3 at every period from
   1.25 to 30 ns); the design does not enforce it.

@@ -180,6 +180,14 @@ tree): both left the same register undecided, in 78 and 81 s::
 
   error registers: 1 of 15321 registers' next states are undecided: u_epe.u_interpolator.scaled_q[13]
 
+A third try, with sign-off 1.6d as configured, ran ``signoff run
+signoff/stonewall_epe_eco.toml --only equiv`` on run release_8's build,
+whose revision B DEF equals layout2_eco's: the same register stayed
+undecided, in 66 s::
+
+  OPEN  equiv        5 of 6 items passed, 66 s
+          error registers: 1 of 15321 registers' next states are undecided: u_epe.u_interpolator.scaled_q[13]
+
 The speed grade's EPE unit came out at 61.2% density in the box that holds
 the middle 90% of its cells, above the 60% that the target check keeps for
 a later change; revision A's is 58.4%, and the speed grade's was 54.7% in

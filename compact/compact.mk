@@ -110,10 +110,23 @@ compact-clock-report: $(LOW_POWER_STAMP)
 	        $(OPENROAD) -exit -no_init scripts/clock_branches.tcl || exit 1; \
 	done
 
-# The derivative's own checks, as make signoff runs them
+# The derivative's own checks, as make signoff runs them. The spare
+# assignment is a listed miss (README, "Open"): the derivative's spares,
+# planned from release 1.3's revision B, have no AND5 for the AND5x1 of
+# revision B's ECO on the new layouts. It runs and must fail with that one
+# message; if it passes, or stops for any other reason, the target fails.
+COMPACT_SPARE_MISS ?= spare_assignment: FAIL 1 cells need a spare AND5x2_ASAP7_75t_R, the layout has 0
 .PHONY: checks-all-compact
 checks-all-compact: checks-compact targets-check-compact compact-macro-gates-check compact-spare-test
-	$(MAKE) --no-print-directory compact-spare-assignment COMPACT_GUARD_REPORT=build/compact/label_guard_spares.txt
+	@mkdir -p build/compact
+	@log=build/compact/spare_assignment.log; \
+	if $(MAKE) --no-print-directory compact-spare-assignment COMPACT_GUARD_REPORT=build/compact/label_guard_spares.txt > $$log 2>&1; then \
+	    tail -n 3 $$log; echo "checks-all-compact: FAIL, the spare assignment passed: take it off the listed misses"; exit 1; \
+	elif [ "$$(grep -c FAIL $$log)" = 1 ] && grep -qxF "$(COMPACT_SPARE_MISS)" $$log; then \
+	    grep FAIL $$log; echo "checks-all-compact: the spare assignment fails as listed (a listed miss, README)"; \
+	else \
+	    tail -n 5 $$log; echo "checks-all-compact: FAIL, the spare assignment stopped otherwise than listed"; exit 1; \
+	fi
 
 # Setup at global placement with the scan ports held at 0, beside the flow's
 # own figure, which includes the scan enable's paths

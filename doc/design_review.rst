@@ -330,7 +330,9 @@ synthesized and routed netlists in the whole sign-off of run release_2.
      - One cluster between the window register and the interpolator's
        first stage, each spare one drive step up at its threshold voltage.
      - ``make compact-spare-assignment`` (each guard path's estimate at SS
-       against revision B's slack) and ``make compact-spare-test``
+       against revision B's slack; fails on the new layouts, which have no
+       AND5 spare for revision B's AND5x1, a listed miss) and ``make
+       compact-spare-test``
    * - E1
      - A resynthesized first stage does not fit the guard cluster, and the
        spare-cell step would put tied spares with the used spares' names

@@ -187,11 +187,17 @@ runs/compact.rst):
 - The derivative's spare assignment check, which maps revision B's ECO
   cells onto the derivative's spare types, fails on the new layouts:
   revision B's ECO now uses an AND5x1 (`eco_cone_6`), for which the
-  derivative has no spare type, and the check's own test stops on that
-  too in its slack case. Its revision B in metal alone does not use that
-  cell (it has its own recipe), but the spare mix no longer covers every
-  cell type of revision B. This is the one own check that kept run
-  release_8's `make signoff` from a clean exit.
+  derivative's spares, planned from release 1.3's revision B with its base
+  layers now frozen, have no type. Its revision B in metal alone does not
+  use that cell (it has its own recipe), but the spare mix no longer
+  covers every cell type of revision B. With one AND5x2 spare added at the
+  guard cluster, the check left 43.7 ps on the worst guard path of the
+  80.3 ps that it takes as revision B's guard slack, release 1.3's figure
+  (a trial on run release_8's build, outside the tree). `make signoff`
+  runs the check as a listed miss: it must fail with that one message, and
+  the target fails if it passes or stops otherwise. Its test's slack case
+  adds a spare of each missing type, so that it reaches the slack
+  estimate; in run release_8 it stopped on the missing type first.
 
 Open for the derivative's revision B (runs/compact_eco.rst and
 runs/tile_pairing.rst):

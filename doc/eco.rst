@@ -198,7 +198,7 @@ Revision B of the compact derivative, in metal alone
 ----------------------------------------------------
 
 Revision B of the compact derivative puts the label guard onto the
-derivative's routed layout of release 1.3 through its spare cells, for a
+derivative's routed layout of release 1.4 through its spare cells, for a
 chip whose base masks are already made. Every cell keeps its place and
 master, fill included, and the change is routed on M1 to M5 and V1 to V4
 only, so the masks of the base layers and of V5 to M9 stay as they are.

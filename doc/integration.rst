@@ -125,20 +125,20 @@ regions at their handshake pins, and each input's nearest capture register
 is drawn towards its pin after global placement.
 
 The derivative misses its die goal of 34,300 um2 by 1.4% (listed as
-pending). It is part of release 1.3 (tag ``v1.3``) with that miss; its
-figures come from its clean sign-off with ``--record`` (run
-compact_record_2, commit b0b3558: setup +32.5 ps at SS, hold +14.2 ps at
-FF, 66.6 mW), which run release_7, release 1.3's, repeated with the same
-layout. Two of its macro clock pins (the north distance banks) arrive up
-to 33.4 ps after their request registers at SS; a chip-level timing run
-should read them from its Liberty views and not assume the macros clocked
-with their registers.
+pending). It is part of release 1.4 (tag ``v1.4``) with that miss; its
+figures come from its sign-off with ``--record`` in run layout2 (commit
+27423ae: setup +36.7 ps at SS, hold +11.8 ps at FF, 66.9 mW), which run
+release_9, release 1.4's, repeated with the same layout. Its macro clock
+pins arrive up to 28.5 ps after their request registers at SS (a distance
+bank, ``make compact-clock-report`` on layout2's build); a chip-level
+timing run should read them from its Liberty views and not assume the
+macros clocked with their registers.
 
 Revision B of the compact derivative adds the label guard
 (``CONTROL.GUARD``, as in revision B) to the derivative in the metal and
 via layers alone: its base layers, V5 to M9, pins, outline, bump array and
 clock tree are the derivative's, so a chip whose base masks came from
-release 1.3 takes it with new masks for M1 to M5 and V1 to V4 only
+release 1.4's derivative takes it with new masks for M1 to M5 and V1 to V4 only
 (build/views/compact_eco/stonewall_epe_masks.txt lists them, from the two
 GDS files layer by layer). It uses 120 spare cells (101 of the guard's 102 gates in the guard
 cluster and its inverter of label bit 0 in island 17, one ``axil_clk`` and
@@ -192,23 +192,20 @@ Which build to take:
      - Revision B of the compact derivative
      - build/views/compact_eco
 
-Release 1.3 (tag ``v1.3``, run release_7) holds revisions A and B, the
-speed grade, the low-power variant and the compact derivative built from
-the RTL before commit 649bddb, which has four faults of tile pairing: a
-pixel tile whose trapezoid tile came after two newer ones, or six
-trapezoid tiles that no pixel tile asks for, can stop the engine for good,
-the second of two maps of one tile number can be used first, and an
-aborted tile can report ``CUT``. Commit 649bddb mends them in the RTL of
-every build. Run layout2 (commit 27423ae) laid out every build again from
-that RTL in the same outlines, with the same pins, straps and bumps, and
-signed off revision A and the low-power variant (SIGNOFF PASS) and the
-compact derivative (SIGNOFF OPEN, its die goal pending); the speed grade's
-layout of run grade1 (commit b6c7b9a, SIGNOFF PASS) is placed at a lower
-density.
-Revision B's sign-off on that layout (SIGNOFF OPEN, one equiv register
-under a ``tool:`` row) and that of the derivative's revision B on the new
-derivative (run ceco2, commit 9cdd106: SIGNOFF OPEN, its die goal pending)
-are in runs/tile_pairing.rst. No release holds these layouts yet.
+Release 1.4 (tag ``v1.4``, commit 66ec225, run release_9) holds every
+build above, from the RTL of commit 649bddb. That commit mends four faults
+of tile pairing in release 1.3 (tag ``v1.3``, run release_7), whose builds
+should not be taken: a pixel tile whose trapezoid tile came after two newer
+ones, or six trapezoid tiles that no pixel tile asks for, can stop the
+engine for good, the second of two maps of one tile number can be used
+first, and an aborted tile can report ``CUT``. Release 1.4's layouts are
+those of run layout2 (commit 27423ae) in the same outlines, with the same
+pins, straps and bumps; the speed grade's is run grade1's (commit b6c7b9a),
+placed at a lower density, and the derivative's revision B is run ceco2's
+(commit 9cdd106). Revision A, the speed grade and the low-power variant
+are SIGNOFF PASS; revision B is SIGNOFF OPEN with one equiv register under
+a ``tool:`` row, and the derivative and its revision B SIGNOFF OPEN with
+their die goal pending (runs/release.rst, runs/tile_pairing.rst).
 
 The speed grade has no label guard. Its scan chains have the lengths of
 revision A's (1,072 or 1,073 flops on chains 0 to 13, 84 on chain 14, 173

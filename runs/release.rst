@@ -1,6 +1,67 @@
 Release runs
 ============
 
+Release 1.4: run release_9, tag v1.4 (commit 66ec225)
+------------------------------------------------------
+
+Run release_9 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of commit 66ec225 with an empty build folder, beside the locked set,
+started at 17:55 UTC and ended at 20:49 UTC with ``make signoff`` exit 0
+(2 h 54 min wall clock). As in release_8, the derivative's two revisions
+and revision B ran without the release bars, since their pending rows
+stand (the die goal; revision B's ``tool:`` row). Memory in use was at most
+34,680 MB.
+
+Every sign-off ended as in release_8: revision A, the speed grade and the
+low-power variant SIGNOFF PASS with the release bars; revision B SIGNOFF
+OPEN with only its undecided equiv register open; the derivative and its
+revision B SIGNOFF OPEN with only their die goal open. The record check
+passed in all six, so every figure equals the rows of runs/signoff.csv
+(runs layout2, grade1, layout2_eco and ceco2), and every final DEF is byte
+for byte release_8's, so the five DRC draws of each layout stand. The
+pictures that the run drew again differ from the committed ones only in
+their file metadata (no pixel differs)::
+
+  SIGNOFF OPEN stonewall_epe_compact (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN stonewall_epe_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS stonewall_epe_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN stonewall_epe_compact_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s   (each of the six)
+          error registers: 1 of 15321 registers' next states are undecided: u_epe.u_interpolator.scaled_q[13]   (revision B)
+          fail die_area_um2: 34781 (at most 34300)   (the derivative and its revision B)
+  figures (revision A): synth_cells=54879 cell_area_um2=10687 power_mw=119.57 setup_slack_ns=0.02681 hold_slack_ns=0.010583
+  figures (revision B): synth_cells=56363 cell_area_um2=10702 power_mw=119.59 setup_slack_ns=0.025714 hold_slack_ns=0.010663
+  figures (speed grade): synth_cells=55524 cell_area_um2=10769 power_mw=127.65 period_ns=0.833 setup_slack_ns=0.034937 hold_slack_ns=0.012309
+  figures (variant): synth_cells=49884 cell_area_um2=10309 power_mw=65.737 setup_slack_ns=0.032986 hold_slack_ns=0.011755
+  figures (derivative): synth_cells=50818 die_area_um2=34781 cell_area_um2=10126 power_mw=66.935 setup_slack_ns=0.036723 hold_slack_ns=0.01184
+  figures (derivative, revision B): synth_cells=62373 die_area_um2=34781 cell_area_um2=10126 power_mw=66.97 setup_slack_ns=0.002388 hold_slack_ns=0.01184
+
+The own checks ran with ``make -k`` and all passed: reset X 24 of 24 and
+scan shift 17 of 17 in each of the six (with their bad-input cases failing
+as they must), ``measure: all targets met`` six times with the target
+script's tests, every functional input of the derivative captured within
+20 um, the macro gate check 20 of 20 on the variant (after the tree and
+routed) and the derivative (20 failures on revision A's layout, as it
+must), the derivative's spare
+tests (all three cases failing as they must, the slack case now with one
+AND5x2 spare added so that it reaches its estimate), and the derivative's
+revision B's spare patch test (6 of 6), DEF compare tests (24 of 24) and
+mask list test. The derivative's spare assignment ran as its listed miss, failing
+with the one listed message::
+
+  spare test small_slack: 1 spares added for types the layout lacks
+  spare test small_slack: passed, the check failed as it should
+  spare_assignment: FAIL 1 cells need a spare AND5x2_ASAP7_75t_R, the layout has 0
+  checks-all-compact: the spare assignment fails as listed (a listed miss, README)
+  def_compare tests: 24 passed, 0 failed
+  mask diff test: PASS
+
+Tag ``v1.4`` is set on 66ec225. Release 1.4 holds revision A, revision B,
+the speed grade, the low-power variant, the compact derivative and its
+revision B, from the RTL of commit 649bddb.
+
 Run release_8, no release (commit 8ba7dad)
 ------------------------------------------
 

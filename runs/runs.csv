@@ -83,3 +83,4 @@ ceco1,77755b6,held routing and sign-off (fresh clone),-13.7,-72.5,11.8,0,1,,,der
 grade1,b6c7b9a,routed (fresh clone),34.9,0.0,12.3,1,0,20256,66677,speed grade at density 0.60: SIGNOFF PASS (28); 127.6 mW; epe_density 56.4%; own checks passed
 ceco2,9cdd106,held routing and sign-off (fresh clone),2.4,0.0,11.8,0,0,,,derivative's revision B on the new layout: SIGNOFF OPEN (28 passed; die goal pending); 67.0 mW; 222 touched nets 0 opens 0 violations in the held routing; stage read -16.8 ps; record in compact_eco.rst
 release_8,8ba7dad,routed (release run; no release),,,,,0,,,all six built and signed off: revision A / speed grade / low-power variant SIGNOFF PASS with the release bars; revision B OPEN (tool: row); derivative and its revision B OPEN (die goal); record check passed in all six; own checks all passed but the derivative's spare test (AND5x1 has no spare type); make signoff exit 2; no tag; 3 h 11 min; 40705 MB; record in release.rst
+release_9,66ec225,routed (release run; release 1.4),,,,,0,,,all six built and signed off: revision A / speed grade / low-power variant SIGNOFF PASS with the release bars; revision B OPEN (tool: row); derivative and its revision B OPEN (die goal); record check passed in all six; final DEFs equal release_8's; own checks all passed with the derivative's spare assignment failing as listed; make signoff exit 0; tag v1.4; 2 h 54 min; 34680 MB; record in release.rst

@@ -39,13 +39,12 @@ commit 27423ae with an empty build folder: it laid out every configuration
 again from that RTL, in the released outlines, and signed off each that
 built. Figures come from that run unless another run is named. Paths and
 power that touch the macros rest on their typical-only views, so timing,
-power and drop figures are estimates. Run release_8, `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit 8ba7dad, gave every
+power and drop figures are estimates. Release 1.4 (tag `v1.4`, commit
+66ec225, run release_9, `make signoff SIGNOFF_FLAGS=--release` on a fresh
+clone with an empty build folder, exit 0) holds this RTL: it gave every
 configuration the same final DEF and, by its record check, the same
-figures as those runs (runs/release.rst). No release holds this RTL yet:
-release_8 ended without a tag, since one own check of the derivative
-fails (below). The latest release, 1.3 (tag `v1.3`, commit 2d5df37, run
-release_7), has the faults.
+figures as those runs (runs/release.rst). Release 1.3 (tag `v1.3`, commit
+2d5df37, run release_7) has the faults.
 
 The requirements' targets, for the two revisions:
 
@@ -116,14 +115,15 @@ and keeps that branch off its driver's pin. Run ceco2 (fresh clone of
 pending: setup +2.4 ps at SS, hold +11.8 ps at FF, 67.0 mW, 120 spares
 used, no cell added or moved, masks M1 to M5 and V1 to V4 only.
 
-Run release_8 (commit 8ba7dad, 3 h 11 min, at most 40,705 MB) built and
-signed off all six from a fresh clone: revision A, the speed grade and the
-low-power variant SIGNOFF PASS with the release bars, revision B SIGNOFF
-OPEN with only its `tool:` row, the derivative and its revision B SIGNOFF
-OPEN with only their die goal, the record check passing in all six. Every
-own check passed but the derivative's spare test, whose slack case stops
-on revision B's AND5x1 (below), so `make signoff` ended with exit 2 and
-no `v1.4` tag was set.
+Release 1.4 (tag `v1.4`, commit 66ec225, run release_9, 2 h 54 min, at
+most 34,680 MB) built and signed off all six from a fresh clone:
+revision A, the speed grade and the low-power variant SIGNOFF PASS with
+the release bars, revision B SIGNOFF OPEN with only its `tool:` row, the
+derivative and its revision B SIGNOFF OPEN with only their die goal, the
+record check passing in all six. Every own check passed, with the
+derivative's spare assignment failing as listed (below). Run release_8
+(commit 8ba7dad) had ended with exit 2 on that check's test, and set no
+tag.
 
 Release 1.3 (tag `v1.3`, commit 2d5df37, run release_7) signs off
 revision A and revision B at 1.1 GHz, the speed grade at 1.2 GHz and the

@@ -42,6 +42,14 @@ def three_edge_rows_image():
     return image
 
 
+# Diagonal stripes 4 pixels wide, bright where (row + column) / 4 is odd.
+# Rows 4 to 27 hold two contour points in the four columns of every beat
+# inside the window columns, 1,440 in the tile.
+def diagonal_stripes_image():
+    return [[gen_cases.FEATURE if ((row + column) // 4) % 2 else gen_cases.BACKGROUND for column in range(COLUMNS)]
+            for row in range(ROWS)]
+
+
 # Tile shapes
 
 # Rectangles of 5 to 12 rows, or of even height on even rows, widened a word
@@ -170,6 +178,15 @@ def holds_run():
     return sustained_run("holds", "holds", "flat tiles and tiles with three rows of 120 points, alternating", tiles)
 
 
+def stripes_run():
+    tiles = []
+    for index in range(8):
+        edges = index % 2 == 1
+        tiles.append(Tile(0x70 + index, small_design(), diagonal_stripes_image() if edges else flat_image(),
+                          note="edges" if edges else "flat"))
+    return sustained_run("holds", "holds_stripes", "flat tiles and tiles of diagonal stripes, alternating", tiles)
+
+
 # Each gap is tried at a few mask clock phases. The image has more points
 # than the contour queue holds, so a tile that opens before its map shows
 # as a stall of its pixels. The harness stretches one low phase of mask_clk
@@ -217,6 +234,7 @@ def all_runs():
                           one_word_dots))
     runs.append(realistic_run(SEED + 100))
     runs.append(holds_run())
+    runs.append(stripes_run())
     for period in MASK_PERIODS:
         runs.append(pairing_run("mask_clk", "mask_" + period_name(period), period, CORE_GAPS, PHASES_PER_GAP, False,
                                 f"mask_clk {period:g} ns, first beat 0 to 8 core cycles after the header"))

@@ -242,7 +242,7 @@ def holds_tables(name, result):
     edges = [entry for entry in result[1:] if entry.get("note") == "edges"]
     flats = [entry for entry in result[1:] if entry.get("note") == "flat"]
     if edges and flats:
-        print(f"  end with the three rows {max(e['start_to_end'] for e in edges)} cycles against "
+        print(f"  end with the points {max(e['start_to_end'] for e in edges)} cycles against "
               f"{max(f['start_to_end'] for f in flats)} without them")
 
 

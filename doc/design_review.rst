@@ -224,11 +224,15 @@ synthesized and routed netlists in the whole sign-off of run release_2.
        is more than the EPE unit and classifier fit (*N* + 256 cycles), and a
        dense tile keeps the rasterizer longer than the transform.
      - low
-     - The throughput section gives the EPE unit's figure and the
-       rasterizer's time for a tile's trapezoids, with the condition under
-       which a tile meets 2,200 cycles (a listed miss beyond it).
-     - run ``workload`` (longest interval and map-to-summary times);
-       ``make measure`` (tile time against the rasterizer's formula)
+     - The throughput section measures the bound as the mean interval
+       between summaries, gives the EPE unit's figure and the rasterizer's
+       time for a tile's trapezoids, with the condition under which tiles
+       meet a mean of 2,200 cycles (a listed miss beyond it), and says how
+       far a single interval moves with the points of its two tiles.
+     - run ``workload`` (longest and mean interval, first-beat-to-summary
+       times); ``make measure`` (mean interval against the rasterizer's
+       formula; runs ``holds`` and ``holds_stripes``, single intervals
+       after tiles with fewer points)
    * - L1
      - Revision A's tree steps take every macro clock pin off its net and
        hang it on a copied leaf buffer, which would bypass the macro clock

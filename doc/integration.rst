@@ -41,8 +41,8 @@ Revision A also comes in a faster speed grade, laid out again for
 ``core_clk`` at 1.2 GHz and ``axil_clk`` at 600 MHz. Its RTL is revision A's
 (frozen at commit dab8f7b), so its function, registers, cycle counts and
 ``ID`` are those of revision A, and a tile takes as many core cycles as
-there, so a tile that meets the 2,200-cycle bound (specification,
-"Throughput") takes at most 1.83 us at 1.2 GHz. ``mask_clk``, the scan shift clock, the port
+there, so tiles that meet the 2,200-cycle bound (specification,
+"Throughput") take at most 1.83 us a tile on average at 1.2 GHz. ``mask_clk``, the scan shift clock, the port
 budgets in picoseconds, the drivers and loads, and the resets are the same
 as at 1.1 GHz.
 

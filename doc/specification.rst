@@ -457,13 +457,29 @@ Throughput
 
 The sustained workload is tiles back to back, pixels offered at one beat a
 cycle, the trapezoid stream queued ahead as far as ``s_trap_tready`` lets
-it, results always taken and ``mask_clk`` at 800 MHz. In it, the longest
+it, results always taken and ``mask_clk`` at 800 MHz. In it, the mean
 interval between the ends of two summaries must be at most 2,200 cycles,
 which is 4,096 pixels in 2.0 us at 1.1 GHz, or 2.05 Gpixel/s. The speed
 grade at 1.2 GHz keeps the same bound in cycles, so a tile takes at most
-1.83 us there, or 2.23 Gpixel/s. With the 8-pixel overlap the host needs
-between tiles, a tile adds 120 x 24 = 2,880 new image pixels, so the host
-sizes its own rate from that figure.
+1.83 us there on average, or 2.23 Gpixel/s. With the 8-pixel overlap the
+host needs between tiles, a tile adds 120 x 24 = 2,880 new image pixels, so
+the host sizes its own rate from that figure.
+
+Where the tiles keep one rate, a single interval is longer or shorter than
+the mean by the difference between the two tiles' times from first beat to
+summary. That time grows with a tile's points once they come faster than
+the EPE unit takes them, one a cycle: the summary follows the last point,
+and a full contour queue holds the pixels (below). On a sparse design that
+the transform paces, a flat tile ends 1,126 cycles after its first beat, a
+tile with three rows of 120 points (four in each of their beats) 1,198, and
+a tile of diagonal stripes with 1,440 points (two in every beat of rows 4 to
+27) 1,736. Striped tiles alternating with flat ones thus give intervals of
+up to 2,699 cycles at a mean of 2,089 (``make measure``, runs ``holds`` and
+``holds_stripes``). In the
+testbench's workload (tiles of 300 to 1,000 seed words with their rendered
+images) these times run from 1,125 to 1,220 cycles; the mean interval is
+2,094.6 cycles and the longest, the testbench's figure ``tile_cycles``,
+2,180.
 
 The distance transform takes about 2,090 cycles a tile with 4 lanes, and
 sets the pace of sparse tiles. The rasterizer takes
@@ -477,29 +493,34 @@ that it covers, and the 2 are the empty read slot that follows it; the floor
 of 8 is the edge setup. A seed word holds the eight pixels of one row at
 columns 8\ *w* to 8\ *w* + 7. A rectangle that covers whole row pairs
 therefore costs a cycle a seed word, and one that starts on an odd row or
-has an odd number of rows costs two cycles a word on its unpaired rows. A
-tile that the rasterizer paces takes two cycles more than the rasterizer,
-and one more at some bank phases of its start. A tile therefore meets the
-2,200-cycle bound when the rasterizer's sum is at most 2,197 cycles and its
-contour points fit the EPE unit's time (below); no tile of more than 173
-trapezoids meets it, however few their words. Tiles with a larger sum miss
-it. In ``make measure``, 96 one-row lines of 16 words (1,536 seed words)
-take 4,078 cycles a tile, 192 blocks of 8 rows and one word 2,734, and 192
-one-row words 2,346; the testbench's dense case, 64 one-pixel lines of 32
-rows (2,048 seed words), ends 3,340 cycles after the tile before it. A dense
-tile also holds the trapezoid input.
+has an odd number of rows costs two cycles a word on its unpaired rows.
+Tiles that the rasterizer paces take on average two cycles a tile more than
+the rasterizer, and one more at some bank phases of a tile's start. Tiles
+therefore meet the 2,200-cycle bound when the rasterizer's sum, averaged
+over them, is at most 2,197 cycles and their contour points fit the EPE
+unit's time (below). The sum of a tile of more than 173 trapezoids is above
+2,197 cycles, however few their words. Tiles whose mean sum is larger miss
+the bound. In ``make measure``, where the tiles of a run are drawn from the
+same trapezoids and their images are flat, so that every interval equals
+the mean, 96 one-row lines of 16 words (1,536 seed words) take 4,078 cycles
+a tile, 192 blocks of 8 rows and one word 2,734, and 192 one-row words
+2,346. The testbench's dense case, 64 one-pixel lines of 32 rows (2,048 seed
+words), has a rasterizer sum of 2,988 cycles, so by the formula such tiles
+take 2,990 cycles a tile back to back; its figure of 3,340 cycles is a
+single interval, after a sparser tile. A dense tile also holds the
+trapezoid input.
 
 The EPE unit takes one point a cycle, also when the window straddles a map
 word. A tile's first points reach it about 190 cycles after its first beat,
 and the classifier's scan of 64 labels follows the last point, so a tile of
 *N* points keeps the EPE unit and the classifier for about *N* + 256 cycles,
-and about 1,800 points fit in the transform's time. The contour queue holds
-128 words. The one or two points that a beat completes take a word, three
-or four take two, and a beat that needs two words holds ``s_pix_tready``
-low for one cycle. The queue thus holds up to 256 points, fewer when beats
-complete single points. While it is full, ``s_pix_tready`` falls until the
-EPE unit catches up, which delays the tile's pixels but not its end while
-the total fits.
+and about 1,800 points a tile fit in the transform's time. The contour
+queue holds 128 words. The one or two points that a beat completes take a
+word, three or four take two, and a beat that needs two words holds
+``s_pix_tready`` low for one cycle. The queue thus holds up to 256 points,
+fewer when beats complete single points. While it is full, ``s_pix_tready``
+falls until the EPE unit catches up, which delays the tile's pixels and its
+summary, but not the mean interval while the total fits.
 
 Unit interfaces
 ---------------

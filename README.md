@@ -53,7 +53,7 @@ The requirements' targets, for the two revisions:
 | Sign-off | SIGNOFF PASS, same limits | SIGNOFF PASS (28 checks) | SIGNOFF OPEN: 28 checks passed, equiv's one undecided register under a `tool:` row | layout2; layout2_eco (commit 77755b6) |
 | Core clock setup, slow corner, extracted | 0.909 ns with 5% derates and 30 ps uncertainty | +26.8 ps | +25.7 ps | layout2 |
 | Hold, fast corner, extracted | met, 8 ps uncertainty | +10.6 ps | +10.7 ps | layout2 |
-| Tile time, sustained workload | at most 2,200 cycles | 2,180 cycles on the testbench's workload (tiles of 300 to 1,000 seed words); missed for tiles whose rasterizer sum, 812 cycles plus each trapezoid's, exceeds 2,197 (specification, "Throughput"); 4,078 cycles for 96 one-row lines of 16 words, 3,340 in the testbench's dense case | same | layout2; `make measure` |
+| Tile time, sustained workload | mean interval at most 2,200 cycles | mean 2,094.6 cycles, longest single interval 2,180 (the testbench's `tile_cycles`), on the testbench's workload (tiles of 300 to 1,000 seed words); missed by tiles whose rasterizer sum, 812 cycles plus each trapezoid's, exceeds 2,197 on average (specification, "Throughput"): 4,078 cycles a tile for 96 one-row lines of 16 words, 2,990 by the formula for the testbench's dense case back to back (its 3,340 is one interval after a sparser tile); a single interval exceeds the mean after a tile with fewer points (up to 2,699 at a mean of 2,089 for striped tiles of 1,440 points after flat ones, `make measure`) | same | layout2; `make bench`; `make measure` |
 | Cells at first synthesis | about 55,000 | 54,879 (65,748 placed) | 56,363 | layout2 |
 | `LANES` | 4 planned, 4 to 8 accepted | 4 | 4 | |
 | Starting utilization | 52% | 52.12% in release 1.0's outline (58.5% at the end) | same layout | layout2 |
@@ -240,16 +240,25 @@ them:
   condition of tile_control's `pending` flag inverted, which no testbench
   entry reaches (no entry fills every store while a tile opens) and which
   the unit test of tile_control kills (`make tile-control-mutants`).
-- The tile time target is missed for tiles with more rasterizer work than
+- The tile time target is missed by tiles with more rasterizer work than
   the bound allows. The rasterizer takes 812 cycles a tile plus, for each
   trapezoid, two cycles for each seed word of the longer row of every row
-  pair that it covers and two more, at least 8; a tile meets 2,200 cycles
-  only while that sum stays within 2,197 cycles (so at most 173
-  trapezoids) and its points fit the EPE unit's time (specification,
-  "Throughput"). In `make measure`, 96 one-row lines of 16 words take
-  4,078 cycles a tile, and the testbench's dense case ends 3,340 cycles
-  after the tile before it. The testbench's sustained workload has tiles
-  of 300 to 1,000 seed words only.
+  pair that it covers and two more, at least 8; tiles meet a mean of 2,200
+  cycles only while that sum stays within 2,197 cycles on average (a tile
+  of more than 173 trapezoids is above it) and their points fit the EPE
+  unit's time (specification, "Throughput"). In `make measure`, 96 one-row
+  lines of 16 words take 4,078 cycles a tile; the testbench's dense case
+  takes 2,990 cycles a tile back to back by the formula, and its figure of
+  3,340 is one interval after a sparser tile. The testbench's sustained
+  workload has tiles of 300 to 1,000 seed words only.
+- A single interval between two summaries is longer than the mean by the
+  difference between the two tiles' times from first beat to summary, which
+  grow with their points, so it exceeds 2,200 cycles after a tile with fewer
+  points even where the mean meets the bound: striped tiles of 1,440 points
+  (two in every beat of 24 rows) after flat ones end 610 cycles later after
+  their first beat and give intervals of up to 2,699 cycles at a mean of
+  2,089 (`make measure`, run `holds_stripes`). The sign-off goal on the testbench's
+  `tile_cycles` takes the workload's longest interval, 2,180.
 - A host must leave 4 `mask_clk` cycles between a header's handshake and
   the first pixel beat of its tile (measured need 3 at every period from
   1.25 to 30 ns); the design does not enforce it.

@@ -188,6 +188,11 @@ undecided, in 66 s::
   OPEN  equiv        5 of 6 items passed, 66 s
           error registers: 1 of 15321 registers' next states are undecided: u_epe.u_interpolator.scaled_q[13]
 
+A fourth try, again with sign-off 1.6d as configured, ran the same command
+on run release_9's build (release 1.4, commit 66ec225), whose revision B
+DEF is release_8's byte for byte: the same register stayed undecided
+(SIGNOFF PARTIAL, equiv open under the ``tool:`` row, 91 s).
+
 The speed grade's EPE unit came out at 61.2% density in the box that holds
 the middle 90% of its cells, above the 60% that the target check keeps for
 a later change; revision A's is 58.4%, and the speed grade's was 54.7% in
